@@ -98,3 +98,17 @@ macro_mw = { fakeram_256x128 = 4.0, fakeram7_64x256 = 4.0, fakeram7_128x64 = 2.0
 [[goal]]
 figure = "bench_mb_cycles"
 max = 240
+
+# Outline, fixed at RTL freeze: a 2.5:1 rectangle for the unit's slot in the
+# decoder row, at 52% utilisation. The frozen RTL's routed layout holds
+# 40,594 um2 of cells, taps and macros; at 52% that is a core of 78,066 um2,
+# which with a 2.16 um ring gives a die of 449.3 x 179.7 um (80,765 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 80800
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 2.475
+max = 2.525
