@@ -97,10 +97,10 @@ unit-tests:
 	$(MAKE) -C tests/unit/ingress test BUILD=$(CURDIR)/build/unit/ingress
 	sh tests/unit/ctl/run.sh
 
-# README picture of the routed layout
-picture: finish
-	PICTURE_DEF=$(BUILD)/recon.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD_RUN) flow/picture.tcl
+# README picture of the routed layout, from the DEF that the GDS is streamed from
+# Name the run in its title: make picture PICTURE_RUN='run 15'
+picture: gds
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/recon.def doc/layout.png "$(PICTURE_RUN)"
 
 # Full sign-off from a clean build, with the floorplan and scan check
 signoff:
