@@ -204,8 +204,10 @@ module recon_tb_axi (
       end
 
       // Take requests, with random gaps in the stall runs
+      // In the stall runs arready also waits for arvalid, as AXI4 lets a slave do.
+      // A master that held arvalid back until it saw arready would hang here.
       random_state = next_random(random_state);
-      axi_arready = !(stall && random_state[2:0] < 3'd3);
+      axi_arready = !(stall && (random_state[2:0] < 3'd3 || axi_arvalid !== 1'b1));
     end
   end
 
