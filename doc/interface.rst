@@ -204,6 +204,21 @@ and data returns in order. A response other than OKAY sets ``ERROR.axi``; the un
 uses the data as returned and goes on. ``axi_rready`` is high whenever the unit is not
 in reset and data can arrive.
 
+The unit raises ``axi_arvalid`` without waiting for ``axi_arready``: an empty request
+register loads the fetch's next request whatever ``axi_arready`` is. A slave may
+therefore hold ``axi_arready`` low until it sees ``axi_arvalid``, as the AMBA AXI
+protocol specification allows (section A3.3.1, dependencies between channel handshake
+signals). The bench's ``stalls`` run uses such a slave.
+
+The unit never lowers ``axi_rready`` to hold read data back, since the fetch has no
+reason to refuse a beat. Its aligner takes a beat in every cycle and writes the row
+into a window half that no other unit uses until the window is complete
+("Eidsvoll-RECON units", section Reference windows), and the fetch's write always
+takes the window macro's port. A window takes its place in the fetch's return queue
+before its first burst is issued. So the port's two-beat buffer never holds an AXI4
+beat, and ``axi_rready`` is low only from the start of a core reset until 3 cycles
+after it ends.
+
 Pixel link and tiles
 --------------------
 

@@ -158,6 +158,20 @@ Units
     the inter prediction as 4x4 blocks in the order Y0 to Y15, U0 to U3, V0 to V3, on
     ``pred_valid``/``pred_ready``/``pred[127:0]``. Does nothing for intra MBs.
 
+    Clock edges while the unit is idle change none of its outputs, so a clock gate
+    that stays open costs power and nothing else. Two groups of registers load at
+    such an edge. ``stall``, ``lane_stall``, ``complete``, ``pred_valid``, ``busy``,
+    ``grp_free``, ``moved`` and ``blocks_m1`` load at every edge, but while ``run``,
+    ``setup``, ``read_valid`` to ``out_valid``, ``complete`` and ``pred_valid`` are low
+    their next value equals their present one. The read-stage and filter-stage
+    registers and the six-tap filters' registers load at every edge with ``stall`` low,
+    which it always is while the unit is idle, and they do take new values. Each of
+    them is read only in a cycle whose valid flag shows that it was loaded for the
+    present MB: the read stage loads at the edge at which ``read_valid`` rises, and
+    every later stage loads from the stage before it. ``line``, ``collect``, ``pred``,
+    ``grp_id``, the pass registers and the chroma registers load only under their own
+    enables.
+
 ``recon_dq``
     On ``frame_load`` computes the six factors (Y1 DC, Y1 AC, Y2 DC, Y2 AC, UV DC,
     UV AC; 9 bits each) for each of the four segments from ``frame_t``, and holds them.
@@ -206,6 +220,33 @@ Units
 ``recon_ahb``
     AHB-Lite slave and register file in ``hclk``, with both halves of every crossing.
 
+``recon_port_rx``
+    Receiving port of the entropy link (``u_port_ent``, 128 bits) and of the AXI4 read
+    data (``u_port_r``, 259 bits: ``rdata``, ``rresp`` and ``rlast``). Registers the pins
+    and passes a beat straight on when the buffer is empty and the unit takes it.
+    Otherwise it stores the beat in one of two entries, written in turn by ``tail_q``
+    and read in turn by ``head_q``. Ready comes from a register, so a sender sees it a
+    cycle late, and it is high only while two more beats fit.
+
+    In ``u_port_r`` the buffer never holds a beat. ``recon_refetch`` drives ``r_ready``
+    low only in a pipeline reset, and its clock next runs, setting ``r_ready``, at its
+    next ``start``, before it issues a burst. Beats arrive only for bursts issued after
+    that, and a soft reset waits until every burst has returned and the request register
+    is empty. So ``push`` is never high in ``u_port_r``: neither entry is written,
+    ``head_q`` and ``tail_q`` stay 0 and ``axi_rready`` stays high outside a core reset
+    ("Eidsvoll-RECON interface", section AXI4 read port). A change to the entries,
+    ``head_q`` or ``tail_q`` of ``u_port_r`` alone, such as ``tail_q`` holding its value
+    where it should toggle, cannot be seen at the ports while the slave keeps to AXI4.
+    In ``u_port_ent`` both entries are used, since ``recon_ingress`` refuses beats while
+    it writes coefficients, 1 beat in 2 cycles.
+
+``recon_port_ar``
+    AXI4 read address register. Loads the fetch's next request when it is empty or when
+    ``axi_arready`` takes the request it holds, so ``axi_arvalid`` never waits for
+    ``axi_arready``. The request bank is clock-gated, so it loads only a valid request.
+
 ``recon_clkrst``
     Reset synchronisers, one clock gate per unit, and the scan-mode hold of the
-    synchronisers' outputs.
+    synchronisers' outputs. A gate lets a rising edge of ``clk`` through exactly when
+    its enable, the core reset or ``scan_en`` was high while ``clk`` was low before
+    that edge. With every unit idle, every gated clock stands still.
