@@ -768,6 +768,7 @@ module recon_tb;
   task automatic run_stream();
     int first_inter;
     int inter_mbs;
+    int rows;
     longint window;
     logic [31:0] data;
     logic [31:0] busy_cycles;
@@ -795,6 +796,15 @@ module recon_tb;
 
     // Check the registers
     check_clean_end(mbs, 1);
+
+    // Hold the fetch to the window rows: 47 for a whole-MB inter MB, 216 for SPLITMV
+    // A row is one burst, or two single-beat bursts of which the second starts a page.
+    rows = 0;
+    for (int m = 0; m < mbs; m++)
+      if (ent_mem[mb_beat[m]][110:109] != 0) rows = rows + ((ent_mem[mb_beat[m]][116:113] == 4'd9) ? 216 : 47);
+    $display("  %0d bursts, %0d single beats at a page start, for %0d window rows", axi_bursts, u_axi.page_singles, rows);
+    if (int'(axi_bursts) < rows || int'(axi_bursts) - u_axi.page_singles > rows)
+      fail($sformatf("%0d bursts for %0d window rows", axi_bursts, rows));
     reg_read(PERF_CYCLES, busy_cycles, waits);
     reg_read(STALL_ENT, data, waits);
     $display("  STALL_ENT = %0d", data);

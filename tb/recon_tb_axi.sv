@@ -63,6 +63,9 @@ module recon_tb_axi (
   logic         r_taken;
   logic         completing;
 
+  // Single-beat bursts that start a 4 KB page: the second halves of split rows are among them
+  int           page_singles;
+
   // Last sample of the request channel
   logic         ar_seen_valid;
   logic         ar_seen_ready;
@@ -132,6 +135,7 @@ module recon_tb_axi (
     ar_seen_ready = 0;
     ar_seen = '0;
     outstanding = 0;
+    page_singles = 0;
     bursts = 0;
     beats = 0;
     errors = 0;
@@ -261,6 +265,7 @@ module recon_tb_axi (
         queue_number[(head + count) % QUEUE] = bursts;
         count = count + 1;
         bursts = bursts + 1;
+        if (axi_arlen == 0 && axi_araddr[11:0] == 0) page_singles = page_singles + 1;
       end
 
     end
