@@ -1,8 +1,9 @@
 # Recon build
 include tools/tools.mk
 include checks/checks.mk
+include flow/census.mk
 
-BUILD     := build/recon
+BUILD     ?= build/recon
 STAMPS    := $(BUILD)/stamps
 STAGE     := flow/stage.sh
 FLOW_HOME ?= /opt/orfs/flow
@@ -17,7 +18,7 @@ SDC_FUNC  := flow/recon.func.sdc flow/recon.crossings.sdc
 SDC_SHIFT := flow/recon.shift.sdc flow/recon.crossings.sdc
 SETUP     := flow/setup.tcl flow/report.tcl $(SDC_FUNC)
 
-.PHONY: all synth floorplan scan pdn place cts route finish gds views equivalence early flow-check flow-check-bad test unit-tests picture signoff clean
+.PHONY: all synth floorplan scan pdn place cts route finish eco gds power-sources check-power-sources views equivalence early flow-check flow-check-bad test unit-tests picture signoff clean
 
 all: gds
 
@@ -43,24 +44,37 @@ place: pdn
 	@$(STAGE) place $(BUILD)/4_place.def "$(STAMPS)/pdn flow/place.tcl flow/scan_stitch.tcl $(SETUP)" $(PNR_RUN) flow/place.tcl
 
 cts: place
-	@$(STAGE) cts $(BUILD)/5_cts.odb "$(STAMPS)/place flow/cts.tcl $(SETUP)" $(PNR_RUN) flow/cts.tcl
+	@$(STAGE) cts $(BUILD)/5_cts.odb "$(STAMPS)/place flow/cts.tcl flow/scan_restitch.tcl $(SETUP)" $(PNR_RUN) flow/cts.tcl
 
 route: cts
 	@$(STAGE) route $(BUILD)/6_route.odb "$(STAMPS)/cts flow/route.tcl $(SETUP)" $(PNR_RUN) flow/route.tcl
 
 finish: route
-	@$(STAGE) finish $(BUILD)/recon.def "$(STAMPS)/route flow/finish.tcl $(SETUP)" $(PNR_RUN) flow/finish.tcl
+	@$(STAGE) finish $(BUILD)/7_final.odb "$(STAMPS)/route flow/finish.tcl $(SETUP)" $(PNR_RUN) flow/finish.tcl
+
+# Hold and setup repaired on extracted wires, routed incrementally
+eco: finish
+	@$(STAGE) eco $(BUILD)/recon.def "$(STAMPS)/finish flow/eco.tcl $(SETUP)" $(PNR_RUN) flow/eco.tcl
 
 # GDS by KLayout, with the platform's layer map
-gds: finish
-	@$(STAGE) gds $(BUILD)/recon.gds "$(STAMPS)/finish flow/stream.py" $(PYTHON_EXE) flow/stream.py $(BUILD)/recon.def $(BUILD)/recon.gds
+gds: eco
+	@$(STAGE) gds $(BUILD)/recon.gds "$(STAMPS)/eco flow/stream.py" $(PYTHON_EXE) flow/stream.py $(BUILD)/recon.def $(BUILD)/recon.gds
 
-# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
+# IR feed points from the grid: signoff/recon.power.toml is generated here
+power-sources: pdn
+	@$(STAGE) power_sources $(BUILD)/power_sources.toml "$(STAMPS)/pdn flow/power_sources.tcl" $(PNR_RUN) flow/power_sources.tcl
+	cp $(BUILD)/power_sources.toml signoff/recon.power.toml
+
+# The committed feed points must be the grid's
+check-power-sources: pdn
+	@$(STAGE) power_sources $(BUILD)/power_sources.toml "$(STAMPS)/pdn flow/power_sources.tcl" $(PNR_RUN) flow/power_sources.tcl
+	@cmp -s $(BUILD)/power_sources.toml signoff/recon.power.toml \
+	  && echo "check-power-sources: signoff/recon.power.toml matches the grid" \
+	  || { echo "check-power-sources: FAIL: signoff/recon.power.toml differs from the grid (make power-sources)"; exit 1; }
+
+# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, and their comparisons
 views: gds
-	@for corner in ss tt ff; do \
-	  VIEW_CORNER=$$corner $(STAGE) views_$$corner $(BUILD)/views/recon_$$corner.lib \
-	    "$(STAMPS)/gds flow/views.tcl $(SETUP) $(SDC_SHIFT)" $(PNR_RUN) flow/views.tcl || exit 1; \
-	done
+	@$(MAKE) --no-print-directory -f flow/views.mk views-build views-check BUILD=$(BUILD) THREADS=$(THREADS) PYTHON_EXE=$(PYTHON_EXE)
 
 # Equivalence of the placed netlist with the RTL
 equivalence: place

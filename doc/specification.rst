@@ -206,6 +206,24 @@ The outline is a 2.5 : 1 rectangle, wide in x, with data flowing west to east.
 Utilisation is (standard cells as placed with taps, without fill and decap, plus
 macros) over the core area, 52%. The macros take 24,104 um2.
 
+The outline was fixed at RTL freeze (commit 22e70d0) from run 14's routed layout,
+and the floorplan takes it as given; it no longer sizes the core from the netlist:
+
+1. Run 14's routed layout holds 40,594 um2 of standard cells, taps and macros. At
+   52% that asks for a core of 78,066 um2.
+2. A 2.16 um ring on each side and a 2.5 : 1 die give about 449.3 x 179.7 um
+   (80,765 um2). The limits bound the die to 80,800 um2 and its aspect (width over
+   height) to 2.475 to 2.525.
+3. The core's height is a multiple of 2.16 um (the least common multiple of the
+   0.27 um row and the 0.048 um M4 pitch), so macros on either edge keep their pins
+   on tracks: 81 x 2.16 = 174.96 um. The die is then 179.28 um high.
+4. 2.5 x 179.28 um is 448.2 um. The core's width is a multiple of the 0.432 um
+   M4 and M5 grid: 1,028 x 0.432 = 444.096 um, a die 448.416 um wide.
+5. Die 448.416 x 179.28 um: 80,392 um2 and 2.501 : 1. Core 444.096 x 174.96 um:
+   77,699 um2, in which run 14's 40,594 um2 would stand at 52.2%.
+
+The floorplan script stops if the die leaves the area or aspect bounds.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 75
@@ -225,7 +243,9 @@ macros) over the core area, 52%. The macros take 24,104 um2.
    * - north, right of centre
      - ``u_mbb_r`` between rec and lf
    * - north-east
-     - ``u_mbb_f``; egress and the pixel pins on the east edge below it
+     - ``u_mbb_f``; below it, a 30 um wide region on the east edge holds
+       ``recon_egress`` beside the pixel pins, so that ``u_mbb_f``'s read data and
+       the pixel link stay short
    * - north edge
      - AHB-Lite, scan, ``clk`` and ``rst_n`` pins
 

@@ -14,8 +14,6 @@ filler_placement $fill
 global_connect
 check_placement -verbose
 
-# Save the final database, DEF and netlist
+# Save the filled database for the ECO stage
 write_db $build/7_final.odb
-write_def $build/recon.def
-write_verilog $build/recon.final.v
 puts "finish: done"

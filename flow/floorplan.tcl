@@ -37,31 +37,33 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.1f um2, scan adds %.1f um2, macros %.1f um2" $cell_area $scan_extra $macro_area]
 
-# Size the core at 2.5 : 1 and 52% utilisation
-# Taps follow from the width (one every 25 um and one at each row end), so two
-# passes settle them. The smallest core holds the macro rows of the plan:
-# 154 um high (line store, band, window) and 385 um wide. Height and margin are
-# multiples of 2.16 um, the least common multiple of the 0.27 um row and the
-# 0.048 um M4 pitch, so macros on either edge keep their pins on tracks.
-set utilisation 0.52
-set aspect 2.5
-set row_h 0.27
-set tap_area [expr {0.108 * $row_h}]
-set grid 2.16
-set width 385.0
-for {set pass 0} {$pass < 2} {incr pass} {
-  set rows [expr {$width / $aspect / $row_h}]
-  set tap_total [expr {$rows * (ceil($width / 25.0) + 2) * $tap_area}]
-  set core_area [expr {($cell_area + $scan_extra + $tap_total + $macro_area) / $utilisation}]
-  set width [expr {sqrt($core_area * $aspect)}]
-}
-set height [expr {max(154.0, $width / $aspect)}]
-set height [expr {ceil($height / $grid) * $grid}]
-set width  [expr {ceil($height * $aspect / 0.432) * 0.432}]
-set margin $grid
+# Take the outline from the specification
+# The slot in the decoder row is fixed at RTL freeze: a die of at most
+# 80,800 um2 at 2.5 : 1 (2.475 to 2.525), with a 2.16 um ring. The core's
+# height is a multiple of 2.16 um, the least common multiple of the 0.27 um row
+# and the 0.048 um M4 pitch, so macros on either edge keep their pins on
+# tracks; its width is a multiple of the 0.432 um M4 and M5 grid. 81 steps of
+# 2.16 um give a core 174.96 um high; 2.5 times the die's 179.28 um is 448.2 um,
+# which the grid takes to a core 444.096 um wide.
+set margin 2.16
+set height [expr {81 * 2.16}]
+set width  [expr {1028 * 0.432}]
 set die_w [expr {$width + 2 * $margin}]
 set die_h [expr {$height + 2 * $margin}]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, taps %.1f um2 (est.)" $width $height $die_w $die_h $tap_total]
+set die_area [expr {$die_w * $die_h}]
+set aspect [expr {$die_w / $die_h}]
+if {$die_area > 80800.0 || $aspect < 2.475 || $aspect > 2.525} {
+  error [format "floorplan: die %.3f x %.3f um (%.0f um2, %.4f : 1) is off the outline" $die_w $die_h $die_area $aspect]
+}
+
+# Estimate utilisation from the netlist
+# Taps stand one every 25 um in each row and at each row end. The clock tree
+# and repair add about 1.5 points (run 14: 52.5% placed, 54.4% routed).
+set row_h 0.27
+set tap_total [expr {$height / $row_h * (ceil($width / 25.0) + 2) * 0.108 * $row_h}]
+set estimate [expr {100.0 * ($cell_area + $scan_extra + $tap_total + $macro_area) / ($width * $height)}]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um (%.1f um2, %.4f : 1), netlist utilisation %.1f%%" \
+  $width $height $die_w $die_h $die_area $aspect $estimate]
 
 # Build rows and tracks
 initialize_floorplan -site asap7sc7p5t \
@@ -131,7 +133,11 @@ set ls_end $x
 # Place the MB buffers: rec to lf over the third pair, filtered tiles north-east
 put_macro u_mbb_r [lindex $pair_x 2] [expr {$height - $rw_h}] MX
 put_macro u_mbb_f [expr {$width - $rw_w - 0.432}] [expr {$height - $rw_h}] MX
-puts [format "floorplan: line stores end at x %.2f um, %.2f um left for egress" $ls_end [expr {$width - $ls_end}]]
+# The outline's gain over run 14's core (12.1 um in x, 2.16 um in y) goes to
+# the east column, where the loop filter (27,000 cells) and the egress sit
+# between the filter line stores, u_mbb_f and the pixel pins, and to the band
+# between the macro rows: the macros keep their x from the west edge.
+puts [format "floorplan: line stores end at x %.2f um, %.2f um left for the loop filter and egress" $ls_end [expr {$width - $ls_end}]]
 
 # Cut rows around macros and drop rows in the pin channels
 # Channels carry the macro pins up to the logic on M5 and M7; rows there would

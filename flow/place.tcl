@@ -35,6 +35,30 @@ foreach inst [$block getInsts] {
 }
 puts "place: $gates clock gates fenced in [lmap v $fence { expr {$v / double($dbu)} }] um"
 
+# Keep the egress beside the pixel pins, under u_mbb_f
+# It reads u_mbb_f's 256-bit words and drives the 256-bit pixel link on the
+# east edge: a region 30 um wide along that edge, from the south edge to 2 um
+# below u_mbb_f, keeps both buses under 60 um. The region is inclusive: loop
+# filter cells may share it.
+set mbbf_box ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *u_mbb_f* [$inst getName]]} { set mbbf_box [$inst getBBox] }
+}
+if {$mbbf_box eq ""} { error "place: no u_mbb_f macro" }
+set egress_box [list [expr {[$core xMax] - 30 * $dbu}] [$core yMin] [$core xMax] [expr {[$mbbf_box yMin] - 2 * $dbu}]]
+set region [odb::dbRegion_create $block egress]
+odb::dbBox_create $region {*}$egress_box
+set group [odb::dbGroup_create $region egress]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_egress.* [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+if {$members == 0} { error "place: no u_egress cells to place" }
+puts "place: $members egress cells in [lmap v $egress_box { expr {$v / double($dbu)} }] um"
+
 # Place globally
 global_placement -timing_driven -routability_driven -density 0.50 -pad_left 1 -pad_right 1
 

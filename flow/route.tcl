@@ -24,10 +24,22 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Repair setup and hold on global routes
 repair_timing -setup -setup_margin 0
-# A 20 ps hold margin covers the step from routing estimates to extraction,
-# which took one port input 6.7 ps (run 6) and four SRAM data inputs 18.4 ps
-# (run 13) below the estimate.
-repair_timing -hold -hold_margin 20
+
+# Keep 20 ps of hold in hand at the SRAM data inputs alone
+# Extraction took four SRAM data inputs 18.4 ps below their global-route
+# estimate (run 13): their wires leave the line stores' pin channels on M5 and
+# M7. Raising the hold uncertainty at the macros' clock pins from the SDC's
+# 10 ps to 30 ps gives only those endpoints the margin; run 14 gave it to every
+# endpoint and paid 8,647 buffers at this step. The flow's session alone sees
+# this; sign-off reads the SDC. Other endpoints are repaired on extracted
+# parasitics in the ECO stage. A margin just under 0 (-1 fs) stops the repair
+# from padding endpoints that meet hold narrowly (run 15: part of 2,358
+# buffers at this step); the ECO stage pads them on extracted wires instead.
+set sram_clk_pins [get_pins -of_objects [get_cells -hier *u_macro] -filter "name==clk"]
+if {[llength $sram_clk_pins] != 18} { error "route: found [llength $sram_clk_pins] of 18 SRAM clock pins" }
+set_clock_uncertainty -hold 30 $sram_clk_pins
+repair_timing -hold -hold_margin -0.001
+set_clock_uncertainty -hold 10 $sram_clk_pins
 
 # Repair the slew that hold buffers on long wires left
 # Run 13 had three hold buffers' outputs at up to 0.409 ns at SS.

@@ -8,22 +8,24 @@ name=$1
 output=$2
 inputs=$3
 shift 3
-stamp=build/recon/stamps/$name
-mkdir -p build/recon/stamps build/recon/logs
+# The build folder is $BUILD (make exports it), build/recon by default.
+build=${BUILD:-build/recon}
+stamp=$build/stamps/$name
+mkdir -p $build/stamps $build/logs
 hash=$( { for file in $inputs; do sha256sum "$file"; done; echo "$*"; } | sha256sum | cut -c1-16)
 if [ -f "$output" ] && [ "$(cat "$stamp" 2>/dev/null)" = "$hash" ]; then
   echo "$name: up to date ($hash)"
   exit 0
 fi
-echo "$name: running, log build/recon/logs/$name.log"
+echo "$name: running, log $build/logs/$name.log"
 start=$(date +%s)
 rm -f "$stamp"
-if "$@" > "build/recon/logs/$name.log" 2>&1; then
+if "$@" > "$build/logs/$name.log" 2>&1; then
   echo "$hash" > "$stamp"
   echo "$name: done in $(( $(date +%s) - start )) s"
 else
   status=$?
-  tail -20 "build/recon/logs/$name.log"
-  echo "$name: FAILED (exit $status), log build/recon/logs/$name.log"
+  tail -20 "$build/logs/$name.log"
+  echo "$name: FAILED (exit $status), log $build/logs/$name.log"
   exit 1
 fi

@@ -1,5 +1,6 @@
 # Recon sign-off configuration: the implementation's part
-include = "signoff/recon.limits.toml"
+# The IR feed points follow the grid: flow/power_sources.tcl generates them
+include = ["signoff/recon.limits.toml", "signoff/recon.power.toml"]
 design = "design.json"
 
 [files]
@@ -112,28 +113,3 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
-
-# IR feed points: the chip grid's M8 straps run east-west, VDD every 21.6 um
-# from 5.4 um above the core's lower edge and VSS halfway between; each
-# feeds the block where it crosses an M7 strap of its net (flow/power_sources.tcl).
-[power]
-sources.VDD = [
-  ["M7", 3.864, 7.560], ["M7", 14.664, 7.560], ["M7", 25.464, 7.560], ["M7", 36.264, 7.560], ["M7", 47.064, 7.560], ["M7", 57.864, 7.560], ["M7", 68.664, 7.560], ["M7", 79.464, 7.560], ["M7", 90.264, 7.560], ["M7", 101.064, 7.560], ["M7", 111.864, 7.560], ["M7", 122.664, 7.560], ["M7", 133.464, 7.560], ["M7", 144.264, 7.560], ["M7", 155.064, 7.560], ["M7", 165.864, 7.560], ["M7", 176.664, 7.560], ["M7", 187.464, 7.560], ["M7", 198.264, 7.560], ["M7", 209.064, 7.560], ["M7", 219.864, 7.560], ["M7", 230.664, 7.560], ["M7", 241.464, 7.560], ["M7", 252.264, 7.560], ["M7", 263.064, 7.560], ["M7", 273.864, 7.560], ["M7", 284.664, 7.560], ["M7", 295.464, 7.560], ["M7", 306.264, 7.560], ["M7", 317.064, 7.560], ["M7", 327.864, 7.560], ["M7", 338.664, 7.560], ["M7", 349.464, 7.560], ["M7", 360.264, 7.560], ["M7", 371.064, 7.560], ["M7", 381.864, 7.560], ["M7", 392.664, 7.560], ["M7", 403.464, 7.560], ["M7", 414.264, 7.560], ["M7", 425.064, 7.560],
-  ["M7", 3.864, 29.160], ["M7", 14.664, 29.160], ["M7", 25.464, 29.160], ["M7", 36.264, 29.160], ["M7", 47.064, 29.160], ["M7", 57.864, 29.160], ["M7", 68.664, 29.160], ["M7", 79.464, 29.160], ["M7", 90.264, 29.160], ["M7", 101.064, 29.160], ["M7", 111.864, 29.160], ["M7", 122.664, 29.160], ["M7", 133.464, 29.160], ["M7", 144.264, 29.160], ["M7", 155.064, 29.160], ["M7", 165.864, 29.160], ["M7", 176.664, 29.160], ["M7", 187.464, 29.160], ["M7", 198.264, 29.160], ["M7", 209.064, 29.160], ["M7", 219.864, 29.160], ["M7", 230.664, 29.160], ["M7", 241.464, 29.160], ["M7", 252.264, 29.160], ["M7", 263.064, 29.160], ["M7", 273.864, 29.160], ["M7", 284.664, 29.160], ["M7", 295.464, 29.160], ["M7", 306.264, 29.160], ["M7", 317.064, 29.160], ["M7", 327.864, 29.160], ["M7", 338.664, 29.160], ["M7", 349.464, 29.160], ["M7", 360.264, 29.160], ["M7", 371.064, 29.160], ["M7", 381.864, 29.160], ["M7", 392.664, 29.160], ["M7", 403.464, 29.160], ["M7", 414.264, 29.160], ["M7", 425.064, 29.160],
-  ["M7", 3.864, 50.760], ["M7", 14.664, 50.760], ["M7", 25.464, 50.760], ["M7", 36.264, 50.760], ["M7", 47.064, 50.760], ["M7", 57.864, 50.760], ["M7", 68.664, 50.760], ["M7", 79.464, 50.760], ["M7", 90.264, 50.760], ["M7", 101.064, 50.760], ["M7", 111.864, 50.760], ["M7", 122.664, 50.760], ["M7", 133.464, 50.760], ["M7", 144.264, 50.760], ["M7", 155.064, 50.760], ["M7", 165.864, 50.760], ["M7", 176.664, 50.760], ["M7", 187.464, 50.760], ["M7", 198.264, 50.760], ["M7", 209.064, 50.760], ["M7", 219.864, 50.760], ["M7", 230.664, 50.760], ["M7", 241.464, 50.760], ["M7", 252.264, 50.760], ["M7", 263.064, 50.760], ["M7", 273.864, 50.760], ["M7", 284.664, 50.760], ["M7", 295.464, 50.760], ["M7", 306.264, 50.760], ["M7", 317.064, 50.760], ["M7", 327.864, 50.760], ["M7", 338.664, 50.760], ["M7", 349.464, 50.760], ["M7", 360.264, 50.760], ["M7", 371.064, 50.760], ["M7", 381.864, 50.760], ["M7", 392.664, 50.760], ["M7", 403.464, 50.760], ["M7", 414.264, 50.760], ["M7", 425.064, 50.760],
-  ["M7", 3.864, 72.360], ["M7", 14.664, 72.360], ["M7", 25.464, 72.360], ["M7", 36.264, 72.360], ["M7", 47.064, 72.360], ["M7", 57.864, 72.360], ["M7", 68.664, 72.360], ["M7", 79.464, 72.360], ["M7", 90.264, 72.360], ["M7", 101.064, 72.360], ["M7", 111.864, 72.360], ["M7", 122.664, 72.360], ["M7", 133.464, 72.360], ["M7", 144.264, 72.360], ["M7", 155.064, 72.360], ["M7", 165.864, 72.360], ["M7", 176.664, 72.360], ["M7", 187.464, 72.360], ["M7", 198.264, 72.360], ["M7", 209.064, 72.360], ["M7", 219.864, 72.360], ["M7", 230.664, 72.360], ["M7", 241.464, 72.360], ["M7", 252.264, 72.360], ["M7", 263.064, 72.360], ["M7", 273.864, 72.360], ["M7", 284.664, 72.360], ["M7", 295.464, 72.360], ["M7", 306.264, 72.360], ["M7", 317.064, 72.360], ["M7", 327.864, 72.360], ["M7", 338.664, 72.360], ["M7", 349.464, 72.360], ["M7", 360.264, 72.360], ["M7", 371.064, 72.360], ["M7", 381.864, 72.360], ["M7", 392.664, 72.360], ["M7", 403.464, 72.360], ["M7", 414.264, 72.360], ["M7", 425.064, 72.360],
-  ["M7", 3.864, 93.960], ["M7", 14.664, 93.960], ["M7", 25.464, 93.960], ["M7", 36.264, 93.960], ["M7", 47.064, 93.960], ["M7", 57.864, 93.960], ["M7", 68.664, 93.960], ["M7", 79.464, 93.960], ["M7", 90.264, 93.960], ["M7", 101.064, 93.960], ["M7", 111.864, 93.960], ["M7", 122.664, 93.960], ["M7", 133.464, 93.960], ["M7", 144.264, 93.960], ["M7", 155.064, 93.960], ["M7", 165.864, 93.960], ["M7", 176.664, 93.960], ["M7", 187.464, 93.960], ["M7", 198.264, 93.960], ["M7", 209.064, 93.960], ["M7", 219.864, 93.960], ["M7", 230.664, 93.960], ["M7", 241.464, 93.960], ["M7", 252.264, 93.960], ["M7", 263.064, 93.960], ["M7", 273.864, 93.960], ["M7", 284.664, 93.960], ["M7", 295.464, 93.960], ["M7", 306.264, 93.960], ["M7", 317.064, 93.960], ["M7", 327.864, 93.960], ["M7", 338.664, 93.960], ["M7", 349.464, 93.960], ["M7", 360.264, 93.960], ["M7", 371.064, 93.960], ["M7", 381.864, 93.960], ["M7", 392.664, 93.960], ["M7", 403.464, 93.960], ["M7", 414.264, 93.960], ["M7", 425.064, 93.960],
-  ["M7", 3.864, 115.560], ["M7", 14.664, 115.560], ["M7", 25.464, 115.560], ["M7", 36.264, 115.560], ["M7", 47.064, 115.560], ["M7", 57.864, 115.560], ["M7", 68.664, 115.560], ["M7", 79.464, 115.560], ["M7", 90.264, 115.560], ["M7", 101.064, 115.560], ["M7", 111.864, 115.560], ["M7", 122.664, 115.560], ["M7", 133.464, 115.560], ["M7", 144.264, 115.560], ["M7", 155.064, 115.560], ["M7", 165.864, 115.560], ["M7", 176.664, 115.560], ["M7", 187.464, 115.560], ["M7", 198.264, 115.560], ["M7", 209.064, 115.560], ["M7", 219.864, 115.560], ["M7", 230.664, 115.560], ["M7", 241.464, 115.560], ["M7", 252.264, 115.560], ["M7", 263.064, 115.560], ["M7", 273.864, 115.560], ["M7", 284.664, 115.560], ["M7", 295.464, 115.560], ["M7", 306.264, 115.560], ["M7", 317.064, 115.560], ["M7", 327.864, 115.560], ["M7", 338.664, 115.560], ["M7", 349.464, 115.560], ["M7", 360.264, 115.560], ["M7", 371.064, 115.560], ["M7", 381.864, 115.560], ["M7", 392.664, 115.560], ["M7", 403.464, 115.560], ["M7", 414.264, 115.560], ["M7", 425.064, 115.560],
-  ["M7", 3.864, 137.160], ["M7", 14.664, 137.160], ["M7", 25.464, 137.160], ["M7", 36.264, 137.160], ["M7", 47.064, 137.160], ["M7", 57.864, 137.160], ["M7", 68.664, 137.160], ["M7", 79.464, 137.160], ["M7", 90.264, 137.160], ["M7", 101.064, 137.160], ["M7", 111.864, 137.160], ["M7", 122.664, 137.160], ["M7", 133.464, 137.160], ["M7", 144.264, 137.160], ["M7", 155.064, 137.160], ["M7", 165.864, 137.160], ["M7", 176.664, 137.160], ["M7", 187.464, 137.160], ["M7", 198.264, 137.160], ["M7", 209.064, 137.160], ["M7", 219.864, 137.160], ["M7", 230.664, 137.160], ["M7", 241.464, 137.160], ["M7", 252.264, 137.160], ["M7", 263.064, 137.160], ["M7", 273.864, 137.160], ["M7", 284.664, 137.160], ["M7", 295.464, 137.160], ["M7", 306.264, 137.160], ["M7", 317.064, 137.160], ["M7", 327.864, 137.160], ["M7", 338.664, 137.160], ["M7", 349.464, 137.160], ["M7", 360.264, 137.160], ["M7", 371.064, 137.160], ["M7", 381.864, 137.160], ["M7", 392.664, 137.160], ["M7", 403.464, 137.160], ["M7", 414.264, 137.160], ["M7", 425.064, 137.160],
-  ["M7", 3.864, 158.760], ["M7", 14.664, 158.760], ["M7", 25.464, 158.760], ["M7", 36.264, 158.760], ["M7", 47.064, 158.760], ["M7", 57.864, 158.760], ["M7", 68.664, 158.760], ["M7", 79.464, 158.760], ["M7", 90.264, 158.760], ["M7", 101.064, 158.760], ["M7", 111.864, 158.760], ["M7", 122.664, 158.760], ["M7", 133.464, 158.760], ["M7", 144.264, 158.760], ["M7", 155.064, 158.760], ["M7", 165.864, 158.760], ["M7", 176.664, 158.760], ["M7", 187.464, 158.760], ["M7", 198.264, 158.760], ["M7", 209.064, 158.760], ["M7", 219.864, 158.760], ["M7", 230.664, 158.760], ["M7", 241.464, 158.760], ["M7", 252.264, 158.760], ["M7", 263.064, 158.760], ["M7", 273.864, 158.760], ["M7", 284.664, 158.760], ["M7", 295.464, 158.760], ["M7", 306.264, 158.760], ["M7", 317.064, 158.760], ["M7", 327.864, 158.760], ["M7", 338.664, 158.760], ["M7", 349.464, 158.760], ["M7", 360.264, 158.760], ["M7", 371.064, 158.760], ["M7", 381.864, 158.760], ["M7", 392.664, 158.760], ["M7", 403.464, 158.760], ["M7", 414.264, 158.760], ["M7", 425.064, 158.760]
-]
-sources.VSS = [
-  ["M7", 3.160, 18.360], ["M7", 13.960, 18.360], ["M7", 24.760, 18.360], ["M7", 35.560, 18.360], ["M7", 46.360, 18.360], ["M7", 57.160, 18.360], ["M7", 67.960, 18.360], ["M7", 78.760, 18.360], ["M7", 89.560, 18.360], ["M7", 100.360, 18.360], ["M7", 111.160, 18.360], ["M7", 121.960, 18.360], ["M7", 132.760, 18.360], ["M7", 143.560, 18.360], ["M7", 154.360, 18.360], ["M7", 165.160, 18.360], ["M7", 175.960, 18.360], ["M7", 186.760, 18.360], ["M7", 197.560, 18.360], ["M7", 208.360, 18.360], ["M7", 219.160, 18.360], ["M7", 229.960, 18.360], ["M7", 240.760, 18.360], ["M7", 251.560, 18.360], ["M7", 262.360, 18.360], ["M7", 273.160, 18.360], ["M7", 283.960, 18.360], ["M7", 294.760, 18.360], ["M7", 305.560, 18.360], ["M7", 316.360, 18.360], ["M7", 327.160, 18.360], ["M7", 337.960, 18.360], ["M7", 348.760, 18.360], ["M7", 359.560, 18.360], ["M7", 370.360, 18.360], ["M7", 381.160, 18.360], ["M7", 391.960, 18.360], ["M7", 402.760, 18.360], ["M7", 413.560, 18.360], ["M7", 424.360, 18.360],
-  ["M7", 3.160, 39.960], ["M7", 13.960, 39.960], ["M7", 24.760, 39.960], ["M7", 35.560, 39.960], ["M7", 46.360, 39.960], ["M7", 57.160, 39.960], ["M7", 67.960, 39.960], ["M7", 78.760, 39.960], ["M7", 89.560, 39.960], ["M7", 100.360, 39.960], ["M7", 111.160, 39.960], ["M7", 121.960, 39.960], ["M7", 132.760, 39.960], ["M7", 143.560, 39.960], ["M7", 154.360, 39.960], ["M7", 165.160, 39.960], ["M7", 175.960, 39.960], ["M7", 186.760, 39.960], ["M7", 197.560, 39.960], ["M7", 208.360, 39.960], ["M7", 219.160, 39.960], ["M7", 229.960, 39.960], ["M7", 240.760, 39.960], ["M7", 251.560, 39.960], ["M7", 262.360, 39.960], ["M7", 273.160, 39.960], ["M7", 283.960, 39.960], ["M7", 294.760, 39.960], ["M7", 305.560, 39.960], ["M7", 316.360, 39.960], ["M7", 327.160, 39.960], ["M7", 337.960, 39.960], ["M7", 348.760, 39.960], ["M7", 359.560, 39.960], ["M7", 370.360, 39.960], ["M7", 381.160, 39.960], ["M7", 391.960, 39.960], ["M7", 402.760, 39.960], ["M7", 413.560, 39.960], ["M7", 424.360, 39.960],
-  ["M7", 3.160, 61.560], ["M7", 13.960, 61.560], ["M7", 24.760, 61.560], ["M7", 35.560, 61.560], ["M7", 46.360, 61.560], ["M7", 57.160, 61.560], ["M7", 67.960, 61.560], ["M7", 78.760, 61.560], ["M7", 89.560, 61.560], ["M7", 100.360, 61.560], ["M7", 111.160, 61.560], ["M7", 121.960, 61.560], ["M7", 132.760, 61.560], ["M7", 143.560, 61.560], ["M7", 154.360, 61.560], ["M7", 165.160, 61.560], ["M7", 175.960, 61.560], ["M7", 186.760, 61.560], ["M7", 197.560, 61.560], ["M7", 208.360, 61.560], ["M7", 219.160, 61.560], ["M7", 229.960, 61.560], ["M7", 240.760, 61.560], ["M7", 251.560, 61.560], ["M7", 262.360, 61.560], ["M7", 273.160, 61.560], ["M7", 283.960, 61.560], ["M7", 294.760, 61.560], ["M7", 305.560, 61.560], ["M7", 316.360, 61.560], ["M7", 327.160, 61.560], ["M7", 337.960, 61.560], ["M7", 348.760, 61.560], ["M7", 359.560, 61.560], ["M7", 370.360, 61.560], ["M7", 381.160, 61.560], ["M7", 391.960, 61.560], ["M7", 402.760, 61.560], ["M7", 413.560, 61.560], ["M7", 424.360, 61.560],
-  ["M7", 3.160, 83.160], ["M7", 13.960, 83.160], ["M7", 24.760, 83.160], ["M7", 35.560, 83.160], ["M7", 46.360, 83.160], ["M7", 57.160, 83.160], ["M7", 67.960, 83.160], ["M7", 78.760, 83.160], ["M7", 89.560, 83.160], ["M7", 100.360, 83.160], ["M7", 111.160, 83.160], ["M7", 121.960, 83.160], ["M7", 132.760, 83.160], ["M7", 143.560, 83.160], ["M7", 154.360, 83.160], ["M7", 165.160, 83.160], ["M7", 175.960, 83.160], ["M7", 186.760, 83.160], ["M7", 197.560, 83.160], ["M7", 208.360, 83.160], ["M7", 219.160, 83.160], ["M7", 229.960, 83.160], ["M7", 240.760, 83.160], ["M7", 251.560, 83.160], ["M7", 262.360, 83.160], ["M7", 273.160, 83.160], ["M7", 283.960, 83.160], ["M7", 294.760, 83.160], ["M7", 305.560, 83.160], ["M7", 316.360, 83.160], ["M7", 327.160, 83.160], ["M7", 337.960, 83.160], ["M7", 348.760, 83.160], ["M7", 359.560, 83.160], ["M7", 370.360, 83.160], ["M7", 381.160, 83.160], ["M7", 391.960, 83.160], ["M7", 402.760, 83.160], ["M7", 413.560, 83.160], ["M7", 424.360, 83.160],
-  ["M7", 3.160, 104.760], ["M7", 13.960, 104.760], ["M7", 24.760, 104.760], ["M7", 35.560, 104.760], ["M7", 46.360, 104.760], ["M7", 57.160, 104.760], ["M7", 67.960, 104.760], ["M7", 78.760, 104.760], ["M7", 89.560, 104.760], ["M7", 100.360, 104.760], ["M7", 111.160, 104.760], ["M7", 121.960, 104.760], ["M7", 132.760, 104.760], ["M7", 143.560, 104.760], ["M7", 154.360, 104.760], ["M7", 165.160, 104.760], ["M7", 175.960, 104.760], ["M7", 186.760, 104.760], ["M7", 197.560, 104.760], ["M7", 208.360, 104.760], ["M7", 219.160, 104.760], ["M7", 229.960, 104.760], ["M7", 240.760, 104.760], ["M7", 251.560, 104.760], ["M7", 262.360, 104.760], ["M7", 273.160, 104.760], ["M7", 283.960, 104.760], ["M7", 294.760, 104.760], ["M7", 305.560, 104.760], ["M7", 316.360, 104.760], ["M7", 327.160, 104.760], ["M7", 337.960, 104.760], ["M7", 348.760, 104.760], ["M7", 359.560, 104.760], ["M7", 370.360, 104.760], ["M7", 381.160, 104.760], ["M7", 391.960, 104.760], ["M7", 402.760, 104.760], ["M7", 413.560, 104.760], ["M7", 424.360, 104.760],
-  ["M7", 3.160, 126.360], ["M7", 13.960, 126.360], ["M7", 24.760, 126.360], ["M7", 35.560, 126.360], ["M7", 46.360, 126.360], ["M7", 57.160, 126.360], ["M7", 67.960, 126.360], ["M7", 78.760, 126.360], ["M7", 89.560, 126.360], ["M7", 100.360, 126.360], ["M7", 111.160, 126.360], ["M7", 121.960, 126.360], ["M7", 132.760, 126.360], ["M7", 143.560, 126.360], ["M7", 154.360, 126.360], ["M7", 165.160, 126.360], ["M7", 175.960, 126.360], ["M7", 186.760, 126.360], ["M7", 197.560, 126.360], ["M7", 208.360, 126.360], ["M7", 219.160, 126.360], ["M7", 229.960, 126.360], ["M7", 240.760, 126.360], ["M7", 251.560, 126.360], ["M7", 262.360, 126.360], ["M7", 273.160, 126.360], ["M7", 283.960, 126.360], ["M7", 294.760, 126.360], ["M7", 305.560, 126.360], ["M7", 316.360, 126.360], ["M7", 327.160, 126.360], ["M7", 337.960, 126.360], ["M7", 348.760, 126.360], ["M7", 359.560, 126.360], ["M7", 370.360, 126.360], ["M7", 381.160, 126.360], ["M7", 391.960, 126.360], ["M7", 402.760, 126.360], ["M7", 413.560, 126.360], ["M7", 424.360, 126.360],
-  ["M7", 3.160, 147.960], ["M7", 13.960, 147.960], ["M7", 24.760, 147.960], ["M7", 35.560, 147.960], ["M7", 46.360, 147.960], ["M7", 57.160, 147.960], ["M7", 67.960, 147.960], ["M7", 78.760, 147.960], ["M7", 89.560, 147.960], ["M7", 100.360, 147.960], ["M7", 111.160, 147.960], ["M7", 121.960, 147.960], ["M7", 132.760, 147.960], ["M7", 143.560, 147.960], ["M7", 154.360, 147.960], ["M7", 165.160, 147.960], ["M7", 175.960, 147.960], ["M7", 186.760, 147.960], ["M7", 197.560, 147.960], ["M7", 208.360, 147.960], ["M7", 219.160, 147.960], ["M7", 229.960, 147.960], ["M7", 240.760, 147.960], ["M7", 251.560, 147.960], ["M7", 262.360, 147.960], ["M7", 273.160, 147.960], ["M7", 283.960, 147.960], ["M7", 294.760, 147.960], ["M7", 305.560, 147.960], ["M7", 316.360, 147.960], ["M7", 327.160, 147.960], ["M7", 337.960, 147.960], ["M7", 348.760, 147.960], ["M7", 359.560, 147.960], ["M7", 370.360, 147.960], ["M7", 381.160, 147.960], ["M7", 391.960, 147.960], ["M7", 402.760, 147.960], ["M7", 413.560, 147.960], ["M7", 424.360, 147.960],
-  ["M7", 3.160, 169.560], ["M7", 13.960, 169.560], ["M7", 24.760, 169.560], ["M7", 35.560, 169.560], ["M7", 46.360, 169.560], ["M7", 57.160, 169.560], ["M7", 67.960, 169.560], ["M7", 78.760, 169.560], ["M7", 89.560, 169.560], ["M7", 100.360, 169.560], ["M7", 111.160, 169.560], ["M7", 121.960, 169.560], ["M7", 132.760, 169.560], ["M7", 143.560, 169.560], ["M7", 154.360, 169.560], ["M7", 165.160, 169.560], ["M7", 175.960, 169.560], ["M7", 186.760, 169.560], ["M7", 197.560, 169.560], ["M7", 208.360, 169.560], ["M7", 219.160, 169.560], ["M7", 229.960, 169.560], ["M7", 240.760, 169.560], ["M7", 251.560, 169.560], ["M7", 262.360, 169.560], ["M7", 273.160, 169.560], ["M7", 283.960, 169.560], ["M7", 294.760, 169.560], ["M7", 305.560, 169.560], ["M7", 316.360, 169.560], ["M7", 327.160, 169.560], ["M7", 337.960, 169.560], ["M7", 348.760, 169.560], ["M7", 359.560, 169.560], ["M7", 370.360, 169.560], ["M7", 381.160, 169.560], ["M7", 391.960, 169.560], ["M7", 402.760, 169.560], ["M7", 413.560, 169.560], ["M7", 424.360, 169.560]
-]

@@ -1,0 +1,133 @@
+# Scan chains stitched again in the order of the clock tree's leaves
+# Sourced by cts.tcl after the tree is built, before hold repair. Placement
+# stitched each chain by location, before any leaf was known: in run 14, 68% of
+# the links joined flops on two leaves and carried 8,644 of the 8,957 shift
+# hold buffers (0.63 a link, against 0.06 within one leaf). Each chain keeps
+# its flops, its hclk head and its lockup latch; only the order changes.
+set block [ord::get_db_block]
+
+# Read the chains that placement stitched: chain index name clock
+set handle [open $build/scan_chains.txt]
+set members {}
+while {[gets $handle line] >= 0} {
+  lassign $line chain index name clock
+  if {$clock eq "lockup"} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "scan_restitch: no instance $name" }
+  dict lappend members $chain [list $inst $clock $index]
+}
+close $handle
+
+# Name the leaf that clocks a flop: the cell driving its CLK net
+proc leaf_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+  }
+  return [$net getName]
+}
+
+# Order one clock's flops leaf by leaf
+# Leaves follow the mean place of their flops in the old order, so the chain
+# still walks the die as placement laid it; flops within a leaf keep theirs.
+proc by_leaf {flops} {
+  set groups {}
+  foreach flop $flops { dict lappend groups [leaf_of [lindex $flop 0]] $flop }
+  set keyed {}
+  dict for {leaf group} $groups {
+    set sum 0
+    foreach flop $group { incr sum [lindex $flop 2] }
+    lappend keyed [list [expr {double($sum) / [llength $group]}] $group]
+  }
+  set order {}
+  foreach item [lsort -real -index 0 $keyed] { lappend order {*}[lindex $item 1] }
+  return $order
+}
+
+# Find the scan_out path's first sink: the port, or the input of its buffer
+proc tail_sink {chain} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set net [$bterm getNet]
+  set sink $bterm
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { error "scan_restitch: scan_out\[$chain\] has no driver" }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return $sink }
+    set sink [$inst findITerm A]
+    set net [$sink getNet]
+  }
+}
+
+# Stitch each chain again
+set links 0
+set crossings 0
+set report [open $build/scan_chains.txt w]
+dict for {chain flops} $members {
+  set old_first [lindex $flops 0 0]
+  set head_net [[$old_first findITerm SI] getNet]
+  set old_last [lindex $flops end 0]
+  set tail [tail_sink $chain]
+  set hclk_flops [lsearch -all -inline -index 1 $flops hclk]
+  set clk_flops  [lsearch -all -inline -index 1 $flops clk]
+  if {[llength $hclk_flops] + [llength $clk_flops] != [llength $flops]} { error "scan_restitch: chain $chain has flops of another clock" }
+  set order [concat [by_leaf $hclk_flops] [by_leaf $clk_flops]]
+
+  # Free every SI pin of the chain and the scan_out sink
+  foreach flop $order { [[lindex $flop 0] findITerm SI] disconnect }
+  $tail disconnect
+  set latch [$block findInst "scan_lockup_$chain"]
+
+  # Connect in the new order, the lockup latch between the clocks
+  set from $head_net
+  set previous ""
+  set index 0
+  foreach flop $order {
+    lassign $flop inst clock
+    if {$previous ne "" && [lindex $previous 1] eq "hclk" && $clock eq "clk"} {
+      if {$latch eq "NULL"} { error "scan_restitch: chain $chain passes from hclk to clk with no lockup latch" }
+      [$latch findITerm D] disconnect
+      [$latch findITerm D] connect $from
+      set from [[$latch findITerm Q] getNet]
+      puts $report "$chain $index [$latch getName] lockup"
+    }
+    [$inst findITerm SI] connect $from
+    if {$previous ne ""} {
+      incr links
+      if {[leaf_of [lindex $previous 0]] ne [leaf_of $inst]} { incr crossings }
+    }
+    puts $report "$chain $index [$inst getName] $clock"
+    set qn [$inst findITerm QN]
+    set from [$qn getNet]
+    if {$from eq "NULL"} {
+      set from [odb::dbNet_create $block "scan_restitch_${chain}_$index"]
+      $qn connect $from
+    }
+    set previous $flop
+    incr index
+  }
+  $tail connect $from
+}
+close $report
+
+# Remove buffers left driving nothing
+# Placement's repair may have buffered a QN net for its SI load alone.
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set out [$inst findITerm Y]
+    set net [$out getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr removed
+    set again 1
+  }
+}
+puts [format "scan_restitch: %d links, %d (%.1f%%) between two leaves; %d idle buffers removed" \
+  $links $crossings [expr {100.0 * $crossings / max(1, $links)}] $removed]
