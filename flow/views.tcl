@@ -1,30 +1,59 @@
-# Hand-off views for one corner
-# VIEW_CORNER is ss, tt or ff. One corner a session: with several loaded, the
-# fast view takes the slow clock-to-output.
-set corner $::env(VIEW_CORNER)
-set ::corners [list $corner [string toupper $corner]]
+# Timing model for one corner
+# VIEW_CORNER is ss, tt or ff; VIEW_DB is the routed database. One corner a
+# session: with several loaded, the fast view takes the slow clock-to-output.
+set ::corners [list $::env(VIEW_CORNER) [string toupper $::env(VIEW_CORNER)]]
 source flow/setup.tcl
-read_db $build/7_final.odb
-set ::clock_tree_built 1
-read_constraints $sdc_func
+set corner $::env(VIEW_CORNER)
+read_db $::env(VIEW_DB)
 set views $build/views
-file mkdir $views
+set check $build/views_check
+file mkdir $check
+read_spef -corner $corner $views/recon_$corner.spef
 
-# Leave the inputs' drive to the integrator
-# The SDC's driving cell would be counted into every arc of the model.
-set_drive 0 [all_inputs]
+# Read the written functional constraints without the ports' driving cells
+# write_timing_model counts the clock port's driving cell into every arc; the
+# chip's own drivers take their place.
+set ::driving_cells_left 0
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} { incr ::driving_cells_left }
+read_constraints $views/recon_func_$corner.sdc
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
+if {$::driving_cells_left == 0} { error "views: the constraints set no driving cell to leave out" }
+puts "views: left out $::driving_cells_left set_driving_cell commands"
 
-# Extract and write parasitics and the timing model
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/recon_$corner.spef
-write_timing_model $views/recon_$corner.lib
-puts "views: $views/recon_$corner.lib"
+# Write the model
+write_timing_model -library_name recon_$corner -cell_name recon $views/recon_$corner.lib
+puts "views: wrote $views/recon_$corner.lib"
 
-# Write the abstract, netlist and constraints once
-if {$corner eq "tt"} {
-  write_abstract_lef $views/recon.lef
-  write_verilog $views/recon.v
-  file copy -force flow/recon.func.sdc flow/recon.shift.sdc flow/recon.crossings.sdc $views
-  file copy -force $build/recon.gds $views/recon.gds
+# Report the compared ports' paths for flow/views_compare.py
+# The model's setup and hold arcs carry the SDC's derates, its clock-to-output
+# arcs none; those paths are reported with the derates unset and no load
+# beyond the port's own wire, the model's first load index.
+set inputs {ent_valid ent_data[0] axi_rvalid axi_rdata[0] pix_ready ahb_hsel ahb_hwdata[0]}
+set outputs {ent_ready axi_arvalid axi_araddr[5] pix_valid pix_data[0] ahb_hreadyout ahb_hrdata[0]}
+set report $check/ports_$corner.rpt
+file delete $report
+foreach port $inputs {
+  foreach edge {rise fall} {
+    foreach side {max min} {
+      set out [open $report a]
+      puts $out "## input $port $edge $side"
+      close $out
+      report_checks -${edge}_from [get_ports $port] -path_delay $side -format full -digits 4 >> $report
+    }
+  }
 }
-puts "views: done"
+unset_timing_derate
+set_load 0 [get_ports $outputs]
+foreach port $outputs {
+  foreach edge {rise fall} {
+    foreach side {max min} {
+      set out [open $report a]
+      puts $out "## output $port $edge $side"
+      close $out
+      report_checks -${edge}_to [get_ports $port] -path_delay $side -format full -digits 4 >> $report
+    }
+  }
+}
+puts "views: wrote $report"
