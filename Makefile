@@ -96,6 +96,10 @@ flow-check-bad: place
 	@grep -c "FAIL" $(BUILD)/logs/flow_check_bad.log | sed 's/^/flow-check-bad: faults found: /'
 	@grep -q "orientation R90" $(BUILD)/logs/flow_check_bad.log && grep -q "pin pix_last on the west edge" $(BUILD)/logs/flow_check_bad.log \
 	  && grep -q "chains hold" $(BUILD)/logs/flow_check_bad.log && echo "flow-check-bad: the check failed as it should"
+	$(PNR_RUN) tests/flow_check_bad_outline.tcl
+	@if FLOW_CHECK_DB=$(BUILD)/flow_check_bad_outline.odb $(PNR_RUN) tests/flow_check.tcl > $(BUILD)/logs/flow_check_bad_outline.log 2>&1; then \
+	  echo "flow-check-bad: the check passed a die off the outline"; exit 1; fi
+	@grep -q "FAIL die aspect" $(BUILD)/logs/flow_check_bad_outline.log && echo "flow-check-bad: the outline check failed as it should"
 
 # CI: every step of tests/ci.sh, with a pass and fail count
 test:

@@ -26,9 +26,12 @@ if {abs($utilisation - 52.0) > 2.0} {
   pass [format "utilisation %.2f%%" $utilisation]
 }
 
-# Check the outline: 2.5 : 1 within 1%
-set aspect [expr {[$core dx] / double([$core dy])}]
-if {abs($aspect - 2.5) > 0.025} { fail [format "core aspect %.3f, target 2.5" $aspect] } else { pass [format "core aspect %.3f" $aspect] }
+# Check the outline: the die at most 80,800 um2, 2.475 to 2.525 : 1
+set die [$block getDieArea]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+set aspect [expr {[$die dx] / double([$die dy])}]
+if {$die_area > 80800.0} { fail [format "die area %.0f um2, limit 80800" $die_area] } else { pass [format "die area %.0f um2" $die_area] }
+if {$aspect < 2.475 || $aspect > 2.525} { fail [format "die aspect %.4f, limit 2.475 to 2.525" $aspect] } else { pass [format "die aspect %.4f" $aspect] }
 
 # Check macros: 18, inside the core, apart, pin edges vertical
 # Pins lie on the west edge in R0 and MX, on the east edge in MY and R180. A
