@@ -195,7 +195,8 @@ Units
     are assertions named ``ls_read_latency`` (address register at edge n, intra input
     register at edge n+4 or earlier) and ``intra4_turnaround`` (a subblock's
     reconstructed pixels register at edge n, the next subblock's at edge n+3 or
-    earlier).
+    earlier). Synthesis drops both assertions, so a monitor measures the two latencies
+    at the SRAM pins (section Fixed latencies on the netlist).
 
 ``recon_lf``
     Filters the MB of ``slot`` and writes the finished tiles: tile A (x-1, y) when
@@ -250,3 +251,82 @@ Units
     synchronisers' outputs. A gate lets a rising edge of ``clk`` through exactly when
     its enable, the core reset or ``scan_en`` was high while ``clk`` was low before
     that edge. With every unit idle, every gated clock stands still.
+
+Fixed latencies on the netlist
+------------------------------
+
+The netlists carry neither ``ls_read_latency`` nor ``intra4_turnaround``, so a monitor
+measures both latencies at the pins of the SRAM macros. The macro models in
+``rtl/models`` are the same modules in the RTL and in both netlists. A probe bound into
+``fakeram_256x128`` and ``fakeram7_64x256`` samples ``ce_in``, ``we_in`` and ``addr_in``
+at each rising edge of the macro's ``clk``, as the model does, and finds ``u_ls_yi``,
+``u_ls_ci`` and ``u_mbb_r`` by their instance paths. The monitor also reads the MB
+headers on the entropy link and soft resets written to ``CTRL``, at the ports.
+Sign-off's design check refuses a ``bind`` in a bench file, so the probes are bound in
+a harness around the bench (``tests/latency``), not in the sign-off bench. You run
+every bench run with the monitor on the RTL and both netlists with ``make latency``.
+
+Line-store read
+    ``recon_rec`` launches the reads of an MB from registers at the edge n that
+    samples ``start``: ``u_ls_yi`` word ``mb_x`` (``yi_addr``) and ``u_ls_ci`` word
+    ``mb_x`` (``ci_read``), then ``u_ls_yi`` word ``mb_x + 1`` at edge n+1. For each
+    read the monitor counts:
+
+    1. From the edge before the first edge at which the macro samples the read
+       (``ce_in`` high, ``we_in`` low). An address register launches the read at
+       that edge.
+    2. To the first later edge at which the macro samples no access or another
+       address. ``rd_out`` holds the word until that edge. After it the model drives
+       another word or an unknown value.
+
+    ``rd_out`` is the predictor's input (``yi_rdata``, ``ci_rdata``), and the input
+    registers ``above``, ``above_right``, ``above_u`` and ``above_v`` load it with no
+    register between. They capture the word at the end edge or earlier, or the bench's
+    pixel check fails. The count is therefore an upper bound of the required latency.
+    A read sampled at one edge counts 2 cycles, and a read held for k edges counts
+    k + 1. A pipeline station between ``rd_out`` and the input registers would not
+    show at the pins. The RTL has none, and run 14's sign-off proves the netlists'
+    outputs equal to the RTL's (checks ``equiv`` and ``rtl``).
+
+Intra 4x4 turnaround
+    Block k's pixels register in ``recon`` at edge e(k). ``recon_rec`` writes luma word
+    2r of ``u_mbb_r``, the first word of subblock row r, in the cycle after block
+    4r+3 registers, so the macro samples the write at edge e(4r+3) + 1.
+
+    1. Between the writes of words 2r and 2r+2 (r = 0, 1, 2) lie the four turnarounds
+       from block 4r+3 to block 4r+7. The monitor takes their span S in cycles.
+    2. No turnaround is shorter than 3 cycles: a block issues only after the block
+       before has registered its pixels, and issue, prediction and pixel registers
+       take three edges. The longest of the four is therefore at most S - 9 cycles.
+    3. The monitor reports the largest S - 9 of a run and fails when it exceeds 3. It
+       also fails on a span under 12 cycles, which the loop cannot give.
+
+    The monitor pairs the MBs at ``u_mbb_r`` (word 0 opens one) in order with the MB
+    headers that the link took, and judges the B_PRED ones. Each pair is confirmed by
+    the word of ``u_ls_yi`` that the MB writes, which is its ``mb_x``. A soft reset
+    or a malformed beat ends the pairing until the next frame. The spans cover 12 of
+    the 15 turnarounds of a B_PRED MB; the three within subblock row 0 show at no pin.
+
+A run fails when the monitor measured no read although the link carried an MB below
+the top row, or no span although it carried a B_PRED MB. The figures below come from
+the four-state simulator, with the kit's cell models and the macro models, over the
+bench's twelve runs.
+
++-----------------------------------+----------+--------------+--------+-----------+----------------+
+| design, run 14                    | reads    | longest read | B_PRED | longest   | turnaround at  |
+|                                   |          | (cycles)     | MBs    | span      | most (cycles)  |
+|                                   |          |              |        | (cycles)  |                |
++===================================+==========+==============+========+===========+================+
+| RTL, commit 22e70d0               | 3,263    | 2            | 159    | 12        | 3              |
++-----------------------------------+----------+--------------+--------+-----------+----------------+
+| synthesized netlist               | 3,263    | 2            | 159    | 12        | 3              |
++-----------------------------------+----------+--------------+--------+-----------+----------------+
+| final netlist                     | 3,263    | 2            | 159    | 12        | 3              |
++-----------------------------------+----------+--------------+--------+-----------+----------------+
+
+The limits are 4 and 3 cycles. ``make latency-bad`` shows the monitor failing on a
+copy of ``recon_rec`` with one more cycle in the B_PRED loop (spans of 16 cycles,
+turnaround at most 7), on a copy that holds the ``u_ls_ci`` read for four more cycles
+(5 cycles), and on a harness without probes (nothing measured). The copies drop the
+RTL's assertions, as a netlist does. The run record "Fixed latencies on the netlist"
+in "Eidsvoll-RECON runs" has the runs.
