@@ -2,6 +2,8 @@
 include tools/tools.mk
 include checks/checks.mk
 include flow/census.mk
+include tests/mutants/mutants.mk
+include tests/latency/latency.mk
 
 BUILD     ?= build/recon
 STAMPS    := $(BUILD)/stamps
@@ -18,7 +20,7 @@ SDC_FUNC  := flow/recon.func.sdc flow/recon.crossings.sdc
 SDC_SHIFT := flow/recon.shift.sdc flow/recon.crossings.sdc
 SETUP     := flow/setup.tcl flow/report.tcl $(SDC_FUNC)
 
-.PHONY: all synth floorplan scan pdn place cts route finish eco gds power-sources check-power-sources views equivalence early flow-check flow-check-bad test unit-tests picture signoff clean
+.PHONY: all synth floorplan scan pdn place cts route finish eco gds power-sources check-power-sources views equivalence early flow-check flow-check-bad restitch-bad test unit-tests picture signoff clean
 
 all: gds
 
@@ -100,6 +102,17 @@ flow-check-bad: place
 	@if FLOW_CHECK_DB=$(BUILD)/flow_check_bad_outline.odb $(PNR_RUN) tests/flow_check.tcl > $(BUILD)/logs/flow_check_bad_outline.log 2>&1; then \
 	  echo "flow-check-bad: the check passed a die off the outline"; exit 1; fi
 	@grep -q "FAIL die aspect" $(BUILD)/logs/flow_check_bad_outline.log && echo "flow-check-bad: the outline check failed as it should"
+
+# The restitch's own check must stop a copy that moves functional loads
+restitch-bad: place
+	@mkdir -p $(BUILD)/restitch_bad
+	@sed 's/ || $$loads > 1} { return $$sink }/} { return $$sink }/' flow/scan_restitch.tcl > $(BUILD)/restitch_bad/scan_restitch.tcl
+	@! cmp -s flow/scan_restitch.tcl $(BUILD)/restitch_bad/scan_restitch.tcl || { echo "restitch-bad: the copy is not damaged"; exit 1; }
+	@cp $(BUILD)/scan_chains_place.txt $(BUILD)/restitch_bad/
+	@if BUILD=$(BUILD)/restitch_bad PLACE_DB=$(BUILD)/4_place.odb RESTITCH_COPY=$(BUILD)/restitch_bad/scan_restitch.tcl \
+	  $(PNR_RUN) tests/restitch_bad.tcl > $(BUILD)/logs/restitch_bad.log 2>&1; then \
+	  echo "restitch-bad: the damaged restitch went through"; exit 1; fi
+	@grep -m1 "also drives functional loads" $(BUILD)/logs/restitch_bad.log && echo "restitch-bad: the check stopped it as it should"
 
 # CI: every step of tests/ci.sh, with a pass and fail count
 test:

@@ -130,7 +130,13 @@ memory port.
 Fixed latencies
 ---------------
 
-Both are assertions in the RTL, and the bench's runs exercise them on RTL and netlists.
+Both are assertions in the RTL, which every bench run exercises on the RTL. The
+netlists carry no assertions: a latency monitor bound to the SRAM macro models
+measures both at the macros' pins on the RTL and on the synthesized and final
+netlists (``make latency``; "Eidsvoll-RECON units", section Fixed latencies on the
+netlist). The monitor runs in a harness around the bench, outside the sign-off
+bench runs, since sign-off's design check refuses a bench that reaches inside the
+design, and a ``bind`` counts as that.
 
 1. Line-store read, ``ls_read_latency``: the address register of ``u_ls_yi`` or
    ``u_ls_ci`` launches at edge n; the intra predictor's input register captures the

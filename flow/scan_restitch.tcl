@@ -6,8 +6,9 @@
 # its flops, its hclk head and its lockup latch; only the order changes.
 set block [ord::get_db_block]
 
-# Read the chains that placement stitched: chain index name clock
-set handle [open $build/scan_chains.txt]
+# Read the chains that placement stitched (scan_chains_place.txt): chain
+# index name clock. The new order goes to scan_chains.txt.
+set handle [open $build/scan_chains_place.txt]
 set members {}
 while {[gets $handle line] >= 0} {
   lassign $line chain index name clock
@@ -45,6 +46,10 @@ proc by_leaf {flops} {
 }
 
 # Find the scan_out path's first sink: the port, or the input of its buffer
+# The walk back passes a buffer or an inverter only while it feeds the path
+# alone: one that also drives functional loads must stay on the old flop
+# (run 16's first try moved two such buffers, and a shared inverter would
+# have been left driving nothing).
 proc tail_sink {chain} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm "scan_out\[$chain\]"]
@@ -52,16 +57,41 @@ proc tail_sink {chain} {
   set sink $bterm
   while 1 {
     set driver ""
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+    }
     if {$driver eq ""} { error "scan_restitch: scan_out\[$chain\] has no driver" }
     set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} { return $sink }
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || $loads > 1} { return $sink }
     set sink [$inst findITerm A]
     set net [$sink getNet]
   }
 }
 
+# Note the loads of every chain member's QN net other than SI pins
+# After the stitch they must be the same: only SI pins and the scan_out path
+# may change drivers.
+proc functional_loads {members} {
+  set loads {}
+  dict for {chain flops} $members {
+    foreach flop $flops {
+      set net [[[lindex $flop 0] findITerm QN] getNet]
+      if {$net eq "NULL"} continue
+      set names {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+        lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      dict set loads [[lindex $flop 0] getName] [lsort $names]
+    }
+  }
+  return $loads
+}
+set loads_before [functional_loads $members]
+
 # Stitch each chain again
+set tail_names {}
 set links 0
 set crossings 0
 set report [open $build/scan_chains.txt w]
@@ -70,6 +100,7 @@ dict for {chain flops} $members {
   set head_net [[$old_first findITerm SI] getNet]
   set old_last [lindex $flops end 0]
   set tail [tail_sink $chain]
+  if {[string match *dbITerm* $tail]} { lappend tail_names "[[$tail getInst] getName]/[[$tail getMTerm] getName]" }
   set hclk_flops [lsearch -all -inline -index 1 $flops hclk]
   set clk_flops  [lsearch -all -inline -index 1 $flops clk]
   if {[llength $hclk_flops] + [llength $clk_flops] != [llength $flops]} { error "scan_restitch: chain $chain has flops of another clock" }
@@ -112,14 +143,49 @@ dict for {chain flops} $members {
 }
 close $report
 
-# Remove buffers left driving nothing
+# Stop if a moved scan_out path also drives functional loads
+# From each moved sink to its scan_out port, every net must have one load.
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getNet] } }
+  return "NULL"
+}
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { lappend loads $iterm } }
+  return $loads
+}
+foreach name $tail_names {
+  set inst [$block findInst [lindex [split $name /] 0]]
+  while {$inst ne "NULL"} {
+    set net [output_of $inst]
+    set loads [loads_of $net]
+    if {[llength $loads] + [llength [$net getBTerms]] != 1} {
+      error "scan_restitch: the scan_out path through [$inst getName] also drives functional loads"
+    }
+    set inst [expr {[llength $loads] ? [[lindex $loads 0] getInst] : "NULL"}]
+  }
+}
+
+# Stop if any functional load changed its driver
+# The scan_out path's own sinks may move to the new last flop.
+set loads_after [functional_loads $members]
+dict for {name names} $loads_before {
+  set after [dict get $loads_after $name]
+  foreach load $names {
+    if {$load ni $after && $load ni $tail_names} {
+      error "scan_restitch: $load left the QN net of $name"
+    }
+  }
+}
+
+# Remove buffers and inverters left driving nothing
 # Placement's repair may have buffered a QN net for its SI load alone.
 set removed 0
 set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
     set out [$inst findITerm Y]
     set net [$out getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
@@ -129,5 +195,5 @@ while {$again} {
     set again 1
   }
 }
-puts [format "scan_restitch: %d links, %d (%.1f%%) between two leaves; %d idle buffers removed" \
+puts [format "scan_restitch: %d links, %d (%.1f%%) between two leaves; %d idle buffers or inverters removed" \
   $links $crossings [expr {100.0 * $crossings / max(1, $links)}] $removed]

@@ -54,7 +54,7 @@ proc output_net {iterm name} {
 # SDFH has only QN, so every chain inverts at each flop. A DLLx1 latch, open
 # while hclk is low, stands where a chain passes from hclk to clk flops.
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
-set report [open $build/scan_chains.txt w]
+set report [open $build/scan_chains_place.txt w]
 set lengths {}
 set latches 0
 dict for {chain members} $order {

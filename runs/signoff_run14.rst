@@ -23,7 +23,7 @@ static IR drop          1.31% (9.15 mV)
 power, workload         154.0 mW, of it 119.4 mW in the macros
 router and DRC markers  0 and 0
 gate-level runs         24 of 24 (synthesized and final netlists)
-mutants                 2 of 2 bars met; survivors 7, 17 and 95
+mutants                 2 of 2 bars met; survivors 7, 17, 95 and 103
 ======================  ===========================================
 
 The project's own checks on the same layout: SLVT 4.90%, 16 chains of 1,263
@@ -31,3 +31,7 @@ to 1,264 flops that all flush, no unknown control output after reset on the
 RTL and both netlists, idle power 4.35% of the workload's at TT, the bus plan
 as measured, clock groups reported. Utilisation misses its 52% by 2.4 points
 and stands in ``signoff/pending``.
+
+Correction: this record first named three survivors; the run's mutant
+report (``mutants/mutants.csv``) lists four, 7, 17, 95 and 103. The later
+record "Surviving mutants" gives each its test.
