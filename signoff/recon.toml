@@ -113,3 +113,16 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Committed hand-off views equal the ones that make views builds
+[[rebuilt]]
+committed = "views/recon.lef"
+built = "build/recon/views/recon.lef"
+
+[[rebuilt]]
+committed = "views/recon_*.lib"
+built = "build/recon/views/recon_*.lib"
+
+[[rebuilt]]
+committed = "views/recon_*_*.sdc"
+built = "build/recon/views/recon_*_*.sdc"
