@@ -6,6 +6,7 @@ CHECK_SPEF     ?=
 CHECK_THREADS  ?= 4
 BUS_PLAN       ?= checks/bus_plan.csv
 BUS_TABLE      ?= runs/bus_plan.csv
+BUS_REPORT     ?= build/checks/bus_plan.txt
 IDLE_WINDOWS   ?=
 FLOW_HOME      ?= /opt/orfs/flow
 OPENROAD       ?= openroad
@@ -83,10 +84,17 @@ check-idle_power-bad:
 
 # Bus plan; writes the table that the bus plan document quotes
 check-bus_plan:
-	@mkdir -p $(CHECKS_OUT)
-	CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_PLAN=$(BUS_PLAN) CHECK_OUT=$(BUS_TABLE) $(CHECK_TCL) checks/bus_plan.tcl
+	@mkdir -p $(CHECKS_OUT) $(dir $(BUS_TABLE)) $(dir $(BUS_REPORT))
+	CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_PLAN=$(BUS_PLAN) CHECK_OUT=$(BUS_TABLE) CHECK_REPORT=$(BUS_REPORT) $(CHECK_TCL) checks/bus_plan.tcl
+
+# Bus plan bad cases: a long bus missing from the plan, then the real layout
+# against a plan that names u_rec as an end of u_lf.mbbf_wdata, which only its
+# scan hops reach
 check-bus_plan-bad:
 	$(call check_bad,bus_plan,CHECK_DEF=$(CHECK_CASES)/bus_plan_bad.def CHECK_SDC=$(CHECK_CASES)/checks_bad.sdc CHECK_PLAN=$(CHECK_CASES)/bus_plan_bad.csv CHECK_OUT=$(CHECKS_OUT)/bad/bus_plan.csv CHECK_REPORT=$(CHECKS_OUT)/bad/bus_plan.txt $(CHECK_TCL) checks/bus_plan.tcl,is not in the plan)
+	sed 's/^\(u_lf\.mbbf_wdata,[^,]*,[^,]*,[^,]*\)/\1 u_rec/' $(BUS_PLAN) > $(CHECKS_OUT)/bad/bus_plan_scan.csv
+	grep -q '^u_lf\.mbbf_wdata,.* u_rec,' $(CHECKS_OUT)/bad/bus_plan_scan.csv
+	$(call check_bad,bus_plan_scan,CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_PLAN=$(CHECKS_OUT)/bad/bus_plan_scan.csv CHECK_OUT=$(CHECKS_OUT)/bad/bus_plan_scan_table.csv CHECK_REPORT=$(CHECKS_OUT)/bad/bus_plan_scan.txt $(CHECK_TCL) checks/bus_plan.tcl,u_lf.mbbf_wdata runs .*the plan .* u_rec$$)
 
 # Clock groups at SS and FF
 check-clock_groups:
