@@ -17,51 +17,96 @@ Ports
 | port                 | dir | width | clock | description                                  |
 +======================+=====+=======+=======+==============================================+
 | ``clk``              | in  | 1     |       | core clock, 1.000 ns                         |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``rst_n``            | in  | 1     |       | core reset, active low, asynchronous assert  |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``hclk``             | in  | 1     |       | AHB-Lite clock, 2.000 ns, asynchronous       |
-| ``hresetn``          | in  | 1     |       | AHB-Lite reset, active low                   |
++----------------------+-----+-------+-------+----------------------------------------------+
+| ``hresetn``          | in  | 1     |       | AHB-Lite reset, active low, asynchronous     |
+|                      |     |       |       | assert                                       |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``ent_valid``        | in  | 1     | clk   | entropy beat valid                           |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``ent_ready``        | out | 1     | clk   | entropy beat ready                           |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``ent_data``         | in  | 128   | clk   | entropy beat                                 |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``axi_arvalid``      | out | 1     | clk   | read address valid                           |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``axi_arready``      | in  | 1     | clk   | read address ready                           |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``axi_araddr``       | out | 40    | clk   | byte address, 32-byte aligned                |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``axi_arlen``        | out | 8     | clk   | beats minus one (0 or 1)                     |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``axi_arsize``       | out | 3     | clk   | always 5 (32 bytes)                          |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``axi_arburst``      | out | 2     | clk   | always 1 (INCR)                              |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``axi_arid``         | out | 4     | clk   | ``AXI_ATTR.arid``                            |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``axi_arcache``      | out | 4     | clk   | ``AXI_ATTR.arcache``                         |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``axi_arprot``       | out | 3     | clk   | ``AXI_ATTR.arprot``                          |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``axi_rvalid``       | in  | 1     | clk   | read data valid                              |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``axi_rready``       | out | 1     | clk   | read data ready                              |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``axi_rdata``        | in  | 256   | clk   | read data                                    |
-| ``axi_rresp``        | in  | 2     | clk   | read response                                |
-| ``axi_rlast``        | in  | 1     | clk   | last beat of a burst                         |
++----------------------+-----+-------+-------+----------------------------------------------+
+| ``axi_rresp``        | in  | 2     | clk   | read response; any value but 0 is an error   |
++----------------------+-----+-------+-------+----------------------------------------------+
+| ``axi_rlast``        | in  | 1     | clk   | last beat of a burst; ends the burst's count |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``axi_rid``          | in  | 4     | clk   | read ID (not checked)                        |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``pix_valid``        | out | 1     | clk   | pixel beat valid                             |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``pix_ready``        | in  | 1     | clk   | pixel beat ready                             |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``pix_data``         | out | 256   | clk   | pixel beat                                   |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``pix_last``         | out | 1     | clk   | last beat of a tile                          |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``ahb_hsel``         | in  | 1     | hclk  | slave select                                 |
-| ``ahb_haddr``        | in  | 12    | hclk  | byte address                                 |
-| ``ahb_htrans``       | in  | 2     | hclk  | transfer type                                |
++----------------------+-----+-------+-------+----------------------------------------------+
+| ``ahb_haddr``        | in  | 12    | hclk  | byte address (bits 1 and 0 ignored)          |
++----------------------+-----+-------+-------+----------------------------------------------+
+| ``ahb_htrans``       | in  | 2     | hclk  | transfer type (IDLE and BUSY ignored)        |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``ahb_hwrite``       | in  | 1     | hclk  | write                                        |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``ahb_hsize``        | in  | 3     | hclk  | size (every access is taken as a word)       |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``ahb_hburst``       | in  | 3     | hclk  | burst type (ignored)                         |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``ahb_hprot``        | in  | 4     | hclk  | protection (ignored)                         |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``ahb_hwdata``       | in  | 32    | hclk  | write data                                   |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``ahb_hready``       | in  | 1     | hclk  | previous transfer complete                   |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``ahb_hreadyout``    | out | 1     | hclk  | this slave ready                             |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``ahb_hrdata``       | out | 32    | hclk  | read data                                    |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``ahb_hresp``        | out | 1     | hclk  | always 0 (OKAY)                              |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``ahb_irq``          | out | 1     | hclk  | interrupt, active high, level                |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``scan_en``          | in  | 1     |       | scan shift enable                            |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``scan_mode``        | in  | 1     |       | scan test mode, static in test               |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``scan_in``          | in  | 16    |       | scan chain inputs                            |
++----------------------+-----+-------+-------+----------------------------------------------+
 | ``scan_out``         | out | 16    |       | scan chain outputs                           |
 +----------------------+-----+-------+-------+----------------------------------------------+
 
-In functional use ``scan_en`` and ``scan_mode`` are 0.
+In functional use ``scan_en`` and ``scan_mode`` are 0. In the RTL ``scan_in`` is
+unused and ``scan_out`` is 0. The layout flow replaces the flops with scan flops
+and stitches the chains ("Eidsvoll-RECON specification", section Scan).
 
 Valid/ready links
 -----------------
@@ -71,6 +116,26 @@ in which valid and ready are both high at a rising edge of ``clk``. A sender kee
 valid high and its data unchanged until the beat is taken. The unit drives
 ``ent_ready``, ``axi_rready``, ``axi_arvalid`` and ``pix_valid`` from registers. It
 takes ``pix_ready`` and ``axi_arready`` in the cycle that they apply to.
+
+``ent_ready`` and ``axi_rready`` come from a two-beat buffer behind each receiving
+port, so a sender sees a change of either one cycle after the unit decides it.
+``ent_ready`` is high only while the buffer has room for two more beats. It can
+therefore be high while the parser takes no beat, and a beat taken then waits in
+the buffer. These are the rates at the ports:
+
++--------------------+------------------------------------------------------------+
+| port               | rate                                                       |
++====================+============================================================+
+| entropy link       | one beat a cycle for frame messages and MB headers; one    |
+|                    | coefficient beat in 2 cycles; none while the unit waits    |
+|                    | for the next MB's start or for the drain at a frame end    |
++--------------------+------------------------------------------------------------+
+| AXI4 read address  | at most one request a cycle, 16 bursts outstanding         |
++--------------------+------------------------------------------------------------+
+| AXI4 read data     | one beat every cycle (``axi_rready`` stays high)           |
++--------------------+------------------------------------------------------------+
+| pixel link         | at most one beat in 3 cycles                               |
++--------------------+------------------------------------------------------------+
 
 Entropy link
 ------------
@@ -82,7 +147,9 @@ frame header after a soft reset. A message is a fixed sequence of beats.
 | type | message     | beats                                                      |
 +======+=============+============================================================+
 | 1    | frame       | 5 beats, index 0 to 4 in ``[123:120]``                     |
++------+-------------+------------------------------------------------------------+
 | 2    | MB header   | 2 beats (index 0, 1), or 6 beats (index 0 to 5) for SPLITMV|
++------+-------------+------------------------------------------------------------+
 | 3    | coefficients| 2 beats for each block whose ``nz_mask`` bit is set        |
 +------+-------------+------------------------------------------------------------+
 
@@ -100,22 +167,39 @@ Frame beat 0:
 | bits        | field                          | meaning                                   |
 +=============+================================+===========================================+
 | [119:117]   | ``stream_id``                  | stream 0 to 7, copied into tile headers   |
++-------------+--------------------------------+-------------------------------------------+
 | [116]       | ``key_frame``                  | 1 for a key frame                         |
++-------------+--------------------------------+-------------------------------------------+
 | [115]       | ``filter_type``                | 0 normal loop filter, 1 simple            |
++-------------+--------------------------------+-------------------------------------------+
 | [114:109]   | ``filter_level``               | frame loop-filter level, 0 to 63          |
++-------------+--------------------------------+-------------------------------------------+
 | [108:106]   | ``sharpness``                  | 0 to 7                                    |
++-------------+--------------------------------+-------------------------------------------+
 | [105]       | ``segmentation_enabled``       |                                           |
++-------------+--------------------------------+-------------------------------------------+
 | [104]       | ``segment_abs``                | 1 segment values absolute, 0 deltas       |
++-------------+--------------------------------+-------------------------------------------+
 | [103]       | ``mode_ref_lf_delta_enabled``  |                                           |
++-------------+--------------------------------+-------------------------------------------+
 | [102:95]    | ``mb_cols_minus1``             | frame width in MBs minus 1 (width <= 4096)|
++-------------+--------------------------------+-------------------------------------------+
 | [94:87]     | ``mb_rows_minus1``             | frame height in MBs minus 1               |
++-------------+--------------------------------+-------------------------------------------+
 | [86:74]     | ``y_stride``                   | luma stride in bytes, multiple of 32      |
++-------------+--------------------------------+-------------------------------------------+
 | [73:61]     | ``uv_stride``                  | chroma stride in bytes, multiple of 32    |
++-------------+--------------------------------+-------------------------------------------+
 | [60:54]     | ``base_q_index``               | 0 to 127                                  |
++-------------+--------------------------------+-------------------------------------------+
 | [53:49]     | ``y1dc_delta``                 | signed, -15 to 15                         |
++-------------+--------------------------------+-------------------------------------------+
 | [48:44]     | ``y2dc_delta``                 | signed                                    |
++-------------+--------------------------------+-------------------------------------------+
 | [43:39]     | ``y2ac_delta``                 | signed                                    |
++-------------+--------------------------------+-------------------------------------------+
 | [38:34]     | ``uvdc_delta``                 | signed                                    |
++-------------+--------------------------------+-------------------------------------------+
 | [33:29]     | ``uvac_delta``                 | signed                                    |
 +-------------+--------------------------------+-------------------------------------------+
 
@@ -125,9 +209,12 @@ Frame beat 1 (segment ``s`` and index ``i`` from 0 to 3):
 | bits                | field                 | meaning                                  |
 +=====================+=======================+==========================================+
 | [88+8s+7:88+8s]     | ``segment_q[s]``      | signed 8 bits, quantiser index or delta  |
++---------------------+-----------------------+------------------------------------------+
 | [60+7s+6:60+7s]     | ``segment_lf[s]``     | signed 7 bits, filter level or delta     |
++---------------------+-----------------------+------------------------------------------+
 | [32+7i+6:32+7i]     | ``ref_lf_delta[i]``   | signed 7 bits; i = intra, last, golden,  |
 |                     |                       | altref                                   |
++---------------------+-----------------------+------------------------------------------+
 | [4+7i+6:4+7i]       | ``mode_lf_delta[i]``  | signed 7 bits; i = B_PRED, ZEROMV,       |
 |                     |                       | other whole-MB MV modes, SPLITMV         |
 +---------------------+-----------------------+------------------------------------------+
@@ -142,13 +229,20 @@ MB header beat 0:
 | bits        | field          | meaning                                                   |
 +=============+================+===========================================================+
 | [119:118]   | ``segment_id`` | 0 to 3                                                    |
++-------------+----------------+-----------------------------------------------------------+
 | [117]       | ``skip``       | 1 when no block has coefficients; equals ``nz_mask == 0`` |
++-------------+----------------+-----------------------------------------------------------+
 | [116:113]   | ``ymode``      | 0 DC_PRED, 1 V_PRED, 2 H_PRED, 3 TM_PRED, 4 B_PRED,       |
 |             |                | 5 NEARESTMV, 6 NEARMV, 7 ZEROMV, 8 NEWMV, 9 SPLITMV       |
++-------------+----------------+-----------------------------------------------------------+
 | [112:111]   | ``uvmode``     | 0 DC_PRED, 1 V_PRED, 2 H_PRED, 3 TM_PRED (intra only)     |
++-------------+----------------+-----------------------------------------------------------+
 | [110:109]   | ``ref_frame``  | 0 intra, 1 last, 2 golden, 3 altref                       |
++-------------+----------------+-----------------------------------------------------------+
 | [108:84]    | ``nz_mask``    | bit b set when block b has coefficient beats              |
++-------------+----------------+-----------------------------------------------------------+
 | [83:70]     | ``mv_row``     | signed, quarter luma pixels (whole-MB inter modes)        |
++-------------+----------------+-----------------------------------------------------------+
 | [69:56]     | ``mv_col``     | signed, quarter luma pixels                               |
 +-------------+----------------+-----------------------------------------------------------+
 
@@ -172,12 +266,29 @@ Coefficient beat:
 | bits        | field                                                               |
 +=============+=====================================================================+
 | [123:119]   | block index, 0 to 24                                                |
++-------------+---------------------------------------------------------------------+
 | [118]       | half: 0 for positions 0 to 7, 1 for positions 8 to 15               |
++-------------+---------------------------------------------------------------------+
 | [14j+13:14j]| coefficient at raster position ``8*half + j`` of the 4x4 block,     |
 |             | signed 14 bits, before dequantisation (j = 0 to 7)                  |
 +-------------+---------------------------------------------------------------------+
 
 Position 0 is the DC coefficient. The entropy decoder undoes the zigzag order.
+
+The unit checks only the cases that the section Errors lists. It ignores the
+other fields as follows, and a bench must not expect an error for them:
+
+1. Unused and reserved bits are not read.
+2. ``uvmode`` of an inter MB, MB header beat 1 of an MB other than B_PRED, and the
+   motion vector of an intra MB are not used.
+3. A 4x4 mode code of 10 to 15 is not checked. The pixels of an MB that uses one
+   are not defined.
+4. The Y2 block's coefficient beats (block 24) of a B_PRED or SPLITMV MB are
+   taken and not used.
+5. ``key_frame`` selects the loop filter's HEV threshold and nothing else. An
+   inter MB in a key frame is predicted like any other.
+6. Bits 4 to 0 of ``y_stride``, ``uv_stride`` and the nine base addresses are
+   not used, so each is taken as a multiple of 32.
 
 Reference frames in memory
 --------------------------
@@ -186,8 +297,9 @@ Each plane is stored row by row, one byte a pixel: pixel ``(x, y)`` of a plane l
 ``base + y * stride + x``. A frame of ``W x H`` macroblocks has a luma plane of
 ``16W x 16H`` pixels and U and V planes of ``8W x 8H``. Reference pixels outside the
 plane take the value of the nearest pixel inside it, so any motion vector is legal.
-The unit reads only bytes of rows ``0`` to ``16H-1`` (``8H-1``) and columns below the
-32-byte word that holds the last pixel of a row.
+The unit reads only the 32-byte words that hold pixels of rows ``0`` to ``16H - 1``
+(chroma ``8H - 1``) and columns ``0`` to ``16W - 1`` (chroma ``8W - 1``). The last word
+of a row can therefore hold up to 16 bytes (chroma 24) beyond the row's last pixel.
 
 A frame message may be sent only when every write to its three reference frames is
 visible to reads on the AXI4 port. The frame writer's completion of the frame before
@@ -199,10 +311,18 @@ AXI4 read port
 
 The unit reads each window row as one INCR burst of one or two 32-byte beats. A burst
 never crosses a 4 KB boundary: a row whose two beats would straddle one is read as two
-single-beat bursts. At most 16 bursts are outstanding. All bursts carry the same ID,
-and data returns in order. A response other than OKAY sets ``ERROR.axi``; the unit
-uses the data as returned and goes on. ``axi_rready`` is high whenever the unit is not
-in reset and data can arrive.
+single-beat bursts. At most 16 bursts are outstanding, counted from the request to
+the beat with ``axi_rlast``. All bursts carry the same ID, and data must return in
+the order of the requests. The order in which the unit requests the rows of its
+windows is free, and a slave must not depend on it. A beat whose ``axi_rresp`` is not
+OKAY (0) sets ``ERROR.axi``. The unit uses the data as returned and goes on.
+
+``axi_arid``, ``axi_arprot`` and ``axi_arcache`` carry the values of ``AXI_ATTR`` that
+the core held when the request entered the address register. A request issued
+while a write of ``AXI_ATTR`` crosses into the core carries either the old or the
+new values. Write ``AXI_ATTR`` only while ``STATUS.busy`` is 0. A change of
+``arid`` with bursts outstanding would let the slave return data out of order,
+since the unit does not read ``axi_rid``, and the pixels would then not be defined.
 
 The unit raises ``axi_arvalid`` without waiting for ``axi_arready``: an empty request
 register loads the fetch's next request whatever ``axi_arready`` is. A slave may
@@ -216,8 +336,8 @@ into a window half that no other unit uses until the window is complete
 ("Eidsvoll-RECON units", section Reference windows), and the fetch's write always
 takes the window macro's port. A window takes its place in the fetch's return queue
 before its first burst is issued. So the port's two-beat buffer never holds an AXI4
-beat, and ``axi_rready`` is low only from the start of a core reset until 3 cycles
-after it ends.
+beat, and ``axi_rready`` is low only from the start of a core reset until the third
+rising edge of ``clk`` after ``rst_n`` rises.
 
 Pixel link and tiles
 --------------------
@@ -227,14 +347,18 @@ neighbours have been filtered. The unit therefore sends tiles. Tile ``(x, y)`` h
 the pixels of macroblock column ``x`` whose filtering is complete once macroblock
 ``(x + 1, y)`` has been filtered:
 
-+---------------+-------------------+---------------------------------+-------------------+
-| MB row ``y``  | luma rows         | chroma rows (U and V)           | beats with header |
-+===============+===================+=================================+===================+
-| 0 (H > 1)     | 0 to 11           | 0 to 3                          | 9                 |
-| 0 < y < H - 1 | 16y - 4 to 16y + 11 | 8y - 4 to 8y + 3              | 13                |
-| H - 1 (H > 1) | 16y - 4 to 16y + 15 | 8y - 4 to 8y + 7              | 17                |
-| 0 (H = 1)     | 0 to 15           | 0 to 7                          | 13                |
-+---------------+-------------------+---------------------------------+-------------------+
++---------------+---------------------+-------------------+-------------------+
+| MB row ``y``  | luma rows           | chroma rows (U    | beats with header |
+|               |                     | and V)            |                   |
++===============+=====================+===================+===================+
+| 0 (H > 1)     | 0 to 11             | 0 to 3            | 9                 |
++---------------+---------------------+-------------------+-------------------+
+| 0 < y < H - 1 | 16y - 4 to 16y + 11 | 8y - 4 to 8y + 3  | 13                |
++---------------+---------------------+-------------------+-------------------+
+| H - 1 (H > 1) | 16y - 4 to 16y + 15 | 8y - 4 to 8y + 7  | 17                |
++---------------+---------------------+-------------------+-------------------+
+| 0 (H = 1)     | 0 to 15             | 0 to 7            | 13                |
++---------------+---------------------+-------------------+-------------------+
 
 Luma columns are ``16x`` to ``16x + 15`` and chroma columns ``8x`` to ``8x + 7``. Tiles
 leave in raster order of ``(x, y)``. Tile ``(x, y)`` is sent after macroblock
@@ -249,89 +373,300 @@ pixel beat.
 | bits      | field             | meaning                                     |
 +===========+===================+=============================================+
 | [2:0]     | ``stream_id``     | from the frame message                      |
++-----------+-------------------+---------------------------------------------+
 | [15:8]    | ``mb_x``          | tile column                                 |
++-----------+-------------------+---------------------------------------------+
 | [23:16]   | ``mb_y``          | tile row                                    |
++-----------+-------------------+---------------------------------------------+
 | [24]      | ``first_row``     | ``y = 0``                                   |
++-----------+-------------------+---------------------------------------------+
 | [25]      | ``last_row``      | ``y = H - 1``                               |
++-----------+-------------------+---------------------------------------------+
 | [26]      | ``last_tile``     | last tile of the frame                      |
++-----------+-------------------+---------------------------------------------+
 | [39:32]   | ``luma_rows``     | 12, 16 or 20                                |
++-----------+-------------------+---------------------------------------------+
 | [47:40]   | ``chroma_rows``   | 4, 8 or 12                                  |
 +-----------+-------------------+---------------------------------------------+
+
+The other bits of the header beat are 0. A tile is never cut: once its header beat
+is on the link, every beat of the tile follows through ``pix_last``, whatever
+happens but a core reset.
+
+AHB-Lite transfers
+------------------
+
+The slave takes an address phase when ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` (NONSEQ or SEQ) are high at a rising edge of ``hclk``. IDLE and
+BUSY transfers are ignored. Every transfer is a single word access:
+``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot`` and ``ahb_haddr[1:0]`` are ignored, so a
+byte or halfword write writes all 32 bits of ``ahb_hwdata`` into the register's
+fields. A burst is taken as a sequence of such transfers. ``ahb_hresp`` is always
+OKAY.
+
++------------------------------------+----------------------------------------------+
+| transfer                           | data phase                                   |
++====================================+==============================================+
+| write                              | 1 wait state; the register takes the value   |
+|                                    | at the edge that completes the transfer      |
++------------------------------------+----------------------------------------------+
+| read of ``ID``, ``CTRL``,          | 1 wait state                                 |
+| ``IRQ_ENABLE``, ``IRQ_STATUS``,    |                                              |
+| ``AXI_ATTR`` or an unlisted offset |                                              |
++------------------------------------+----------------------------------------------+
+| read of a core-domain register     | wait states until the core's answer has      |
+| (``STATUS``, ``ERROR``,            | crossed into ``hclk``; their number depends  |
+| ``ERROR_POS``, the counters)       | on the phase of the two clocks and is not    |
+|                                    | fixed                                        |
++------------------------------------+----------------------------------------------+
+| read of a core-domain register     | 1 wait state                                 |
+| while ``STATUS.core_reset`` is 1   |                                              |
++------------------------------------+----------------------------------------------+
+
+A read in the transfer after a write returns the written value. ``ahb_hrdata``
+holds the data of the last read until the next read completes.
 
 Registers
 ---------
 
-The registers are 32 bits wide at word offsets of ``ahb_haddr``. Every access is taken
-as a word access. Reads of unlisted offsets return 0, and writes to them or to
-read-only fields are ignored. Every response is OKAY.
+The registers are 32 bits wide at word offsets of ``ahb_haddr``. Reads of unlisted
+offsets (0x34 to 0xFFC) return 0, and writes to them or to read-only fields are
+ignored. Bits that the table does not list read 0. Every RW field resets to 0.
 
 +--------+------------------+--------+-------------------------------------------------+
 | offset | name             | access | fields                                          |
 +========+==================+========+=================================================+
 | 0x00   | ``ID``           | RO     | 0x56503852                                      |
-| 0x04   | ``CTRL``         | RW     | [0] ``enable`` (reset 0); [1] ``soft_reset``:   |
-|        |                  |        | write 1 to start, reads 1 until it completes    |
++--------+------------------+--------+-------------------------------------------------+
+| 0x04   | ``CTRL``         | RW     | [0] ``enable``; [1] ``soft_reset``: write 1 to  |
+|        |                  |        | start, reads 1 until it completes               |
++--------+------------------+--------+-------------------------------------------------+
 | 0x08   | ``STATUS``       | RO     | [0] ``busy``; [1] ``soft_reset``; [2]           |
 |        |                  |        | ``core_reset``; [3] ``error``; [6:4]            |
 |        |                  |        | ``stream_id``; [7] ``frame_open``               |
++--------+------------------+--------+-------------------------------------------------+
 | 0x0C   | ``IRQ_ENABLE``   | RW     | [0] ``frame_done``; [1] ``error``               |
++--------+------------------+--------+-------------------------------------------------+
 | 0x10   | ``IRQ_STATUS``   | W1C    | [0] ``frame_done``; [1] ``error``               |
++--------+------------------+--------+-------------------------------------------------+
 | 0x14   | ``ERROR``        | RO     | [0] ``malformed``; [1] ``axi``                  |
++--------+------------------+--------+-------------------------------------------------+
 | 0x18   | ``ERROR_POS``    | RO     | [7:0] ``mb_x``; [15:8] ``mb_y``; [18:16]        |
 |        |                  |        | ``stream_id``; [31] ``valid``                   |
++--------+------------------+--------+-------------------------------------------------+
 | 0x1C   | ``AXI_ATTR``     | RW     | [3:0] ``arcache``; [6:4] ``arprot``; [11:8]     |
-|        |                  |        | ``arid`` (reset 0)                              |
-| 0x20   | ``PERF_CYCLES``  | RO     | core cycles with ``busy`` high                  |
-| 0x24   | ``PERF_MBS``     | RO     | macroblocks whose last tile was sent            |
-| 0x28   | ``STALL_ENT``    | RO     | cycles the pipeline waited for the entropy link |
-| 0x2C   | ``STALL_AXI``    | RO     | cycles the pipeline waited for AXI4 read data   |
-| 0x30   | ``STALL_PIX``    | RO     | cycles with ``pix_valid`` high and              |
-|        |                  |        | ``pix_ready`` low                               |
+|        |                  |        | ``arid``                                        |
++--------+------------------+--------+-------------------------------------------------+
+| 0x20   | ``PERF_CYCLES``  | RO     | see Counters                                    |
++--------+------------------+--------+-------------------------------------------------+
+| 0x24   | ``PERF_MBS``     | RO     | see Counters                                    |
++--------+------------------+--------+-------------------------------------------------+
+| 0x28   | ``STALL_ENT``    | RO     | see Counters                                    |
++--------+------------------+--------+-------------------------------------------------+
+| 0x2C   | ``STALL_AXI``    | RO     | see Counters                                    |
++--------+------------------+--------+-------------------------------------------------+
+| 0x30   | ``STALL_PIX``    | RO     | see Counters                                    |
 +--------+------------------+--------+-------------------------------------------------+
 
-``ahb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. ``frame_done`` is set
-when the last tile of a frame has been sent. ``error`` is set when an ``ERROR`` bit is
-set. When an event and a write of 1 to clear it meet in one cycle, the event wins.
+A write of ``CTRL`` sets ``enable`` and ``soft_reset`` together, so you write 0x3 to
+start a soft reset with the link enabled. A write of 0 to ``soft_reset`` has no
+effect. A write of 1 while ``CTRL.soft_reset`` reads 1 starts no second soft reset.
 
-Registers in the core domain (``STATUS``, ``ERROR``, ``ERROR_POS`` and the counters) are
-read through a request and acknowledge across the clock domains, so such a read takes
-wait states. While the core is in reset such a read returns 0 at once. ``ERROR``,
-``ERROR_POS`` and the counters are cleared by the core reset and by a soft reset; the
-counters wrap at 2^32. ``AXI_ATTR`` takes effect for requests issued after the write
-has crossed into the core, within 10 ``clk`` cycles plus 3 ``hclk`` cycles.
+``STATUS`` fields:
 
-``CTRL.enable`` at 0 stops the entropy link from taking beats (``ent_ready`` low); work
-already accepted completes. The enable reaches the core within 3 ``clk`` cycles.
++----------------+----------------------------------------------------------------+
+| field          | value                                                          |
++================+================================================================+
+| ``busy``       | 1 while a frame is open, a pipeline stage holds an MB or a     |
+|                | unit works; also from a malformed beat until a soft reset      |
++----------------+----------------------------------------------------------------+
+| ``soft_reset`` | the value of ``CTRL.soft_reset``                               |
++----------------+----------------------------------------------------------------+
+| ``core_reset`` | 1 from the start of a core reset until 8 ``clk`` cycles after  |
+|                | it ends, seen through a two-flop synchroniser in ``hclk``;     |
+|                | also 1 for up to 2 ``hclk`` cycles after the fabric's reset    |
++----------------+----------------------------------------------------------------+
+| ``error``      | ``ERROR.malformed`` or ``ERROR.axi``                           |
++----------------+----------------------------------------------------------------+
+| ``stream_id``  | ``stream_id`` of the last frame message whose beat 0 was       |
+|                | taken; 0 after a core or soft reset                            |
++----------------+----------------------------------------------------------------+
+| ``frame_open`` | 1 from the frame message until the frame's last MB has entered |
+|                | the pipeline                                                   |
++----------------+----------------------------------------------------------------+
+
+``CTRL.enable`` at 0 stops the entropy link from taking beats. ``ent_ready`` is low
+from the fourth rising edge of ``clk`` after the ``hclk`` edge that completes the
+write, at the latest, and beats offered before then can still be taken. Work already
+taken completes, and the MBs behind the one that waits for beats finish and send
+their tiles.
+
+``AXI_ATTR`` takes effect for requests issued after the write has crossed into the
+core, within 10 ``clk`` cycles plus 3 ``hclk`` cycles when no earlier value is still
+crossing. After two writes in quick succession the core can take the first value
+for a while, and it ends with the second. Bit 7 reads 0.
+
+Counters
+~~~~~~~~
+
+The counters are 32 bits wide and wrap at 2^32. A core reset and a soft reset clear
+them, ``hresetn`` does not. A read returns the value at the ``clk`` edge at which the
+core takes the read request.
+
++-------------------+------------------------------------------------------------+
+| counter           | adds one for each                                          |
++===================+============================================================+
+| ``PERF_CYCLES``   | ``clk`` cycle with ``STATUS.busy`` at 1                    |
++-------------------+------------------------------------------------------------+
+| ``PERF_MBS``      | tile whose last beat has been taken; every MB sends one    |
+|                   | tile, so this is the count of finished MBs                 |
++-------------------+------------------------------------------------------------+
+| ``STALL_ENT``     | ``clk`` cycle in which the parser waits for a beat inside  |
+|                   | a frame message, an MB header or its coefficients, and     |
+|                   | every other unit is idle                                   |
++-------------------+------------------------------------------------------------+
+| ``STALL_AXI``     | ``clk`` cycle in which the reference fetch is busy (it     |
+|                   | issues requests or waits for read data), and the parser,   |
+|                   | the transform, the reconstruction, the loop filter and the |
+|                   | egress are idle; the interpolator may be busy              |
++-------------------+------------------------------------------------------------+
+| ``STALL_PIX``     | ``clk`` cycle with ``pix_valid`` high and ``pix_ready`` low|
++-------------------+------------------------------------------------------------+
+
+``STALL_ENT`` and ``STALL_PIX`` count one cycle late. A cycle in which two or more
+units hold the pipeline counts in no stall counter, so the stall counters do not
+add up to the cycles that the pipeline waited.
+
+Interrupts
+~~~~~~~~~~
+
+``ahb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+
+1. ``IRQ_STATUS.frame_done`` is set when the last beat of a frame's last tile has
+   been taken, at most 2 ``clk`` cycles and 5 ``hclk`` cycles later.
+2. ``IRQ_STATUS.error`` is set when a bit of ``ERROR`` changes from 0 to 1: once
+   for the first malformed beat and once for the first AXI4 error response after
+   each core or soft reset.
+3. Events while ``STATUS.core_reset`` is 1 are not recorded.
+4. When an event and a write of 1 to clear its bit meet in one cycle, the event
+   wins. Two events of different kinds set both bits.
+5. A soft reset does not clear ``IRQ_STATUS``.
 
 Errors
 ------
 
-A malformed message sets ``ERROR.malformed`` and records the macroblock position of the
-first error in ``ERROR_POS``. These are malformed: a reserved type code; a beat whose
-type or index is not the next one expected; a frame message inside a frame; a
-coefficient beat for a block whose ``nz_mask`` bit is clear, or out of order; ``skip``
-not equal to ``nz_mask == 0``; ``ymode`` above 9; ``ymode`` and ``ref_frame`` that
-disagree. After a malformed beat the unit takes and discards every beat until a soft
-reset. Pixels sent after an error are not defined.
+A malformed message sets ``ERROR.malformed``. These are malformed:
+
+1. a reserved type code (0, 4 to 15) where a frame, MB header or coefficient beat is
+   expected;
+2. a beat whose type or index is not the next one expected, a frame message inside
+   a frame among them, and any beat but frame beat 0 after the last MB of a frame;
+3. a coefficient beat for a block whose ``nz_mask`` bit is clear, or out of order;
+4. ``skip`` not equal to ``nz_mask == 0``;
+5. ``ymode`` above 9;
+6. ``ymode`` and ``ref_frame`` that disagree.
+
+After a malformed beat the unit takes and discards every beat until a soft reset.
+Pixels sent after an error are not defined, but the pixel link keeps its rules.
+After a core or soft reset the unit takes and discards every beat up to beat 0 of a
+frame message, and these beats are not errors.
+
+A beat of AXI4 read data whose ``axi_rresp`` is not OKAY sets ``ERROR.axi``. The unit
+uses the data and goes on, so the frame completes.
+
+``ERROR_POS`` holds the first error of either kind after a core or soft reset, and
+``ERROR_POS.valid`` is 1 once it holds one. A later error changes only ``ERROR``.
+
++-----------------------------------+------------------------------+-----------------------+
+| first error                       | ``mb_x``, ``mb_y``           | ``stream_id``         |
++===================================+==============================+=======================+
+| malformed beat in an MB header or | the MB's position            | the frame's           |
+| its coefficients                  |                              |                       |
++-----------------------------------+------------------------------+-----------------------+
+| malformed beat in a frame message,| the position of the MB last  | that of the last      |
+| or where one is expected          | started, (0, 0) if none      | frame beat 0 taken    |
+|                                   | since the reset              |                       |
++-----------------------------------+------------------------------+-----------------------+
+| AXI4 error response               | the position of the MB that  | the frame's           |
+|                                   | last entered stage S0; for a |                       |
+|                                   | SPLITMV group this is the MB |                       |
+|                                   | after the SPLITMV MB, or the |                       |
+|                                   | SPLITMV MB itself when it is |                       |
+|                                   | the frame's last             |                       |
++-----------------------------------+------------------------------+-----------------------+
+| both kinds in one cycle           | as for the malformed beat    | as for the malformed  |
+|                                   |                              | beat                  |
++-----------------------------------+------------------------------+-----------------------+
 
 Resets
 ------
 
-``rst_n`` resets the whole core domain, with the unit's link partners. ``ent_ready``,
-``axi_arvalid``, ``axi_rready`` and ``pix_valid`` are low from the start of the reset
-until 3 ``clk`` cycles after ``rst_n`` rises, so no port takes a beat while the logic
-behind it is in reset. ``hresetn`` resets the ``hclk`` domain alone: the registers
-return to their reset values, so ``enable`` falls to 0 and the core finishes the work it
-has accepted and then waits. A transfer whose address phase falls in the first cycle
-after ``hresetn`` rises is held with ``ahb_hreadyout`` low until the internal reset has
-ended, and is then performed.
+Each reset can come alone and in mid-traffic. Both clocks must run during and
+after a reset, since every flop but the reset synchronisers takes its reset at a
+clock edge. ``hresetn`` must be low at one rising edge of ``hclk`` at least, since
+the AHB-Lite transfer state takes it at the pin.
 
-A soft reset (``CTRL.soft_reset``) stops new AXI4 requests, keeps ``axi_rready`` high
-until every outstanding burst has returned, lets the pixel link finish the tile that it
-has started, through ``pix_last``, and then resets the pipeline. From then on the entropy
-link takes and discards beats until beat 0 of a frame message. ``CTRL.soft_reset`` reads
-0 again when the pipeline reset is complete. Use a soft reset between streams after an
-error.
+``rst_n`` resets the whole core domain, with the unit's link partners:
+
+1. ``ent_ready``, ``axi_arvalid``, ``axi_rready`` and ``pix_valid`` fall when
+   ``rst_n`` falls, without a clock edge, so no port takes a beat while the logic
+   behind it is in reset. A tile or a burst cut by the reset is not finished.
+2. ``axi_rready`` rises at the third rising edge of ``clk`` after ``rst_n`` rises
+   (the fourth if ``rst_n`` rises close to an edge). ``ent_ready`` rises two edges
+   later at the earliest, and only with ``CTRL.enable`` at 1. A beat offered in the
+   first cycle after ``rst_n`` rises waits and is then taken.
+3. ``ERROR``, ``ERROR_POS``, the counters and ``STATUS.stream_id`` are cleared.
+   Reads of core-domain registers return 0 while ``STATUS.core_reset`` is 1, and
+   ``STATUS`` then returns its bits 1 and 2 alone. A read that is on its way when
+   the reset starts returns either the value before the reset or the value read
+   in reset.
+4. ``CTRL``, ``IRQ_ENABLE``, ``IRQ_STATUS`` and ``AXI_ATTR`` keep their values. The
+   register file sends ``AXI_ATTR`` to the core again once ``STATUS.core_reset``
+   has fallen, at most 13 ``clk`` cycles and 4 ``hclk`` cycles after ``rst_n``
+   rises. A request issued before then carries ``arcache``, ``arprot`` and ``arid``
+   at 0.
+5. A soft reset that is still in progress when the core reset starts, or that is
+   written during it, is carried out after the core reset.
+
+``hresetn`` resets the ``hclk`` domain alone:
+
+1. While ``hresetn`` is low, address phases are ignored, and ``ahb_hreadyout`` is
+   high from the first rising edge of ``hclk`` with ``hresetn`` low. A transfer
+   whose address phase falls in the first cycle after ``hresetn`` rises is held with
+   ``ahb_hreadyout`` low until the internal reset has ended, and is then performed.
+2. The registers return to their reset values. ``CTRL.enable`` falls to 0, so
+   ``ent_ready`` falls within 1 ``hclk`` cycle and 4 ``clk`` cycles after ``hresetn``
+   falls, and the core finishes the work it has taken and waits. ``AXI_ATTR`` at 0
+   is sent to the core, so later requests carry 0.
+3. The core keeps ``ERROR``, ``ERROR_POS``, the counters and its pipeline.
+4. ``IRQ_STATUS.frame_done`` is set at the sixth rising edge of ``hclk`` after
+   ``hresetn`` rises (the seventh if ``hresetn`` rises close to an edge) when the
+   core has completed an odd number of frames since its last core reset, without
+   a new event. ``IRQ_STATUS.error`` is set likewise when the core has recorded an
+   odd number of error events since then. To start from a clear state, write 0x3
+   to ``IRQ_STATUS`` no earlier than 7 ``hclk`` cycles after ``hresetn`` rises, and
+   before you set ``IRQ_ENABLE``.
+5. A soft reset written before ``hresetn`` falls either completes or does not
+   start. It is never carried out twice.
+
+A soft reset (``CTRL.soft_reset``) resets the pipeline and nothing else:
+
+1. Once the request has reached the core, it stops new AXI4 requests and keeps
+   ``axi_rready`` high until every outstanding burst has returned. A slave that
+   never returns a burst holds the soft reset.
+2. The egress finishes the tile that it is sending, through ``pix_last``, and
+   starts no other. Every other MB in the pipeline is dropped without its tile.
+3. It then resets the pipeline in one cycle. ``ERROR``, ``ERROR_POS``, the counters
+   and ``STATUS.stream_id`` are cleared. ``CTRL.enable``, ``AXI_ATTR`` and
+   ``IRQ_STATUS`` keep their values.
+4. Beats that the entropy link takes between the write and the pipeline reset are
+   discarded, a frame message among them. From the pipeline reset on, the link
+   takes and discards beats up to beat 0 of a frame message. Send the next frame's
+   beat 0 after ``CTRL.soft_reset`` reads 0.
+5. ``CTRL.soft_reset`` reads 0 again once the pipeline reset is complete and the
+   request and acknowledge have fallen.
+
+Use a soft reset between streams after an error.
 
 Throughput
 ----------
@@ -340,7 +675,8 @@ The unit takes one macroblock per 240 ``clk`` cycles or fewer on average over th
 workload of the bench's ``workload`` run, with 20 cycles of AXI4 read latency.
 Frames with many SPLITMV or B_PRED macroblocks are slower and are not held to this.
 At each frame boundary the pipeline drains before the next frame starts (about 600
-cycles).
+cycles, the plan's estimate). On the RTL of commit 22e70d0 the ``workload`` run takes
+148 cycles an MB, and 157 over its inter frames.
 
 Bench vectors
 -------------
@@ -352,10 +688,13 @@ hexadecimal text for ``$readmemh``:
 | file             | contents                                                          |
 +==================+===================================================================+
 | ``NAME.ent.hex`` | one entropy beat a line, 32 hex digits                            |
++------------------+-------------------------------------------------------------------+
 | ``NAME.mem.hex`` | the frame-buffer image, one 256-bit word a line, 64 hex digits,   |
 |                  | word ``i`` at byte address ``32i``                                |
++------------------+-------------------------------------------------------------------+
 | ``NAME.pix.hex`` | the expected pixel beats, one a line: 65 hex digits, the first    |
 |                  | digit ``pix_last``, then ``pix_data``                             |
++------------------+-------------------------------------------------------------------+
 | ``NAME.cnt.hex`` | three lines: the number of entropy beats, of memory words and of  |
 |                  | pixel beats, 8 hex digits each                                    |
 +------------------+-------------------------------------------------------------------+
