@@ -3,7 +3,10 @@ Eidsvoll-RECON integration notes
 
 You place ``recon`` as a hard block in its slot of the decoder row. This note
 says what the block needs from the chip and what it gives. The ports, link
-formats and registers are in "Eidsvoll-RECON interface".
+formats and registers are in "Eidsvoll-RECON interface". The closing layout is
+run 19: the RTL of commit 22e70d0 laid out on the fixed outline, with 103,407
+placed cells (taps apart), 51.3% utilisation and 5.78% SLVT cells. Figures of
+other runs name their run.
 
 Hand-off views
 --------------
@@ -11,12 +14,13 @@ Hand-off views
 ``make views`` builds the hand-off views of the routed block into
 ``build/recon/views/`` and compares them with the block's own timing and
 layout. It reads the routed database of the ECO stage
-(``build/recon/8_eco.odb``), the final DEF ``build/recon/recon.def`` and the
-GDS ``build/recon/recon.gds``, which both come from that database. The rules
-are in ``flow/views.mk``, and ``make -f flow/views.mk views-build views-check
-BUILD=FOLDER`` runs them on another build folder (``VIEW_DB`` names another
-database). The figures below come from run 14, whose final database is
-``7_final.odb``.
+(``build/recon/8_eco.odb``, written by ``flow/eco.tcl``), the final DEF
+``build/recon/recon.def`` and the GDS ``build/recon/recon.gds``, which both come
+from that database. The rules are in ``flow/views.mk``, and ``make -f
+flow/views.mk views-build views-check BUILD=FOLDER`` runs them on another build
+folder (``VIEW_DB`` names another database). The LEF, the Liberty models and the
+SDC files of run 19 are also committed in ``views/``, and sign-off holds them
+equal to the ones just built.
 
 .. list-table::
    :header-rows: 1
@@ -26,12 +30,15 @@ database). The figures below come from run 14, whose final database is
      - contents
      - made by
    * - ``recon.gds``
-     - the layout, streamed from the final DEF with the platform's layer map
+     - the layout, streamed from the final DEF with the platform's layer map.
+       The 18 SRAM cells (``fakeram_256x128``, ``fakeram7_64x256``,
+       ``fakeram7_128x64``) are empty, since the kit has no layout for them.
+       You merge the memories' own layout into these cells.
      - ``flow/stream.py``, copied
    * - ``recon.lef``
-     - the abstract: outline 436.320 x 177.120 um, 852 signal pins (720
-       rectangles on M4, 132 on M5), ``VDD`` and ``VSS`` on 80 M7 straps,
-       obstructions on M1 to M7 (run 14)
+     - the abstract: outline 448.416 x 179.280 um, 852 signal pins (720
+       rectangles on M4, 132 on M5), ``VDD`` on 41 and ``VSS`` on 42 M7 straps,
+       obstructions on M1 to M7 (run 19)
      - ``flow/views_abstract.tcl``
    * - ``recon.v``
      - the netlist of the routed database
@@ -41,7 +48,7 @@ database). The figures below come from run 14, whose final database is
      - ``flow/views_spef.tcl``
    * - ``recon_func_ss.sdc`` to ``recon_shift_ff.sdc``
      - the constraints of each mode at each corner, crossings included, read
-       without the sign-off helper
+       without the sign-off installation's procedures
      - ``flow/views_sdc.tcl``
    * - ``recon_ss.lib``, ``recon_tt.lib``, ``recon_ff.lib``
      - timing models of the functional mode, one session a corner
@@ -60,27 +67,32 @@ The parasitics are extracted from the DEF with the platform's rules
 sign-off extracts. The router's own extraction gave the mean ``clk`` latency at
 the reference register 9.5 ps less at SS on run 14, which would have moved
 every port delay of the written constraints by that much. The rules hold one
-process model, so the three files are one extraction. On run 14 they equal
+process model, so the three files are one extraction. On run 14 they equalled
 the parasitics of run 14's sign-off but for the date line.
+
+TODO(run 19): the SPEF comparison with run 19's sign-off parasitics (``make -f flow/views.mk views-check VIEW_SIGNOFF=FOLDER``).
 
 Constraints
 ~~~~~~~~~~~
 
 The mode's SDC counts the port delays from a reference register, the one
-nearest the mean clock arrival, through a helper of the sign-off
-installation. The helper chooses that register from the clock arrivals of the
-corner loaded, so the written constraints come one file a mode and corner.
-Read the file of the corner whose Liberty and SPEF you time with. Each file
-holds the propagated clocks, the port delays with ``-reference_pin``, the
-crossing exceptions, case analysis on ``scan_en`` and ``scan_mode``, the port
-drivers and loads, and the derates. It sources nothing, and its ``set_units
--time ps -capacitance fF`` line makes a reader in other units warn.
+nearest the mean clock arrival, through the sign-off installation's procedure
+``at_mean_arrival``. The procedure chooses that register from the clock
+arrivals of the corner loaded, so the written constraints come one file a mode
+and corner. Read the file of the corner whose Liberty and SPEF you time with.
+Each file holds the propagated clocks, the port delays with
+``-reference_pin``, the crossing exceptions, case analysis on ``scan_en`` and
+``scan_mode``, the port drivers and loads, and the derates. It sources nothing,
+and its ``set_units -time ps -capacitance fF`` line makes a reader in other
+units warn.
 
 The router's timer can choose another register than sign-off's among those
-near the mean. In the router's session the helper also counts the SRAMs' clock
-pins, so at FF on run 14 it chose the clock pin of ``u_cb1``, whose mean
+near the mean. In the router's session the procedure also counts the SRAMs'
+clock pins, so at FF on run 14 it chose the clock pin of ``u_cb1``, whose mean
 latency is 0.166 ps below that of sign-off's register (estimate, since the pin
 load comes from the SRAM's typical view).
+
+TODO(run 19): the reference registers of run 19 against those of its sign-off run (``VIEW_SIGNOFF=FOLDER``), largest difference in ps.
 
 The files time the block's own netlist with its SPEF. With the block placed as
 a hard macro, the Liberty model stands for it instead, and the chip's
@@ -90,9 +102,9 @@ Timing models
 ~~~~~~~~~~~~~
 
 Each model is written in a session with one corner loaded, from that corner's
-functional constraints without the port driving cells. With several corners
-loaded, the fast model would take the slow clock-to-output, and a driving cell
-on ``clk`` would count into every arc.
+functional constraints without the port driving cells and with no load on the
+outputs. With several corners loaded, the fast model would take the slow
+clock-to-output, and a driving cell on ``clk`` would count into every arc.
 
 1. The setup and hold arcs carry the SDC's derates (5% on cells and wires,
    10% on the SRAMs). The clock-to-output arcs carry none, so the chip's own
@@ -119,55 +131,55 @@ tolerance. A part that cannot be read fails too.
    * - view
      - compared with
      - tolerance
-     - run 14
+     - result
    * - each written SDC (6), read in a fresh session
      - the constraints that the mode's own SDC gives, read as sign-off reads
        it (8 clock, 1,694 port delay, 12 exception and 863 other commands)
      - equal
-     - equal in all 6
+     - run 19: equal in all 6
    * - each written SDC (6), read in a fresh session
      - the timing that the mode's own SDC gives (clocks, reference registers,
        the times at all 852 ports, and the worst setup and hold slack of
        87,174 endpoints in ``func`` and 87,166 in ``shift``)
      - 0.001 ps
-     - equal in all 6
+     - run 19: equal in all 6
    * - SPEF, each corner
      - the parasitics of a sign-off run (``VIEW_SIGNOFF=FOLDER``), line by line
      - equal but the date
-     - equal, 6,555,870 lines
+     - run 14: equal, 6,555,870 lines
    * - reference registers
      - the registers that the sign-off run chose, by their mean latency
        (``VIEW_SIGNOFF=FOLDER``)
      - 0.5 ps
-     - 0.166 ps at most (``clk`` at FF, estimate)
+     - run 14: 0.166 ps at most (``clk`` at FF, estimate)
    * - Liberty, each corner
      - ``report_checks`` on the routed database with the same SPEF: 7 inputs
        (setup and hold) and 7 outputs (late and early), rising and falling,
        56 arcs a corner
      - 0.5 ps or 0.3%
-     - 1.11 ps (0.17%) at SS, 0.74 ps at TT, 0.62 ps at FF, all on late
-       clock-to-output arcs; the others within 0.12 ps
+     - run 19: 1.33 ps (0.19%) at SS, 0.85 ps (0.18%) at TT, 0.58 ps (0.15%)
+       at FF, all on late clock-to-output arcs; the others within 0.11 ps
    * - LEF pins
-     - the layer and rectangles of all 854 pins (932 rectangles) against the
+     - the layer and rectangles of all 854 pins (935 rectangles) against the
        GDS pin shapes and labels
      - 0.001 um
-     - equal
+     - run 19: equal
    * - LEF outline
      - the GDS bounding box
      - 0.001 um
-     - 436.320 x 177.120 um in both
+     - run 19: 448.416 x 179.280 um in both
    * - netlist ports, Liberty pins
      - the LEF's 852 signal pins, and ``VDD`` and ``VSS``
      - names and directions
-     - equal
+     - run 19: equal
    * - database
-     - the GDS instances by cell (294,203 of 274 cells)
+     - the GDS instances by cell (292,974 of 279 cells)
      - equal
-     - equal
+     - run 19: equal
 
-The late clock-to-output arcs of the models lie 0.1 to 0.2% above
-``report_checks`` at every corner, and the early ones on it. No data path of
-the 56 compared arcs passes an SRAM.
+The late clock-to-output arcs of the models lie 0.09 to 0.19% above
+``report_checks`` at every corner on run 19, and the early ones on it. No data
+path of the 56 compared arcs passes an SRAM.
 
 ``make -f flow/views.mk views-bad`` shows that the comparison fails on bad
 views. On run 14, a LEF with ``ent_valid`` moved up by one track (0.048 um)
@@ -175,23 +187,94 @@ failed on that pin, and ``recon_func_tt.sdc`` without its first exception (the
 bound from ``clk`` to the fabric's synchronisers) failed on one missing
 exception and on 6 endpoint slacks.
 
-Pins and clocks
----------------
+Outline and pins
+----------------
 
-The entropy link and the AXI4 read port are on the west edge, the pixel link on
-the east edge, and AHB-Lite, scan, ``clk``, ``rst_n``, ``hclk`` and ``hresetn`` on
-the north edge. Every pin is on M4 or above and no signal uses M8 or M9.
+The die is 448.416 x 179.280 um (80,392 um2, 2.501 : 1), fixed at RTL freeze
+and built by ``flow/floorplan.tcl``. The core is 444.096 x 174.960 um inside a
+2.16 um ring. The origin of the LEF is the die's lower-left corner, and every
+coordinate below is in that frame. Every signal pin is on M4 (west and east
+edges) or M5 (north edge), at least two tracks from the next. No signal uses
+M8 or M9, which stay free for the chip grid over the block.
 
-The port budgets assume that the chip times each link from the mean clock
-arrival at the block's port registers: 400 ps for the entropy link, 550 ps for
-AXI4, 450 ps for the pixel link and 900 ps for AHB-Lite on ``hclk``.
-``pix_ready`` and ``axi_arready`` drive load enables inside the block in the
-cycle they arrive, so the chip must meet their input budgets exactly.
++---------------+------------------------------------------------+-----------------------------+
+| edge          | pins (run 19 LEF)                              | span                        |
++===============+================================================+=============================+
+| west, M4      | ``ent_*`` (130) and ``axi_*`` (331)            | y 51.0 to 128.3 um, between |
+|               |                                                | the luma and chroma windows |
++---------------+------------------------------------------------+-----------------------------+
+| east, M4      | ``pix_*`` (259)                                | y 103.5 to 128.3 um, below  |
+|               |                                                | ``u_mbb_f``                 |
++---------------+------------------------------------------------+-----------------------------+
+| north, M5     | ``ahb_*``, ``hclk``, ``hresetn`` (96)          | x 144.3 to 218.2 um         |
++---------------+------------------------------------------------+-----------------------------+
+| north, M5     | ``rst_n`` and ``clk``                          | x 221.24 and 221.34 um      |
++---------------+------------------------------------------------+-----------------------------+
+| north, M5     | ``scan_*`` (34)                                | x 230.3 to 304.2 um         |
++---------------+------------------------------------------------+-----------------------------+
+
+The floorplan allows each group a wider region: west y 51.0 to 128.3 um, east
+y 2.2 to 128.3 um, and on the north edge ``clk`` and ``rst_n`` within 3 um of
+the centre (x 224.2 um), AHB-Lite from 80 to 6 um west of it and scan from 6 to
+80 um east of it. A new pin placement stays inside these regions.
+
+Clocks
+------
+
++----------+---------------+----------------------------------------------------+
+| clock    | period        | use                                                |
++==========+===============+====================================================+
+| ``clk``  | 1.000 ns      | core; setup uncertainty 30 ps, hold 10 ps          |
++----------+---------------+----------------------------------------------------+
+| ``hclk`` | 2.000 ns      | AHB-Lite fabric; setup uncertainty 60 ps, hold     |
+|          |               | 10 ps                                              |
++----------+---------------+----------------------------------------------------+
+| both     | 10.000 ns     | scan shift, driven by the tester                   |
++----------+---------------+----------------------------------------------------+
 
 ``clk`` and ``hclk`` are asynchronous. The block synchronises every crossing
 itself, and its constraints bound each crossing path at 1.000 ns. Do not put
 the two clocks in asynchronous clock groups at the chip level, since that would
-remove those bounds.
+remove those bounds. ``clk`` enters at the north edge's centre, and the eight
+unit clock gates stand in a fenced cluster within 40 um west of its pin.
+
+TODO(run 19): the clk and hclk insertion delay from the pin to the register clock pins at SS, TT and FF, and the clock slew and skew of run 19's sign-off.
+
+Port budgets
+------------
+
+The block's port delays count from the mean clock arrival at its port
+registers, as the written constraints give them. Your side of each link must
+fit the budget below. The inputs are driven by a ``BUFx4_ASAP7_75t_R`` and the
+outputs load 5 fF in the block's own constraints. The Liberty models leave both
+out, so your chip's drivers and loads apply.
+
++-----------------------+-------------+--------------+--------------+-------------------+
+| ports                 | clock       | input delay  | output delay | edge              |
++=======================+=============+==============+==============+===================+
+| entropy link          | ``clk``     | 400 ps       | 400 ps       | west              |
++-----------------------+-------------+--------------+--------------+-------------------+
+| AXI4 read port        | ``clk``     | 550 ps       | 550 ps       | west              |
++-----------------------+-------------+--------------+--------------+-------------------+
+| pixel link            | ``clk``     | 450 ps       | 450 ps       | east              |
++-----------------------+-------------+--------------+--------------+-------------------+
+| AHB-Lite              | ``hclk``    | 900 ps       | 900 ps       | north             |
++-----------------------+-------------+--------------+--------------+-------------------+
+| ``scan_in``,          | ``clk``     | 500 ps       | 500 ps       | north             |
+| ``scan_out`` (func)   |             |              |              |                   |
++-----------------------+-------------+--------------+--------------+-------------------+
+| ``scan_in``,          | ``clk``     | 2,000 ps     | 2,000 ps     | north             |
+| ``scan_out`` (shift)  | (10 ns)     |              |              |                   |
++-----------------------+-------------+--------------+--------------+-------------------+
+| ``rst_n``,            | own clock   | 1.000 ns     |              | north             |
+| ``hresetn``           |             | bound, no    |              |                   |
+|                       |             | hold check   |              |                   |
++-----------------------+-------------+--------------+--------------+-------------------+
+
+``pix_ready`` and ``axi_arready`` drive load enables inside the block in the
+cycle they arrive, so the chip must meet their input budgets exactly. In shift
+mode the functional ports take 2,000 ps of the tester's 10 ns each way, so that
+every port stays constrained.
 
 Resets
 ------
@@ -199,17 +282,40 @@ Resets
 ``rst_n`` is the chip reset of the unit and of its link partners together: the
 entropy decoder, the frame-buffer cache and the frame writer must be reset with
 it. ``hresetn`` is the fabric's reset. Both may assert asynchronously and are
-synchronised inside the block.
+synchronised inside the block. Both clocks must run during and after a reset.
+"Eidsvoll-RECON interface", section Resets, says what each reset does alone.
 
 Power
 -----
 
-The block's supply pins are its M7 straps, VDD and VSS, 10.8 um apart per net.
-The chip grid feeds the block where its M8 straps cross them. The IR analysis
-of the block assumes M8 straps running east-west, VDD every 21.6 um from 5.4 um
-above the core's lower edge and VSS half-way between, with the macros' power
-of "Eidsvoll-RECON requirements", section 4. Your chip's drop adds to the
-block's own; the block's figure is in the README.
+The block's supply pins are its M7 straps, 0.544 um wide, running north to
+south over the core's height (y 2.151 to 177.129 um). Each net has one strap
+every 10.8 um: ``VDD`` 41 straps from x 3.864 to 435.864 um and ``VSS`` 42 from
+x 3.160 to 445.960 um (strap centres, run 19 LEF). Below them the grid has M5
+and M6 straps every 5.4 um and M1 and M2 rails (``flow/pdn.tcl``).
+
+The chip grid feeds the block where its M8 straps cross the block's M7 straps.
+The block's IR analysis assumes M8 straps running east to west: ``VDD`` every
+21.6 um from 5.4 um above the core's lower edge (y 7.56 to 158.76 um, 8
+straps) and ``VSS`` half-way between (y 18.36 to 169.56 um, 8 straps). That
+gives 328 ``VDD`` and 336 ``VSS`` feed points. ``flow/power_sources.tcl``
+generates them from the grid into ``signoff/recon.power.toml`` (``make
+power-sources``), and ``make check-power-sources`` fails if that file differs
+from the grid. If your M8 straps lie elsewhere, change the pitch and offsets in
+that script and run the block's IR analysis again.
+
+The IR analysis takes each 256x128 or 64x256 macro at 4 mW and each 128x64
+macro at 2 mW, 68 mW in all, as "Eidsvoll-RECON requirements", section 4,
+gives. The block's static drop is held to 3% per rail from the feed points. Your
+chip grid's drop up to the feed points adds to it, so if the chip holds the
+whole path to 3%, your grid may drop 3% less the block's figure. On run 14 the
+block's drop was 1.31% (9.15 mV at TT), and its standard cells and macros drew
+154.0 mW in the workload run, 119.4 mW of it in the macros (estimate, from the
+SRAMs' typical view).
+
+TODO(run 19): the static IR drop per rail of run 19 (sign-off ``ir``), in % and mV at TT.
+
+TODO(run 19): the workload power of run 19 (sign-off ``power``), in mW, with the macros' share (estimate).
 
 Frame-buffer visibility
 -----------------------
@@ -217,13 +323,29 @@ Frame-buffer visibility
 The unit does not track frame-buffer writes. The entropy decoder must hold the
 frame message of a frame until every write of that frame's three reference
 frames is visible to reads on the AXI4 port, as "Eidsvoll-RECON interface",
-section Reference frames in memory, requires.
+section Reference frames in memory, requires. The AXI4 slave must return data
+for every request that it takes, in order, or a soft reset waits for ever.
 
 Test
 ----
 
-Scan shift runs at 100 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1.
-The sixteen chains start at ``scan_in[15:0]`` and end at ``scan_out[15:0]``; each
-chain inverts an odd or even number of times, as the chain report in
-``build/checks/scan_chains.txt`` gives. In functional use tie ``scan_en`` and
-``scan_mode`` to 0.
+The block is constrained in two modes: functional, with ``scan_en`` and
+``scan_mode`` at 0, and scan shift, with both at 1 and ``clk`` and ``hclk`` at
+100 MHz from the tester. A capture cycle is timed in neither mode. In
+functional use tie ``scan_en`` and ``scan_mode`` to 0.
+
+1. Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``. On run 19 they hold
+   1,263 to 1,264 flops each (spread 0.08%), 20,214 in all, and every chain
+   flushes (the project's own checks ``scan_chains`` and ``scan_flush`` on the
+   routed DEF).
+2. The 98 ``hclk`` flops head chains 4 and 5, and a lockup latch (``DLLx1``)
+   stands where each of those chains passes to ``clk`` flops.
+3. Ten chains invert an odd number of times and six an even number. The check's
+   report ``build/checks/scan_chains.txt`` gives each chain's length, latches,
+   inversion and last flop, and ``build/recon/scan_chains.txt`` the order of
+   every chain.
+4. The four flops of the two reset synchronisers are on no chain, since ASAP7
+   has no scan flop with an asynchronous reset. ``scan_mode`` holds the
+   synchronised resets inactive and must be static in test.
+5. ``scan_en`` is the clock gates' test enable, so every gated clock runs in
+   shift.
