@@ -1,13 +1,14 @@
 Eidsvoll-RECON algorithms
 =========================
 
-Eidsvoll-RECON computes the pixels of VP8 exactly as RFC 6386 (the VP8 data format and
+Eidsvoll-RECON computes the pixels of VP8 as RFC 6386 (the VP8 data format and
 decoding guide) defines them. This document gives you each algorithm as the unit
 computes it, with the RFC section it comes from, every edge rule and every place where a
 value wraps or saturates. Where the RFC's narrative and its reference decoder (RFC 6386,
 section 20) differ, the RFC says that the reference decoder is right (RFC 6386, section 1),
-and so does this document. The Python model in ``model/`` implements every rule here, one
-module per algorithm, and writes the bench vectors.
+and so does this document, with one exception: the loop-filter level is clamped as
+libvpx clamps it (section Loop filter). The Python model in ``model/`` implements every
+rule here, one module per algorithm, and writes the bench vectors.
 
 Only version 0 of VP8 is covered: six-tap interpolation and the normal or simple loop
 filter chosen by ``filter_type``. The bilinear filters and full-pixel chroma of versions 1
@@ -438,6 +439,10 @@ Running the model
 
 You run the model's unit tests from the repository root with ``python3 -m unittest
 discover -s model/tests -t . -v``. Each test states the numbers it was worked from. You
-regenerate the bench vectors with ``python3 -m model.gen_vectors``; ``tb/vectors/README.rst``
-lists the runs. Each module's docstring gives its functions for unit tests, and
-``model/buses.py`` gives the memory words and buses of "Eidsvoll-RECON units".
+regenerate the bench vectors with ``python3 -m model.gen_vectors``, and the document
+"Bench vectors" lists the runs. Each module's docstring gives its functions for unit
+tests, and ``model/buses.py`` gives the memory words and buses of "Eidsvoll-RECON
+units".
+
+The model has not been compared with an independent VP8 decoder
+("Eidsvoll-RECON specification", section Known weaknesses).

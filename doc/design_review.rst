@@ -5,7 +5,8 @@ The plan was reviewed twice by reading, against the requirements. Each finding b
 gives the failing case, its severity, the fix in the plan or the design, and the test
 or run that covers it. The state is ``closed`` when that test has run and passed on the
 design as it stands, and ``open`` with its reason otherwise. The bench runs were made
-on the RTL in Verilator and in the four-state simulator.
+on the RTL of commit 22e70d0 in the two-state and the four-state simulators. Layout and
+gate-level figures name their run.
 
 First review
 ------------
@@ -92,6 +93,8 @@ First review
      - No context table; registers gated by their write enables.
      - Idle-to-workload power ratio at TT.
      - closed: 4.35% on run 14
+
+TODO(run 19): DR6 and DR12 on run 19: the gate-level runs of its sign-off (of 24) and its idle-to-workload power ratio at TT, in %.
 
 Second review
 -------------

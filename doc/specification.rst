@@ -22,6 +22,7 @@ Rates and clock
 | case                          | MBs a second                              | figure         |
 +===============================+===========================================+================+
 | eight 1080p60 streams         | 8 x (120 x 68 MBs) x 60                   | 3.917 M        |
++-------------------------------+-------------------------------------------+----------------+
 | one 3840x2160 stream at 120   | (240 x 135 MBs) x 120                     | 3.888 M        |
 +-------------------------------+-------------------------------------------+----------------+
 
@@ -33,7 +34,8 @@ Pipeline
 
 The unit holds one MB in each of four stages, S0 to S3, which advance together
 ("Eidsvoll-RECON units", section Stages). The time of one step is the time of the
-slowest stage plus 3 cycles for the advance.
+slowest stage plus 3 cycles for the advance. The cycle counts below are the plan's
+estimates. The bench measures the whole (section Workload).
 
 +-------+-----------------------------+-----------------------------------------------+
 | stage | work                        | cycles per MB (LANES = 4)                     |
@@ -41,11 +43,15 @@ slowest stage plus 3 cycles for the advance.
 | S0    | header parse, coefficient   | 2 cycles a coefficient beat, 100 at most;     |
 |       | writes, reference prefetch  | prefetch 47 bursts, 94 beats, about 120 at    |
 |       |                             | 20 cycles of AXI4 latency                     |
++-------+-----------------------------+-----------------------------------------------+
 | S1    | dequantise, transform,      | inter: 21 x 4 + 2 x 13 x 2 = 136 for the      |
 |       | predict, reconstruct        | interpolator plus its pipeline, about 150;    |
 |       |                             | 16x16 intra about 30; B_PRED 16 x 3 + 16      |
++-------+-----------------------------+-----------------------------------------------+
 | S2    | loop filter                 | about 80, 100 in the last column              |
-| S3    | tiles to the pixel link     | 13 beats, 26 in the last column               |
++-------+-----------------------------+-----------------------------------------------+
+| S3    | tiles to the pixel link     | 13 beats, 26 in the last column, at 3 cycles  |
+|       |                             | a beat                                        |
 +-------+-----------------------------+-----------------------------------------------+
 
 The slowest stage takes about 150 cycles against 240, which leaves about 90 cycles for
@@ -68,7 +74,9 @@ blocks carry coefficients. The normal loop filter runs with levels 10 to 50. AXI
 return after 20 cycles at one beat a cycle, and the pixel link never stalls. The run
 prints ``FIGURE mb_cycles``, the mean cycles per MB from the first entropy beat to the
 last pixel beat, and ``FIGURE mb_cycles_inter`` over the inter frames alone. Both must
-be 240 or fewer.
+be 240 or fewer. On the RTL of commit 22e70d0 they are 148 and 157, and the inter
+frames stay within 240 up to 60 cycles of AXI4 latency (run record "AXI4 read
+latency study").
 
 Memories
 --------
@@ -76,7 +84,8 @@ Memories
 All eighteen memories are single-port ASAP7 fakeram macros in wrappers, at the sizes
 the requirements give. The kit gives them a typical timing view only. Read data leaves
 218 ps after the clock, 240 ps with the 10% derate that sign-off applies to such views,
-and the budgets here use 240 ps.
+and the budgets here use 240 ps. Both figures are estimates, since no slow or fast view
+exists.
 
 Every memory has one port and at most one user in each stage, except ``u_mbb_r`` and
 ``u_mbb_f``, which two stages share with the writer first. The schedule per MB:
@@ -163,7 +172,10 @@ Clocks and resets
 ``clk`` enters at the north centre. One clock gate (``ICGx1_ASAP7_75t_R`` in
 ``recon_icg``) serves each unit: ingress, refetch, mc, dq, itx, intra with rec, lf and
 egress. The gates stand in a cluster within 40 um of the ``clk`` pin, so that with every
-unit idle only the short trunk, the gates and the always-on flops toggle. A gate's
+unit idle only the short trunk, the gates and the always-on flops toggle. Besides these
+eight, 21 gates serve single register banks that load only with their own enable: the
+pin and skid-buffer banks of both receiving ports, the AXI4 request bank, the stage
+descriptors, the five counters and eight register banks of ``recon_ahb``. A gate's
 enable is the unit's ``start | busy`` or the synchronised reset, so every gated flop
 sees its synchronous reset. On the ungated trunk are the gate enables, the port valid
 and ready flops, the synchronisers and ``recon_seq``. The port data registers load
@@ -171,8 +183,8 @@ only with their own valid. Each SRAM's ``ce`` is low while it is idle.
 
 ``rst_n`` and ``hresetn`` assert asynchronously and are synchronised by two flops in
 their own domain. Every other flop uses the synchronised reset synchronously, since
-ASAP7 has no scan flop with an asynchronous reset. The interface's section Resets says
-what each reset does alone.
+ASAP7 has no scan flop with an asynchronous reset. "Eidsvoll-RECON interface", section
+Resets, says what each reset does alone.
 
 Crossings
 ---------
@@ -197,12 +209,15 @@ Scan
 Every flop but the synchronisers' first stages and the two reset synchronisers becomes
 a scan flop (``SDFH``, QN only, so chains invert) after the floorplan. The four flops
 of the reset synchronisers have an asynchronous reset, and ASAP7 has no scan flop
-with one, so they stay off the chains; ``scan_mode`` holds their outputs inactive. Sixteen chains on ``scan_in[15:0]`` and
-``scan_out[15:0]`` are stitched by placement after the first global placement, with
-lengths within 5% of each other. ``hclk`` flops head their chains, and a lockup latch
-(``DLLx1``) stands where a chain passes from ``hclk`` to ``clk`` flops. No chain ends on
-a synchroniser's first stage. ``scan_en`` is the clock gates' test enable and gets a
-buffer tree. ``scan_mode`` holds the synchronised resets inactive and is static in test.
+with one, so they stay off the chains. ``scan_mode`` holds their outputs inactive.
+Sixteen chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` are stitched by placement after
+the first global placement, with lengths within 5% of each other. After the clock tree
+is built, each chain is ordered again leaf by leaf (``flow/scan_restitch.tcl``), so that
+few links join flops on two clock leaves. ``hclk`` flops head the chains that hold
+them, and a lockup latch (``DLLx1``) stands where a chain passes from ``hclk`` to ``clk``
+flops. No chain ends on a synchroniser's first stage. On run 19 the chains hold 1,263
+to 1,264 flops (spread 0.08%), and the 98 ``hclk`` flops head chains 4 and 5.
+``scan_en`` is the clock gates' test enable and gets a buffer tree. ``scan_mode`` holds the synchronised resets inactive and is static in test.
 In shift mode both clocks run at 100 MHz.
 
 Floorplan
@@ -258,7 +273,9 @@ The floorplan script stops if the die leaves the area or aspect bounds.
 Macro pins lie on one M4 edge and escape sideways. A channel shared by two facing
 macros passes all their pins on M5 and M7 (36 tracks per um): 534 line-store pins need
 15 um and 1,042 reference-window pins 28 um. The flow's floorplan script places every
-macro by query from these rules, and "Eidsvoll-RECON runs" records the measured outline.
+macro by query from these rules. The run record "Floorplan on the fixed outline (runs 15
+and 16)" compares the outline with run 14's. Run 19 places 103,407 cells (taps apart) on
+it at 51.3% utilisation.
 
 Power
 -----
@@ -266,8 +283,10 @@ Power
 The standard cells take their supply from M1 and M2 rails, tied by straps up to M7.
 The block's supply pins are its M7 straps. The chip grid on M8 and M9 feeds the block
 where its M8 straps cross the block's M7 straps, and IR analysis uses those crossings
-as its sources. For IR analysis each 256x128 or 64x256 macro takes 4 mW and each
-128x64 macro 2 mW. The static drop is at most 3% per rail.
+as its sources (``signoff/recon.power.toml``, generated from the grid). For IR analysis
+each 256x128 or 64x256 macro takes 4 mW and each 128x64 macro 2 mW. The static drop is
+at most 3% per rail. The chip's drop up to the crossings adds to it
+("Eidsvoll-RECON integration notes", section Power).
 
 Long buses
 ----------
@@ -279,9 +298,73 @@ stage slack after routing, measured from the routed database.
 Verification
 ------------
 
-The Python model in ``model/`` is bit-exact for every unit and writes the bench's
-vectors. The bench in ``tb/`` drives the entropy link, serves AXI4 from a frame-buffer
-image with 20 cycles of latency, and checks every pixel beat. Its twelve runs are
+The Python model in ``model/`` computes every unit's output bit for bit and writes the
+bench's vectors, and the bench holds the RTL to them. The bench in ``tb/`` drives the
+entropy link, serves AXI4 from a frame-buffer image with 20 cycles of latency, and
+checks every pixel beat. Its twelve runs are
 ``workload``, ``intra``, ``inter``, ``split``, ``filter``, ``stalls``, ``maxwidth``,
 ``streams``, ``errors``, ``ahb``, ``idle`` and ``reset``. "Eidsvoll-RECON design review"
 lists each review finding with the run that closes it.
+
+Known weaknesses
+----------------
+
+These weaknesses are known and open.
+
+1. The model has not been compared with an independent VP8 decoder. The model and
+   the RTL agree in every bench run, but both come from this project's reading of
+   RFC 6386, so a misreading that both share passes every test.
+2. The loop filter clamps the level after the segment step as well as at the end,
+   as libvpx does. A decoder that follows the RFC's reference code gives other
+   pixels where the segment step leaves 0 to 63 and the deltas are not zero
+   ("Eidsvoll-RECON algorithms", section Loop filter).
+3. A 4x4 mode code of 10 to 15 is not reported as malformed. The model rejects
+   such a code, and the unit's pixels for it are not defined.
+4. ``hresetn`` alone sets ``IRQ_STATUS.frame_done`` or ``IRQ_STATUS.error`` without an
+   event when the core has toggled that event an odd number of times since its
+   last core reset ("Eidsvoll-RECON interface", section Resets). The bench's
+   ``ahb`` run resets the fabric before any frame of the run has completed, so it
+   does not see this. A one-off simulation of ``recon_ahb`` alone showed the bit
+   set 6 ``hclk`` cycles after ``hresetn`` rose. It is not committed, and no bench
+   run covers the case.
+5. No bench run sets ``AXI_ATTR`` to a value other than 0 before a core reset, so
+   the attributes sent again after a core reset are not checked at the ports.
+6. The latency monitor that shows both fixed latencies on the netlists runs outside
+   the sign-off bench, since sign-off's design check refuses a bench that reaches
+   inside the design. It starts the netlists from unknown values only, while
+   sign-off's gate-level runs start from random values and all ones. It covers 12
+   of the 15 turnarounds of a B_PRED MB, and its simulations have no cell or wire
+   delays. Its figures are of run 14's netlists (run record "Fixed latencies on
+   the netlist").
+7. Mutants 7 and 95 survive sign-off's draw. The unit benches ``gate_check`` and
+   ``port_tb`` kill them, and sign-off counts neither. The argument that mutant 95
+   cannot be seen at the ports holds only for an AXI4 slave that returns data for
+   the requests it has taken, and no run tests a slave that breaks that rule (run
+   record "Surviving mutants of run 14").
+8. The block holds 103,407 placed cells on run 19, 2.07 times the estimate of
+   about 50,000. The loop filter alone takes about 27,000 cells (run 14).
+9. The SRAMs have a typical timing view only. Every path through an SRAM is an
+   estimate at SS and FF, and the 10% derate is the only margin for the missing
+   corners. The macros' share of the workload power rests on the same view.
+10. ``STALL_ENT`` and ``STALL_AXI`` count only the cycles in which one unit alone
+    holds the pipeline, so they understate the waiting when several units are
+    busy.
+11. The egress sends at most one pixel beat in 3 cycles. A 13-beat tile takes at
+    least 39 cycles on the link, and the two tiles of the last column at least 78.
+12. The equivalence proof takes the unknown values of three RTL array reads past
+    their end as don't care, so it says nothing about those values (run record
+    "Equivalence of the placed netlist").
+13. The unit does not read ``axi_rid``. It relies on the slave returning every
+    burst in order on one ID, and ``AXI_ATTR`` must not change while bursts are
+    outstanding.
+14. The block's constraints cover the functional mode and scan shift. A scan
+    capture cycle is timed in neither.
+15. The GDS holds the 18 SRAM cells empty, since the kit has no layout for them,
+    so DRC and LVS judge the block without the memories' layout.
+16. Frames with many SPLITMV or B_PRED MBs are not held to 240 cycles an MB, and no
+    run record gives their cycles an MB.
+17. The design review's two readings were of the plan before the fixed outline of
+    run 15, which changed the section Floorplan above. The outline has had no
+    review of its own.
+
+TODO(run 19): item 6 names run 14's netlists; name run 19's once ``make latency`` has run on them.

@@ -17,12 +17,15 @@ Stages
 +=======+===============================+==================================+===========================+
 | S0    | ``recon_ingress``,            | entropy link, AXI4               | ``u_cb0``/``u_cb1``,      |
 |       | ``recon_refetch`` (prefetch)  |                                  | ``u_rw_*`` (half ``slot``)|
++-------+-------------------------------+----------------------------------+---------------------------+
 | S1    | ``recon_itx`` + ``recon_dq``, | ``u_cb*``, ``u_rw_*``,           | ``u_mbb_r`` (half         |
 |       | ``recon_mc``,                 | ``u_ls_yi``, ``u_ls_ci``         | ``slot``), ``u_ls_yi``,   |
 |       | ``recon_intra``,              |                                  | ``u_ls_ci``               |
 |       | ``recon_rec``                 |                                  |                           |
++-------+-------------------------------+----------------------------------+---------------------------+
 | S2    | ``recon_lf``                  | ``u_mbb_r``, ``u_ls_yf*``,       | ``u_mbb_f`` (half         |
 |       |                               | ``u_ls_cf*``                     | ``slot``), filter stores  |
++-------+-------------------------------+----------------------------------+---------------------------+
 | S3    | ``recon_egress``              | ``u_mbb_f``                      | pixel link                |
 +-------+-------------------------------+----------------------------------+---------------------------+
 
@@ -43,7 +46,9 @@ Every unit that works on an MB has an input ``start`` and an output ``busy``.
    last output has been taken. ``busy`` comes from a register.
 3. The sequencer takes the unit as finished when ``start`` and ``busy`` are both low.
 4. Each unit runs on its own gated clock. Its enable is ``start | busy`` or the
-   synchronised reset, one cycle ahead of use. A unit must therefore need no clock edge
+   synchronised reset, one cycle ahead of use. The enable of ``recon_ingress`` also
+   holds while an entropy beat waits for it, and that of ``recon_dq`` uses
+   ``frame_load`` as its start. A unit must therefore need no clock edge
    while ``busy`` is low, and an output that another unit reads must hold its value
    while the unit is idle. A pulse output is never left high by an idle unit.
 
@@ -75,25 +80,36 @@ low, so a reader captures it in the cycle after its read. There is no write mask
 | instance           | words     | user                       | layout                        |
 +====================+===========+============================+===============================+
 | ``u_cb0``,         | 128 x 64  | ingress writes, itx reads  | block b in words 4b to 4b+3;  |
++--------------------+-----------+----------------------------+-------------------------------+
 | ``u_cb1``          |           |                            | word 4b+k holds raster        |
 |                    |           |                            | positions 4k to 4k+3, 16 bits |
 |                    |           |                            | each, sign-extended           |
++--------------------+-----------+----------------------------+-------------------------------+
 | ``u_rw_y0``,       | 64 x 256  | refetch writes, mc reads   | see Reference windows         |
++--------------------+-----------+----------------------------+-------------------------------+
 | ``u_rw_y1``        |           |                            |                               |
++--------------------+-----------+----------------------------+-------------------------------+
 | ``u_rw_c0``,       | 64 x 256  | refetch writes, mc reads   | see Reference windows         |
++--------------------+-----------+----------------------------+-------------------------------+
 | ``u_rw_c1``        |           |                            |                               |
++--------------------+-----------+----------------------------+-------------------------------+
 | ``u_ls_yi``        | 256 x 128 | rec                        | word x: luma row 15 of MB     |
 |                    |           |                            | column x, unfiltered          |
++--------------------+-----------+----------------------------+-------------------------------+
 | ``u_ls_ci``        | 256 x 128 | rec                        | word x: U row 7 in bytes 0-7, |
 |                    |           |                            | V row 7 in bytes 8-15         |
++--------------------+-----------+----------------------------+-------------------------------+
 | ``u_mbb_r``        | 64 x 256  | rec writes (priority),     | word 32*slot+w: w 0-7 luma    |
 |                    |           | lf reads                   | rows 2w, 2w+1; w 8, 9 U rows  |
 |                    |           |                            | 0-3, 4-7; w 10, 11 V likewise |
++--------------------+-----------+----------------------------+-------------------------------+
 | ``u_ls_yf0..3``    | 256 x 128 | lf                         | store k, word x: luma row     |
 |                    |           |                            | 12+k of MB column x, as the   |
 |                    |           |                            | filter left it                |
++--------------------+-----------+----------------------------+-------------------------------+
 | ``u_ls_cf0..3``    | 256 x 128 | lf                         | store k, word x: U row 4+k in |
 |                    |           |                            | bytes 0-7, V row 4+k in 8-15  |
++--------------------+-----------+----------------------------+-------------------------------+
 | ``u_mbb_f``        | 64 x 256  | lf writes (priority),      | tile A from word 32*slot,     |
 |                    |           | egress reads               | tile B from word 32*slot+16,  |
 |                    |           |                            | pixel beats in link order     |
@@ -114,7 +130,8 @@ Reference windows
 its word, with every reference coordinate clamped to the plane.
 
 Whole-MB motion, MB at (mx, my) with luma vector (row, col) in quarter pixels, and the
-chroma vector (crow, ccol) in eighth chroma pixels that ``doc/algorithms.rst`` derives:
+chroma vector (crow, ccol) in eighth chroma pixels that "Eidsvoll-RECON algorithms"
+derives (section Inter prediction):
 
 1. Luma: word r (0 to 20) of ``u_rw_y<slot>`` holds window row r. Byte i (0 to 20) is
    ``Y[clamp(y0+r)][clamp(x0+i)]``, with ``x0 = 16mx + (col >>> 2) - 2`` and
@@ -310,7 +327,8 @@ Intra 4x4 turnaround
 A run fails when the monitor measured no read although the link carried an MB below
 the top row, or no span although it carried a B_PRED MB. The figures below come from
 the four-state simulator, with the kit's cell models and the macro models, over the
-bench's twelve runs.
+bench's twelve runs. The simulations start from unknown values and have no cell or
+wire delays.
 
 +-----------------------------------+----------+--------------+--------+-----------+----------------+
 | design, run 14                    | reads    | longest read | B_PRED | longest   | turnaround at  |
@@ -329,4 +347,6 @@ copy of ``recon_rec`` with one more cycle in the B_PRED loop (spans of 16 cycles
 turnaround at most 7), on a copy that holds the ``u_ls_ci`` read for four more cycles
 (5 cycles), and on a harness without probes (nothing measured). The copies drop the
 RTL's assertions, as a netlist does. The run record "Fixed latencies on the netlist"
-in "Eidsvoll-RECON runs" has the runs.
+has the runs.
+
+TODO(run 19): the monitor's figures on run 19's synthesized and final netlists, as a row pair in the table above (``make latency`` with ``LATENCY_SYNTH`` and ``LATENCY_FINAL`` of run 19).
