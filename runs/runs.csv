@@ -25,3 +25,9 @@ run,date,rtl,stage,cells,utilisation_pct,slvt_pct,wns_clk_ps,tns_clk_ps,wns_hclk
 14,2026-12-20,seventh landing,route,112666,54.38,4.90,14.1,0.0,74.5,7.8,1,0,16359.5,route hold margin 20 ps and a slew repair after it (13839 hold buffers in all)
 14,2026-12-20,seventh landing,signoff,112666,54.38,,,,,,,0,16359.5,"sign-off: size, structure, placement, grid, crossings, macros, equiv, electrical, parasitics, slack (42/42), corners, lvs, routing, rtl, drc PASS; clock and SDC audits unfinished: the run was killed for memory while a second sign-off ran"
 14,2026-12-20,seventh landing,signoff,112666,54.38,4.90,28.8,0.0,,2.4,0,0,16359.5,"whole sign-off: SIGNOFF PASS, 28 checks; setup SS +28.8 ps, hold FF +2.4 ps, IR 1.31%, clock slew 24.2 ps at TT; own checks pass but utilisation (54.4%)"
+15,2026-12-20,eighth landing,route,106483,51.73,7.67,28.7,0.0,173.4,5.1,0,0,15951.6,"fixed outline (die 448.416 x 179.28 um); SRAM-only 20 ps hold margin at global route; ECO on extracted wires; 8,302 hold buffers"
+15,2026-12-20,eighth landing,signoff,106483,51.73,,39.6,0.0,,5.1,,,15951.6,"sign-off --only slack,electrical,placement: pass; hold FF +5.1 ps equals the flow's extracted figure; run stopped in the clock audit"
+16,2026-12-20,eighth landing,route,103434,51.34,6.54,21.6,0.0,168.2,6.0,0,0,15652.3,"chains stitched again by clock leaf: 5,255 hold buffers; FAILED: the restitch moved two shared scan_out buffers, unknown pixel beats from cycle 342 in the four-state workload run"
+17,2026-12-20,eighth landing,cts,,,,,,,,,,,"restitch stops at shared buffers and inverters; four-state workload run passes on the tree-stage netlist; the restitch read run 16's chain list (placement's was overwritten); figures not kept"
+18,2026-12-20,eighth landing,route,,,,,,,,,,,"placement keeps its own chain list; make restitch-bad showed the restitch check missing a moved shared buffer, so the check was widened; figures not kept"
+19,2026-12-20,eighth landing,route,103407,51.32,5.78,10.6,0.0,160.7,7.1,0,0,15630.9,"closing candidate: 5,085 hold buffers (run 14: 13,853); own checks: utilisation 51.3%, SLVT 5.78%, chains 0.08% apart and flush, no unknown control output"
