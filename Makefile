@@ -133,12 +133,19 @@ unit-tests:
 picture: gds
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/recon.def doc/layout.png "$(PICTURE_RUN)"
 
-# Full sign-off from a clean build, with the floorplan and scan check
+
+# Full sign-off from a clean build folder: the layout and its views, the
+# project's own checks, the netlist latencies, the hold census, then the
+# sign-off command (SIGNOFF_ARGS=--release for the release bars)
+SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) views
-	$(MAKE) flow-check
-	$(SIGNOFF) run signoff/recon.toml
+	$(MAKE) gds views
+	$(MAKE) check-power-sources flow-check flow-check-bad restitch-bad equivalence
+	$(MAKE) checks
+	$(MAKE) latency
+	$(MAKE) hold-census
+	$(SIGNOFF) run signoff/recon.toml $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)

@@ -32,6 +32,7 @@ step() {
 # Run the model's tests and the unit benches
 step model python3 -m unittest discover -s model/tests
 step units make unit-tests
+step mutant-kills make mutant-kills
 
 # Run sign-off's function groups on the sources
 step signoff-function signoff run signoff/recon.toml --only lock,design,bench,coverage,mutants --out build/signoff-quick
@@ -42,6 +43,8 @@ step equivalence make equivalence
 step early make early
 step flow-check make flow-check
 step flow-check-bad make flow-check-bad
+step power-sources make check-power-sources
+step restitch-bad make restitch-bad
 
 echo "$passed passed, $failed failed"
 test "$unlisted" -eq 0
