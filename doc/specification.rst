@@ -334,8 +334,9 @@ These weaknesses are known and open.
    inside the design. It starts the netlists from unknown values only, while
    sign-off's gate-level runs start from random values and all ones. It covers 12
    of the 15 turnarounds of a B_PRED MB, and its simulations have no cell or wire
-   delays. Its figures are of run 14's netlists (run record "Fixed latencies on
-   the netlist").
+   delays. Its figures are of run 14's and run 19's netlists (run record "Fixed
+   latencies on the netlist"; "Eidsvoll-RECON units", section Fixed latencies on
+   the netlist).
 7. Mutants 7 and 95 survive sign-off's draw. The unit benches ``gate_check`` and
    ``port_tb`` kill them, and sign-off counts neither. The argument that mutant 95
    cannot be seen at the ports holds only for an AXI4 slave that returns data for
@@ -367,4 +368,3 @@ These weaknesses are known and open.
     run 15, which changed the section Floorplan above. The outline has had no
     review of its own.
 
-TODO(run 19): item 6 names run 14's netlists; name run 19's once ``make latency`` has run on them.

@@ -331,15 +331,19 @@ bench's twelve runs. The simulations start from unknown values and have no cell 
 wire delays.
 
 +-----------------------------------+----------+--------------+--------+-----------+----------------+
-| design, run 14                    | reads    | longest read | B_PRED | longest   | turnaround at  |
+| design, run                       | reads    | longest read | B_PRED | longest   | turnaround at  |
 |                                   |          | (cycles)     | MBs    | span      | most (cycles)  |
 |                                   |          |              |        | (cycles)  |                |
 +===================================+==========+==============+========+===========+================+
 | RTL, commit 22e70d0               | 3,263    | 2            | 159    | 12        | 3              |
 +-----------------------------------+----------+--------------+--------+-----------+----------------+
-| synthesized netlist               | 3,263    | 2            | 159    | 12        | 3              |
+| run 14, synthesized netlist       | 3,263    | 2            | 159    | 12        | 3              |
 +-----------------------------------+----------+--------------+--------+-----------+----------------+
-| final netlist                     | 3,263    | 2            | 159    | 12        | 3              |
+| run 14, final netlist             | 3,263    | 2            | 159    | 12        | 3              |
++-----------------------------------+----------+--------------+--------+-----------+----------------+
+| run 19, synthesized netlist       | 3,263    | 2            | 159    | 12        | 3              |
++-----------------------------------+----------+--------------+--------+-----------+----------------+
+| run 19, final netlist             | 3,263    | 2            | 159    | 12        | 3              |
 +-----------------------------------+----------+--------------+--------+-----------+----------------+
 
 The limits are 4 and 3 cycles. ``make latency-bad`` shows the monitor failing on a
@@ -349,4 +353,3 @@ turnaround at most 7), on a copy that holds the ``u_ls_ci`` read for four more c
 RTL's assertions, as a netlist does. The run record "Fixed latencies on the netlist"
 has the runs.
 
-TODO(run 19): the monitor's figures on run 19's synthesized and final netlists, as a row pair in the table above (``make latency`` with ``LATENCY_SYNTH`` and ``LATENCY_FINAL`` of run 19).
