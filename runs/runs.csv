@@ -32,3 +32,4 @@ run,date,rtl,stage,cells,utilisation_pct,slvt_pct,wns_clk_ps,tns_clk_ps,wns_hclk
 18,2026-12-20,eighth landing,route,,,,,,,,,,,"placement keeps its own chain list; make restitch-bad showed the restitch check missing a moved shared buffer, so the check was widened; figures not kept"
 19,2026-12-20,eighth landing,route,103407,51.32,5.78,10.6,0.0,160.7,7.1,0,0,15630.9,"closing candidate: 5,085 hold buffers (run 14: 13,853); own checks: utilisation 51.3%, SLVT 5.78%, chains 0.08% apart and flush, no unknown control output"
 19,2026-12-20,eighth landing,signoff,103407,51.32,5.78,15.5,0.0,,7.1,0,0,15630.9,"whole sign-off: SIGNOFF PASS, 29 checks; setup SS +15.5 ps, hold FF +7.1 ps, IR 1.41%, clock slew 26.0 ps at TT; own checks all pass; the four exit criteria hold"
+20,2026-12-20,eighth landing,signoff,103407,51.32,5.78,15.5,0.0,,7.1,0,0,15630.9,"clean rebuild of run 19 from a fresh clone (make signoff SIGNOFF_ARGS=--release): DEF and netlist identical to run 19; release sign-off SIGNOFF PASS, 30 checks, record compared"
