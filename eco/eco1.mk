@@ -16,7 +16,7 @@ eco1-source:
 
 # Reference netlist of the mended RTL, by the same synthesis script
 eco1-synth: eco1-source
-	@$(MAKE) --no-print-directory synth BUILD=$(ECO1_BUILD) RTL_FILES="$(ECO1_FILES)"
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO1_BUILD) RTL_FILES="$(ECO1_FILES)" SDC_FIRST= FLOORPLAN_PLAN=
 
 # Release 1.0's routed database and netlist: the start of the ECO
 ECO1_START_BUILD := build/recon

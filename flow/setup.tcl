@@ -2,8 +2,11 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 set build    $::env(BUILD)
-set sdc_func [list flow/recon.func.sdc flow/recon.crossings.sdc]
-set sdc_shift [list flow/recon.shift.sdc flow/recon.crossings.sdc]
+# Release 1.2 names flow/recon.margin.sdc in SDC_FIRST: it sets the SRAM
+# derate that the mode files read.
+set sdc_first [expr {[info exists ::env(SDC_FIRST)] ? $::env(SDC_FIRST) : ""}]
+set sdc_func [concat $sdc_first [list flow/recon.func.sdc flow/recon.crossings.sdc]]
+set sdc_shift [concat $sdc_first [list flow/recon.shift.sdc flow/recon.crossings.sdc]]
 set vts      {R L SL}
 set macros   {fakeram_256x128 fakeram7_64x256 fakeram7_128x64}
 
