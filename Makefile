@@ -5,6 +5,7 @@ include flow/census.mk
 include tests/mutants/mutants.mk
 include tests/latency/latency.mk
 include eco/eco1.mk
+include eco/margin.mk
 include tests/mutants/eco1_mutants.mk
 
 BUILD     ?= build/recon
@@ -17,12 +18,24 @@ PYTHON_EXE ?= python3
 ifeq ($(origin RTL_FILES),undefined)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 endif
-export FLOW_HOME BUILD THREADS RTL_FILES
-SDC_FUNC  := flow/recon.func.sdc flow/recon.crossings.sdc
-SDC_SHIFT := flow/recon.shift.sdc flow/recon.crossings.sdc
+# Release 1.2 sets these (eco/margin.mk): the SRAM derate file read ahead of
+# the mode SDCs, the floorplan plan, the netlist to lay out and the extra
+# stage scripts. Empty, they give release 1.0's flow.
+SDC_FIRST        ?=
+FLOORPLAN_PLAN   ?=
+SYNTH_TARGET     ?= synth
+SYNTH_NETLIST    ?= $(BUILD)/synth/recon.v
+SYNTH_STAMP      ?= $(STAMPS)/synth
+FLOORPLAN_INPUTS ?=
+PLACE_INPUTS     ?=
+CTS_INPUTS       ?=
+SPARES           ?=
+export FLOW_HOME BUILD THREADS RTL_FILES SDC_FIRST FLOORPLAN_PLAN SPARES
+SDC_FUNC  := $(SDC_FIRST) flow/recon.func.sdc flow/recon.crossings.sdc
+SDC_SHIFT := $(SDC_FIRST) flow/recon.shift.sdc flow/recon.crossings.sdc
 SETUP     := flow/setup.tcl flow/report.tcl $(SDC_FUNC)
 
-.PHONY: all synth floorplan scan pdn place cts route finish eco gds power-sources check-power-sources views equivalence early flow-check flow-check-bad restitch-bad test unit-tests picture signoff clean
+.PHONY: all synth floorplan scan pdn place cts route finish eco gds power-sources check-power-sources views equivalence early flow-check flow-check-bad restitch-bad test unit-tests picture signoff signoff-1.0 signoff-1.1 clean
 
 all: gds
 
@@ -34,9 +47,9 @@ synth:
 	  $(STAGE) synth $(BUILD)/synth/recon.v "$(RTL_FILES) tools/synth.tcl $(SDC_FUNC)" $(SYNTH_RUN)
 
 # Layout stages, each from the one before
-floorplan: synth
-	@NETLIST=$(BUILD)/synth/recon.v $(STAGE) floorplan $(BUILD)/1_floorplan.odb \
-	  "$(STAMPS)/synth flow/floorplan.tcl $(SETUP)" $(PNR_RUN) flow/floorplan.tcl
+floorplan: $(SYNTH_TARGET)
+	@NETLIST=$(SYNTH_NETLIST) $(STAGE) floorplan $(BUILD)/1_floorplan.odb \
+	  "$(SYNTH_STAMP) flow/floorplan.tcl $(FLOORPLAN_INPUTS) $(SETUP)" $(PNR_RUN) flow/floorplan.tcl
 
 scan: floorplan
 	@$(STAGE) scan $(BUILD)/2_scan.odb "$(STAMPS)/floorplan flow/scan_swap.tcl $(SETUP)" $(PNR_RUN) flow/scan_swap.tcl
@@ -45,10 +58,10 @@ pdn: scan
 	@$(STAGE) pdn $(BUILD)/3_pdn.odb "$(STAMPS)/scan flow/pdn.tcl $(SETUP)" $(PNR_RUN) flow/pdn.tcl
 
 place: pdn
-	@$(STAGE) place $(BUILD)/4_place.def "$(STAMPS)/pdn flow/place.tcl flow/scan_stitch.tcl $(SETUP)" $(PNR_RUN) flow/place.tcl
+	@$(STAGE) place $(BUILD)/4_place.def "$(STAMPS)/pdn flow/place.tcl flow/scan_stitch.tcl $(PLACE_INPUTS) $(SETUP)" $(PNR_RUN) flow/place.tcl
 
 cts: place
-	@$(STAGE) cts $(BUILD)/5_cts.odb "$(STAMPS)/place flow/cts.tcl flow/scan_restitch.tcl $(SETUP)" $(PNR_RUN) flow/cts.tcl
+	@$(STAGE) cts $(BUILD)/5_cts.odb "$(STAMPS)/place flow/cts.tcl flow/scan_restitch.tcl $(CTS_INPUTS) $(SETUP)" $(PNR_RUN) flow/cts.tcl
 
 route: cts
 	@$(STAGE) route $(BUILD)/6_route.odb "$(STAMPS)/cts flow/route.tcl $(SETUP)" $(PNR_RUN) flow/route.tcl
@@ -136,25 +149,42 @@ picture: gds
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/recon.def doc/layout.png "$(PICTURE_RUN)"
 
 
-# Full sign-off from clean build folders: release 1.0's layout and views, the
-# project's own checks, the netlist latencies, the hold census and the
-# sign-off command; then the ECO of release 1.1 on release 1.0's routed
-# database, its views, the same checks on it and its sign-off command.
-# SIGNOFF_ARGS=--release applies the release bars to both; SIGNOFF_ARGS_1_0
-# and SIGNOFF_ARGS_1_1 set them for one release each.
+# Full sign-off of the current release, 1.2, from clean build folders: its
+# layout and views, the project's own checks on it, the netlist latencies, the
+# hold census, the SRAM slack table and the sign-off command. Release 1.2
+# needs release 1.1's synthesised netlist and release 1.1's outline-and-pins
+# view (committed), not release 1.0's or 1.1's layouts.
+# SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
-SIGNOFF_ARGS_1_0 ?= $(SIGNOFF_ARGS)
-SIGNOFF_ARGS_1_1 ?= $(SIGNOFF_ARGS)
 signoff:
-	rm -rf $(BUILD) $(ECO1_BUILD)
+	rm -rf $(MARGIN_BUILD) $(ECO1_BUILD)
+	$(MAKE) margin margin-views
+	$(MAKE) margin-checks margin-latency margin-check-power-sources
+	$(MAKE) margin-hold-census CENSUS_RUN='$(CENSUS_RUN)'
+	$(MAKE) margin-sram-slack check-margin-spares
+	$(SIGNOFF) run signoff/recon_margin.toml $(SIGNOFF_ARGS)
+
+# Release 1.0 from clean build folders: its layout and views, the project's
+# own checks, the netlist latencies, the hold census and its sign-off.
+SIGNOFF_ARGS_1_0 ?= $(SIGNOFF_ARGS)
+signoff-1.0:
+	rm -rf $(BUILD)
 	$(MAKE) gds views
 	$(MAKE) check-power-sources flow-check flow-check-bad restitch-bad equivalence
 	$(MAKE) checks
 	$(MAKE) latency
 	$(MAKE) hold-census
 	$(SIGNOFF) run signoff/recon.toml $(SIGNOFF_ARGS_1_0)
+
+# Release 1.1, the functional ECO on release 1.0's routed database: release
+# 1.0's layout first, then the ECO, its views and checks, the outline-and-pins
+# view that release 1.2 starts from, and its sign-off.
+SIGNOFF_ARGS_1_1 ?= $(SIGNOFF_ARGS)
+signoff-1.1:
+	rm -rf $(BUILD) $(ECO1_BUILD)
+	$(MAKE) gds
 	$(MAKE) eco1 eco1-views
-	$(MAKE) eco1-checks eco1-latency eco1-check-power-sources
+	$(MAKE) eco1-checks eco1-latency eco1-check-power-sources check-eco1-pins
 	$(SIGNOFF) run signoff/recon_eco1.toml $(SIGNOFF_ARGS_1_1)
 
 clean:

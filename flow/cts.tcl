@@ -18,6 +18,11 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 -max_slew 50 -max_skew 40 -apply_ndr none
 
+# Release 1.2: clock the coefficient buffers early
+if {[info exists ::env(FLOORPLAN_PLAN)] && $::env(FLOORPLAN_PLAN) eq "margin"} {
+  source flow/cts_margin.tcl
+}
+
 # Stitch the scan chains again, leaf by leaf, before hold repair
 source flow/scan_restitch.tcl
 

@@ -117,7 +117,13 @@ set right [put_macro u_rw_c0 0 [expr {$height - $rw_h}] R180]
 put_macro u_rw_c1 [expr {$right + $rw_channel}] [expr {$height - $rw_h}] MX
 
 # Place the coefficient buffers north at x 100
-set right [put_macro u_cb0 100 [expr {$height - $cb_h}] R180]
+# Release 1.2 (FLOORPLAN_PLAN margin) stands them at x 122: their shared pin
+# channel then opens between the ingress, which writes them, and the inverse
+# transform, which reads them (specification, section Floorplan).
+set plan [expr {[info exists ::env(FLOORPLAN_PLAN)] ? $::env(FLOORPLAN_PLAN) : ""}]
+if {$plan ni {"" margin}} { error "floorplan: unknown plan '$plan'" }
+set cb_x [expr {$plan eq "margin" ? 122 : 100}]
+set right [put_macro u_cb0 $cb_x [expr {$height - $cb_h}] R180]
 put_macro u_cb1 [expr {$right + $ls_channel}] [expr {$height - $cb_h}] MX
 
 # Place the line stores along the south edge from x 100, five pairs
@@ -190,7 +196,14 @@ set_io_pin_constraint -pin_names $east -region right:${margin}-${east_hi}
 set_io_pin_constraint -pin_names {clk rst_n} -region top:[expr {$xc - 3}]-[expr {$xc + 3}]
 set_io_pin_constraint -pin_names $ahb -region top:[expr {$xc - 80}]-[expr {$xc - 6}]
 set_io_pin_constraint -pin_names $scan -region top:[expr {$xc + 6}]-[expr {$xc + 80}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+if {$plan eq "margin"} {
+  # Release 1.2 keeps release 1.1's pins: shapes and places from its
+  # outline-and-pins view
+  source flow/pins_copy.tcl
+  copy_pins views/eco1/recon_pins.def
+} else {
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+}
 
 # Save the floorplan
 write_db $build/1_floorplan.odb

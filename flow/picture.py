@@ -39,6 +39,7 @@ UNITS = [
 WRAPPERS = ("SRAM wrappers", "#7f7f7f")
 CLOCK_TREE = ("clock tree", "#525252")
 UNREACHED = ("no flop reached", "#c7c7c7")
+SPARES = ("spare cells", "#000000")
 
 # Pin groups by port name, with the edge the floorplan gives them
 PIN_GROUPS = [
@@ -153,6 +154,8 @@ for name, _ in cells:
     prefix = re.split(r"[./]", name)[0]
     if name.startswith("clkbuf_"):
         unit_of[name] = CLOCK_TREE[0]
+    elif name.startswith("spare_"):
+        unit_of[name] = SPARES[0]
     elif prefix in unit_names:
         unit_of[name] = prefix
     elif MACRO_NAME.match(prefix):
@@ -233,7 +236,7 @@ for name in ("M5", "M6", "M7"):
         straps.insert(shape.dpath.polygon() if shape.is_path() else shape.dpolygon)
 
 # Draw the logic cells, one colour per unit
-colours = [(unit, colour) for _, unit, _, colour in UNITS] + [WRAPPERS, CLOCK_TREE, UNREACHED]
+colours = [(unit, colour) for _, unit, _, colour in UNITS] + [WRAPPERS, CLOCK_TREE, UNREACHED, SPARES]
 unit_shapes = {unit: layer(colour) for unit, colour in colours}
 for name, box in cells:
     unit_shapes[unit_of[name]].insert(box)
@@ -336,7 +339,7 @@ text(f"recon, {run}: routed layout, die {die.width():.3f} x {die.height():.3f} u
 columns = collections.OrderedDict()
 for stage, unit, job, colour in UNITS:
     columns.setdefault(stage, []).append((f"{unit}  {job}", colour))
-columns["other"] = [(f"{label}  ({counts[label]:,})", colour) for label, colour in (WRAPPERS, CLOCK_TREE, UNREACHED)]
+columns["other"] = [(f"{label}  ({counts[label]:,})", colour) for label, colour in (WRAPPERS, CLOCK_TREE, UNREACHED, SPARES) if label != SPARES[0] or counts[label]]
 size = 3.4
 x = die.left
 arrow_from = None

@@ -59,6 +59,11 @@ foreach inst [$block getInsts] {
 if {$members == 0} { error "place: no u_egress cells to place" }
 puts "place: $members egress cells in [lmap v $egress_box { expr {$v / double($dbu)} }] um"
 
+# Release 1.2: regions of the coefficient path
+if {[info exists ::env(FLOORPLAN_PLAN)] && $::env(FLOORPLAN_PLAN) eq "margin"} {
+  source flow/place_margin.tcl
+}
+
 # Place globally
 global_placement -timing_driven -routability_driven -density 0.50 -pad_left 1 -pad_right 1
 
@@ -69,6 +74,9 @@ remove_buffers
 
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
+
+# Add spare cells for metal-only ECOs; only a build with SPARES set gets them
+source flow/spares.tcl
 global_connect
 
 # Buffer every port that switches, then repair slew, load and fan-out
@@ -106,8 +114,13 @@ write_db $build/4_place.odb
 write_def $build/4_place.def
 
 # Stop on an unconstrained endpoint or an input without delay
+# The spare flops' clocks are tied low on purpose, so their pins alone are
+# dropped from the unclocked ones.
 set report [open $build/4_place.check_setup.rpt]
 set text [read $report]
 close $report
+set tied [regexp -all -line {^\s+spare_\d+_flop/CLK$} $text]
+regsub -all -line {^\s+spare_\d+_flop/CLK\n?} $text "" text
+regsub "Warning: There are $tied unclocked register/latch pins.\n?" $text "" text
 if {[string trim $text] ne ""} { error "place: check_setup is not clean:\n$text" }
 puts "place: done"

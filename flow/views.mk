@@ -16,14 +16,14 @@ VIEW_GDS    ?= $(BUILD)/recon.gds
 VIEWS       := $(BUILD)/views
 VIEW_CHECK  := $(BUILD)/views_check
 VIEW_LOGS   := $(BUILD)/logs
-VIEW_SDC    := flow/setup.tcl flow/recon.func.sdc flow/recon.shift.sdc flow/recon.crossings.sdc
+VIEW_SDC    := flow/setup.tcl $(SDC_FIRST) flow/recon.func.sdc flow/recon.shift.sdc flow/recon.crossings.sdc
 VIEW_SIGNOFF ?=
 VIEW_CASES  := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(mode)_$(corner)))
-export FLOW_HOME BUILD VIEW_DB VIEW_DEF
+export FLOW_HOME BUILD VIEW_DB VIEW_DEF SDC_FIRST
 
 .PHONY: views-build views-check views-bad
 
-views-build: $(VIEWS)/recon.gds $(VIEWS)/recon.lef $(VIEWS)/recon.v \
+views-build: $(VIEWS)/recon.gds $(VIEWS)/recon.lef $(VIEWS)/recon.v $(VIEWS)/recon_pins.def \
   $(foreach corner,ss tt ff,$(VIEWS)/recon_$(corner).spef $(VIEWS)/recon_$(corner).lib) \
   $(foreach case,$(VIEW_CASES),$(VIEWS)/recon_$(case).sdc)
 
@@ -54,6 +54,11 @@ $(VIEWS)/recon_%.lib $(VIEW_CHECK)/ports_%.rpt: $(VIEWS)/recon_%.spef $(VIEWS)/r
 # Abstract, netlist and the database's instance count
 $(VIEWS)/recon.lef $(VIEWS)/recon.v $(VIEW_CHECK)/masters.tsv &: $(VIEW_DB) flow/views_abstract.tcl flow/views_stamp.tcl flow/setup.tcl
 	$(call view_run,views_abstract,$(VIEWS)/recon.lef $(VIEWS)/recon.v $(VIEW_CHECK)/masters.tsv,$(PNR_RUN) flow/views_abstract.tcl)
+
+# Outline, macros and pins, for chip integration and a later release's frozen check
+$(VIEWS)/recon_pins.def: $(VIEW_DEF) flow/pins_def.py
+	@mkdir -p $(VIEWS)
+	$(PYTHON_EXE) flow/pins_def.py $< $@
 
 # Layout as streamed
 $(VIEWS)/recon.gds: $(VIEW_GDS)
