@@ -6,6 +6,7 @@ CHECK_SPEF     ?=
 CHECK_DESIGN   ?= design.json
 CHECK_THREADS  ?= 4
 BUS_PLAN       ?= checks/bus_plan.csv
+CHECK_SPARES   ?= 0
 BUS_TABLE      ?= runs/bus_plan.csv
 BUS_REPORT     ?= build/checks/bus_plan.txt
 IDLE_WINDOWS   ?=
@@ -37,9 +38,11 @@ endef
 # Utilisation
 check-utilisation:
 	@mkdir -p $(CHECKS_OUT)
-	CHECK_DEF=$(CHECK_DEF) CHECK_OUT=$(CHECKS_OUT)/utilisation.txt $(CHECK_TCL) checks/utilisation.tcl
+	CHECK_DEF=$(CHECK_DEF) CHECK_SPARES=$(CHECK_SPARES) CHECK_OUT=$(CHECKS_OUT)/utilisation.txt $(CHECK_TCL) checks/utilisation.tcl
 check-utilisation-bad:
 	$(call check_bad,utilisation,CHECK_DEF=$(CHECK_CASES)/utilisation_bad.def CHECK_OUT=$(CHECKS_OUT)/bad/utilisation.txt $(CHECK_TCL) checks/utilisation.tcl,FAIL utilisation)
+	$(call check_bad,spares_floating,CHECK_DEF=tests/cases/spares_floating.def CHECK_SPARES=10 CHECK_OUT=$(CHECKS_OUT)/bad/spares_floating.txt $(CHECK_TCL) checks/utilisation.tcl,FAIL spares: input spare_0_nand2_0/B is floating)
+	$(call check_bad,spares_none,CHECK_DEF=tests/cases/spares_none.def CHECK_SPARES=10 CHECK_OUT=$(CHECKS_OUT)/bad/spares_none.txt $(CHECK_TCL) checks/utilisation.tcl,FAIL spares: 0 spare cells)
 
 # SLVT share
 check-slvt_share:
@@ -85,9 +88,13 @@ check-idle_power-bad:
 
 
 # Bus plan; writes the table that the bus plan document quotes
+# The parasitics are the SS SPEF of the layout's own views, so that a clean
+# build writes the committed table byte for byte. CHECK_SPEF overrides it.
+BUS_SPEF ?= $(if $(CHECK_SPEF),$(CHECK_SPEF),$(dir $(CHECK_DEF))views/recon_ss.spef)
 check-bus_plan:
 	@mkdir -p $(CHECKS_OUT) $(dir $(BUS_TABLE)) $(dir $(BUS_REPORT))
-	CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_PLAN=$(BUS_PLAN) CHECK_OUT=$(BUS_TABLE) CHECK_REPORT=$(BUS_REPORT) $(CHECK_TCL) checks/bus_plan.tcl
+	@if [ -f $(BUS_SPEF) ] && [ $(CHECK_DEF) -nt $(BUS_SPEF) ]; then echo "FAIL cannot run: $(BUS_SPEF) is older than $(CHECK_DEF)"; exit 2; fi
+	CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(BUS_SPEF) CHECK_PLAN=$(BUS_PLAN) CHECK_OUT=$(BUS_TABLE) CHECK_REPORT=$(BUS_REPORT) $(CHECK_TCL) checks/bus_plan.tcl
 
 # Bus plan bad cases: a long bus missing from the plan, then the real layout
 # against a plan that names u_rec as an end of u_lf.mbbf_wdata, which only its
@@ -96,7 +103,32 @@ check-bus_plan-bad:
 	$(call check_bad,bus_plan,CHECK_DEF=$(CHECK_CASES)/bus_plan_bad.def CHECK_SDC=$(CHECK_CASES)/checks_bad.sdc CHECK_PLAN=$(CHECK_CASES)/bus_plan_bad.csv CHECK_OUT=$(CHECKS_OUT)/bad/bus_plan.csv CHECK_REPORT=$(CHECKS_OUT)/bad/bus_plan.txt $(CHECK_TCL) checks/bus_plan.tcl,is not in the plan)
 	sed 's/^\(u_lf\.mbbf_wdata,[^,]*,[^,]*,[^,]*\)/\1 u_rec/' $(BUS_PLAN) > $(CHECKS_OUT)/bad/bus_plan_scan.csv
 	grep -q '^u_lf\.mbbf_wdata,.* u_rec,' $(CHECKS_OUT)/bad/bus_plan_scan.csv
-	$(call check_bad,bus_plan_scan,CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_PLAN=$(CHECKS_OUT)/bad/bus_plan_scan.csv CHECK_OUT=$(CHECKS_OUT)/bad/bus_plan_scan_table.csv CHECK_REPORT=$(CHECKS_OUT)/bad/bus_plan_scan.txt $(CHECK_TCL) checks/bus_plan.tcl,u_lf.mbbf_wdata runs .*the plan .* u_rec$$)
+	$(call check_bad,bus_plan_scan,CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(BUS_SPEF) CHECK_PLAN=$(CHECKS_OUT)/bad/bus_plan_scan.csv CHECK_OUT=$(CHECKS_OUT)/bad/bus_plan_scan_table.csv CHECK_REPORT=$(CHECKS_OUT)/bad/bus_plan_scan.txt $(CHECK_TCL) checks/bus_plan.tcl,u_lf.mbbf_wdata runs .*the plan .* u_rec$$)
+
+# Bus plan of release 1.2, bit by bit, on the layout's own SS SPEF
+# The SPEF must lie in the layout's build folder and be no older than the DEF.
+BUS_MARGIN_BUILD  ?= build/recon_margin
+BUS_MARGIN_DEF    ?= $(BUS_MARGIN_BUILD)/recon.def
+BUS_MARGIN_SPEF   ?= $(BUS_MARGIN_BUILD)/views/recon_ss.spef
+BUS_MARGIN_SDC    ?= flow/recon.margin.sdc flow/recon.func.sdc flow/recon.crossings.sdc
+BUS_MARGIN_PLAN   ?= checks/bus_plan_margin.csv
+BUS_MARGIN_TABLE  ?= runs/bus_plan_margin.csv
+BUS_MARGIN_REPORT ?= $(CHECKS_OUT)/bus_plan_margin.txt
+BUS_MARGIN_RUN     = CHECK_SDC="$(BUS_MARGIN_SDC)" $(CHECK_TCL) checks/bus_plan_bits.tcl
+.PHONY: check-bus_plan_margin check-bus_plan_margin-bad
+check-bus_plan_margin:
+	@mkdir -p $(dir $(BUS_MARGIN_TABLE)) $(dir $(BUS_MARGIN_REPORT))
+	CHECK_DEF=$(BUS_MARGIN_DEF) CHECK_SPEF=$(BUS_MARGIN_SPEF) CHECK_PLAN=$(BUS_MARGIN_PLAN) CHECK_OUT=$(BUS_MARGIN_TABLE) CHECK_REPORT=$(BUS_MARGIN_REPORT) $(BUS_MARGIN_RUN)
+
+# Bad cases: a small layout whose long bus has no row, then the layout
+# against a copy of the plan with five faults, one a row
+check-bus_plan_margin-bad:
+	$(call check_bad,bus_plan_margin_small,CHECK_DEF=$(CHECK_CASES)/bus_plan_bad.def CHECK_SPEF= CHECK_SDC=$(CHECK_CASES)/checks_bad.sdc CHECK_PLAN=$(CHECK_CASES)/bus_plan_margin_bad.csv CHECK_OUT=$(CHECKS_OUT)/bad/bus_plan_margin_small.csv CHECK_REPORT=$(CHECKS_OUT)/bad/bus_plan_margin_small.txt $(CHECK_TCL) checks/bus_plan_bits.tcl,FAIL bus_plan: u_a.data_q .* is not in the plan)
+	python3 $(CHECK_CASES)/bus_plan_margin_bad.py $(BUS_MARGIN_PLAN) --out $(CHECKS_OUT)/bad/bus_plan_margin.csv --expect $(CHECKS_OUT)/bad/bus_plan_margin.expect
+	$(call check_bad,bus_plan_margin,CHECK_DEF=$(BUS_MARGIN_DEF) CHECK_SPEF=$(BUS_MARGIN_SPEF) CHECK_PLAN=$(CHECKS_OUT)/bad/bus_plan_margin.csv CHECK_OUT=$(CHECKS_OUT)/bad/bus_plan_margin_table.csv CHECK_REPORT=$(CHECKS_OUT)/bad/bus_plan_margin.txt $(BUS_MARGIN_RUN),FAIL bus_plan: [0-9]+ differences)
+	@while read -r pattern; do grep -E -q "$$pattern" $(CHECKS_OUT)/bad/bus_plan_margin.log \
+	  || { echo "check-bus_plan_margin-bad: no line $$pattern"; exit 1; }; done < $(CHECKS_OUT)/bad/bus_plan_margin.expect
+	@echo "check-bus_plan_margin-bad: all $$(wc -l < $(CHECKS_OUT)/bad/bus_plan_margin.expect) faults found"
 
 # Clock groups at SS and FF
 check-clock_groups:

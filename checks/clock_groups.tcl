@@ -40,7 +40,8 @@ proc clock_source {net} {
 # Sort every flop into its group
 set unclocked {}
 foreach inst [$block getInsts] {
-  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+  # Spare flops (release 1.2) have their clock tied low for metal-only changes
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set net [[$inst findITerm CLK] getNet]
   set group [expr {$net eq "NULL" ? "" : [clock_source $net]}]
   if {$group eq ""} { lappend unclocked [$inst getName]; continue }

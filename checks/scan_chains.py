@@ -116,9 +116,12 @@ def main():
     # Find flops outside every chain
     outside = [name for name, master in components.items()
                if FLOP.match(master) and name not in on_chain and not is_first_stage(name)
-               and not ASYNC_FLOP.match(master)]
+               and not ASYNC_FLOP.match(master) and not name.startswith("spare_")]
     exempt = sorted(name for name, master in components.items() if ASYNC_FLOP.match(master))
     print(f"scan_chains: {len(exempt)} asynchronous-reset flops off the chains: {' '.join(exempt)}", flush=True)
+    # Spare flops (release 1.2) stand unconnected for metal-only changes, clock tied low
+    spares = sum(1 for name, master in components.items() if FLOP.match(master) and name.startswith("spare_"))
+    print(f"scan_chains: {spares} spare flops off the chains", flush=True)
     for name in sorted(outside)[:20]:
         faults.append(f"flop {name} ({components[name]}) is on no chain")
     if len(outside) > 20:

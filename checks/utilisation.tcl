@@ -10,6 +10,7 @@ set target 52.0
 set tolerance 2.0
 set def_path [setting CHECK_DEF build/recon/recon.def]
 set out [setting CHECK_OUT build/checks/utilisation.txt]
+set spares_expected [setting CHECK_SPARES 0]
 load_def $def_path
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -33,6 +34,41 @@ foreach inst [$block getInsts] {
 }
 if {$unplaced} { cannot_run "$unplaced instances are not placed" }
 
+# Count the spare cells and their tie cells
+# They stay in the cell area above. Every input of a spare must be driven: by
+# its cluster's tie cell while unused, by logic once an ECO takes it.
+set spares 0
+set spares_unused 0
+set spares_area 0.0
+set ties 0
+set floating {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set master [$inst getMaster]
+  if {[string match TIE* [$master getName]]} {
+    incr ties
+    continue
+  }
+  incr spares
+  set spares_area [expr {$spares_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  set loaded 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { set loaded 1 }
+      continue
+    }
+    if {![$iterm isInputSignal]} continue
+    set driven 0
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driven 1 } }
+      if {[llength [$net getBTerms]] > 0} { set driven 1 }
+    }
+    if {!$driven} { lappend floating "[$inst getName]/[[$iterm getMTerm] getName]" }
+  }
+  if {!$loaded} { incr spares_unused }
+}
+
 # Divide by the core
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
@@ -48,11 +84,27 @@ puts $report [format "taps_um2 %.1f" $taps]
 puts $report [format "macros_um2 %.1f" $macros_area]
 puts $report [format "utilisation_pct %.1f" $utilisation]
 puts $report [format "target_pct %.1f +- %.1f" $target $tolerance]
+puts $report [format "spares %d" $spares]
+puts $report [format "spares_um2 %.1f" $spares_area]
 close $report
 puts [format "utilisation: cells %.1f um2, taps %.1f um2, macros %.1f um2, core %.1f um2" $cells $taps $macros_area $core_area]
+puts [format "utilisation: spares %d cells (%d unused), %.1f um2, %d tie cells" $spares $spares_unused $spares_area $ties]
 puts [format "FIGURE utilisation %.1f" $utilisation]
+puts "FIGURE spares $spares"
+
+# Judge the spares, then the utilisation
+set faults 0
+foreach pin [lrange $floating 0 9] { puts "FAIL spares: input $pin is floating" }
+if {[llength $floating] > 10} { puts "FAIL spares: [expr {[llength $floating] - 10}] more floating inputs" }
+if {[llength $floating]} { incr faults }
+if {$spares < $spares_expected} {
+  puts "FAIL spares: $spares spare cells, at least $spares_expected expected"
+  incr faults
+}
+if {!$faults} { puts "PASS spares: $spares cells, every input driven, at least $spares_expected expected" }
 if {abs($utilisation - $target) > $tolerance} {
   puts [format "FAIL utilisation %.1f%%, target %.1f%% +- %.1f" $utilisation $target $tolerance]
   exit 1
 }
 puts [format "PASS utilisation %.1f%% within %.1f%% +- %.1f" $utilisation $target $tolerance]
+if {$faults} { exit 1 }

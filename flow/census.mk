@@ -5,7 +5,7 @@
 # Four threads, since the machine is shared.
 CENSUS_BAD = $(BUILD)/hold_census_bad
 
-.PHONY: hold-census hold-census-bad
+.PHONY: hold-census hold-census-bad hold-census-takenback-bad
 
 hold-census: THREADS = 4
 hold-census:
@@ -26,3 +26,21 @@ hold-census-bad:
 	    || { tail -5 $(CENSUS_BAD)/$$case.log; echo "hold-census-bad: $$case failed, but not for the expected reason"; exit 1; }; \
 	done
 	@echo "hold-census-bad: stopped as it should"
+
+# The census must count a taken-back repair's hold buffers out: on a copy of
+# the folder whose route log lacks the RSZ-9930 line, the counts differ and
+# the census stops. Only a folder whose route stage took a repair back
+# (release 1.2's run 35) makes this case.
+hold-census-takenback-bad: THREADS = 4
+hold-census-takenback-bad:
+	@grep -q "RSZ-9930" $(BUILD)/logs/route.log || { echo "hold-census-takenback-bad: $(BUILD)/logs/route.log takes no repair back"; exit 1; }
+	@rm -rf $(CENSUS_BAD)/takenback && mkdir -p $(CENSUS_BAD)/takenback/logs
+	@for file in 4_place.odb 5_cts.odb 6_groute.odb 7_final.odb 8_eco.odb scan_chains.txt; do \
+	  test -e $(BUILD)/$$file && ln -s $(abspath $(BUILD))/$$file $(CENSUS_BAD)/takenback/$$file; done; true
+	@cp $(BUILD)/logs/place.log $(BUILD)/logs/cts.log $(BUILD)/logs/finish.log $(BUILD)/logs/eco.log $(CENSUS_BAD)/takenback/logs/
+	@grep -v "RSZ-9930" $(BUILD)/logs/route.log > $(CENSUS_BAD)/takenback/logs/route.log
+	@if BUILD=$(CENSUS_BAD)/takenback $(PNR_RUN) flow/hold_census.tcl > $(CENSUS_BAD)/takenback.log 2>&1; then \
+	  echo "hold-census-takenback-bad: the census passed a log without its taken-back line"; exit 1; fi
+	@grep "counts differ from the logs: global route" $(CENSUS_BAD)/takenback.log \
+	  || { tail -5 $(CENSUS_BAD)/takenback.log; echo "hold-census-takenback-bad: failed, but not on the counts"; exit 1; }
+	@echo "hold-census-takenback-bad: stopped as it should"

@@ -168,6 +168,10 @@ proc endpoints {inst} {
 }
 
 # Lines of a log between two markers that report hold repairs
+# A setup repair may repair hold inside it; when the tool takes the whole
+# repair back (RSZ-9930), the hold buffers it reported are gone too (run 35's
+# route stage: 54). Hits wait until their repair_timing call ends (its
+# LPN-0001 line) and are dropped if the call was taken back.
 proc log_lines {file from to} {
   set in [open $file]
   set lines [split [read $in] \n]
@@ -176,11 +180,22 @@ proc log_lines {file from to} {
   set saw_from $on
   set saw_to 0
   set hits {}
+  set pending {}
   foreach line $lines {
     if {!$on && [regexp $from $line]} { set on 1; set saw_from 1; continue }
     if {$on && $to ne "" && [regexp $to $line]} { set saw_to 1; break }
-    if {$on && [regexp {Inserted [0-9]+ hold buffers|No hold violations found} $line]} { lappend hits $line }
+    if {!$on} continue
+    if {[regexp {Inserted [0-9]+ hold buffers|No hold violations found} $line]} { lappend pending $line }
+    if {[regexp {RSZ-9930\] The repair is taken back} $line]} {
+      foreach hit $pending { lappend hits "taken back: $hit" }
+      set pending {}
+    }
+    if {[regexp {LPN-0001\] repair_timing:} $line]} {
+      lappend hits {*}$pending
+      set pending {}
+    }
   }
+  lappend hits {*}$pending
   if {!$saw_from} { error "hold_census: $file has no line matching $from" }
   if {$to ne "" && !$saw_to} { error "hold_census: $file has no line matching $to" }
   return $hits
@@ -406,7 +421,9 @@ set mismatch {}
 foreach stage_row $stage_rows {
   lassign $stage_row db name new removed size hits
   set logged 0
-  foreach hit $hits { if {[regexp {Inserted ([0-9]+) hold buffers} [lindex $hit 1] -> n]} { incr logged $n } }
+  foreach hit $hits {
+    if {![string match "taken back:*" [lindex $hit 1]] && [regexp {Inserted ([0-9]+) hold buffers} [lindex $hit 1] -> n]} { incr logged $n }
+  }
   if {$logged != $new} { lappend mismatch "$name: $new in the database, $logged in the log" }
   lappend body [list $name "``$db``" [num $new] [num [expr {$new - [got [list n $name all]]}]] [area [got [list a $name all]]] [num $logged]]
 }

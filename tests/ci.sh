@@ -42,6 +42,9 @@ step eco1-source make eco1-source
 step eco1-function signoff run signoff/recon_eco1.toml --only lock,design,bench --out build/signoff-eco1-ci
 step eco1-mutant-kills make eco1-mutant-kills
 
+# Check release 1.2's configuration: the lock and its design (release 1.1's patched copy)
+step margin-function signoff run signoff/recon_margin.toml --only lock,design --out build/signoff-margin-ci
+
 # Lay out to placement and check it
 step place make place
 step equivalence make equivalence

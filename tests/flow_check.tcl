@@ -209,7 +209,8 @@ foreach bterm [$block getBTerms] {
   incr seen $length
 }
 set scan_flops 0
-foreach inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops } }
+# Spare flops (release 1.2) stay off the chains
+foreach inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_flops } }
 if {$chains != 16} { fail "$chains chains, expected 16" }
 if {$seen != $scan_flops} { fail "chains hold $seen flops of $scan_flops scan flops" }
 if {[llength $lengths]} {

@@ -1,0 +1,48 @@
+#!/usr/bin/env python3
+"""Write release 1.2's bus plan rows from a measured bus table.
+
+Usage: tools/bus_plan_rows.py TABLE.csv RUN [BUS ...] > checks/bus_plan_margin.csv
+
+The table is what checks/bus_plan_bits.tcl writes (runs/bus_plan_margin.csv).
+Every held bus gets a row, and so does each BUS named after RUN that the
+floorplan has made short, so that the check goes on holding it to its budget
+(the coefficient buffers' read data). The plan's rules ("Eidsvoll-RECON bus plan",
+section Release 1.2: the plan by every bit) are:
+
+1. Route: its source unit to its end units, inside the box of its measured
+   sources and ends, widened to whole micrometres.
+2. Layers: M1 to M7, the signal layers. No bus is held to fewer: the layout
+   routed with no overflow after detailed routing, and every held bus keeps
+   more than 50 ps of slack at SS with the 45% SRAM derate.
+3. Repeaters: the most on one bit as routed, plus a quarter, rounded up to 5,
+   so that a rebuild or a small change may add a few.
+4. Stations: none; the budget shows that every held bus meets its cycle.
+5. Budget: the share of the 1,000 ps cycle that the launch, logic, setup and
+   uncertainty leave to the longest bit's wire and repeaters at SS: its wire
+   delay plus its stage slack, rounded down to 10 ps.
+"""
+import csv
+import math
+import sys
+
+table, run, kept = sys.argv[1], sys.argv[2], set(sys.argv[3:])
+rows = [row for row in csv.DictReader(open(table)) if row["held"] == "yes" or row["bus"] in kept]
+missing = kept - {row["bus"] for row in rows}
+if missing:
+    sys.exit(f"bus_plan_rows: {table} has no bus {sorted(missing)}")
+if not rows:
+    sys.exit(f"bus_plan_rows: {table} holds no held bus")
+out = csv.writer(sys.stdout, lineterminator="\n")
+print("bus,bits,from,to,route,layers,repeaters,stations,budget_ps")
+print(f"# Release 1.2 bus plan, written by tools/bus_plan_rows.py from {run}'s measured table")
+for row in sorted(rows, key=lambda row: row["bus"]):
+    x0, x1 = math.floor(float(row["x_from_um"])), math.ceil(float(row["x_to_um"]))
+    y0, y1 = math.floor(float(row["y_from_um"])), math.ceil(float(row["y_to_um"]))
+    ends = row["to"].split()
+    route = f"from {row['from']} to {' '.join(ends)}, x {x0} to {x1} um, y {y0} to {y1} um"
+    repeaters = 5 * math.ceil(int(row["repeaters"]) * 1.25 / 5)
+    wire, slack = float(row["wire_ps"]), float(row["worst_slack_ps"])
+    if slack < 0:
+        sys.exit(f"bus_plan_rows: {row['bus']} misses its cycle by {-slack} ps; it needs a station, not a row")
+    budget = 10 * math.floor((wire + slack) / 10)
+    out.writerow([row["bus"], row["bits"], row["from"], row["to"], route, "M1-M7", repeaters, "", budget])
