@@ -35,15 +35,15 @@ set_timing_derate -late 1.05 -net_delay
 # Derate the SRAMs by sram_derate_pct, early and late, at every corner
 # The kit gives the fakeram macros a typical view only. Releases 1.0 and 1.1
 # take 10%. Release 1.2 reads flow/recon.margin.sdc ahead of this file: it
-# sets 45% and sram_derate_checks, which derates the SRAMs' setup and hold
-# checks too (specification, section Constraints).
+# sets 45% and sram_derate_checks, which derates the SRAMs' setup checks too
+# (specification, section Constraints). Their hold checks keep the view's
+# times: an early derate would shorten them.
 if {![info exists ::sram_derate_pct]} { set ::sram_derate_pct 10 }
 if {![info exists ::sram_derate_checks]} { set ::sram_derate_checks 0 }
 set srams [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeram7_128x64}]
 set_timing_derate -early [expr {1.0 - $::sram_derate_pct / 100.0}] -cell_delay $srams
 set_timing_derate -late [expr {1.0 + $::sram_derate_pct / 100.0}] -cell_delay $srams
 if {$::sram_derate_checks} {
-  set_timing_derate -early [expr {1.0 - $::sram_derate_pct / 100.0}] -cell_check $srams
   set_timing_derate -late [expr {1.0 + $::sram_derate_pct / 100.0}] -cell_check $srams
 }
 

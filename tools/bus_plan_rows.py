@@ -1,7 +1,12 @@
 #!/usr/bin/env python3
 """Write release 1.2's bus plan rows from a measured bus table.
 
-Usage: tools/bus_plan_rows.py TABLE.csv RUN [BUS ...] > checks/bus_plan_margin.csv
+Usage: tools/bus_plan_rows.py [--provisional] TABLE.csv RUN [BUS ...] > checks/bus_plan_margin.csv
+
+The check measures a bus's wire delay only when the plan has a row for it. With
+--provisional, a bus without that figure gets a budget of the whole cycle, so
+that a first check run measures it; the plan is then written again from the
+second run's table. A plan written from a table that lacks a figure fails.
 
 The table is what checks/bus_plan_bits.tcl writes (runs/bus_plan_margin.csv).
 Every held bus gets a row, and so does each BUS named after RUN that the
@@ -25,7 +30,11 @@ import csv
 import math
 import sys
 
-table, run, kept = sys.argv[1], sys.argv[2], set(sys.argv[3:])
+args = sys.argv[1:]
+provisional = args[:1] == ["--provisional"]
+if provisional:
+    args = args[1:]
+table, run, kept = args[0], args[1], set(args[2:])
 rows = [row for row in csv.DictReader(open(table)) if row["held"] == "yes" or row["bus"] in kept]
 missing = kept - {row["bus"] for row in rows}
 if missing:
@@ -41,6 +50,11 @@ for row in sorted(rows, key=lambda row: row["bus"]):
     ends = row["to"].split()
     route = f"from {row['from']} to {' '.join(ends)}, x {x0} to {x1} um, y {y0} to {y1} um"
     repeaters = 5 * math.ceil(int(row["repeaters"]) * 1.25 / 5)
+    if row["wire_ps"] == "":
+        if not provisional:
+            sys.exit(f"bus_plan_rows: {table} has no wire delay for {row['bus']}; write a provisional plan and run the check first")
+        out.writerow([row["bus"], row["bits"], row["from"], row["to"], f"from {row['from']}, provisional", "M1-M7", 10000, "", 1000])
+        continue
     wire, slack = float(row["wire_ps"]), float(row["worst_slack_ps"])
     if slack < 0:
         sys.exit(f"bus_plan_rows: {row['bus']} misses its cycle by {-slack} ps; it needs a station, not a row")
