@@ -41,3 +41,24 @@ recon_eco1,setup_slack_ns,0.0123
 recon_eco1,synth_cells,87568
 recon_eco1,timed_endpoints,87184
 recon_eco1,wire_length_um,1.21902e+06
+recon_margin,bench_cycles,116959
+recon_margin,bench_idle_from_ns,2055
+recon_margin,bench_idle_to_ns,7054
+recon_margin,bench_mb_cycles,148
+recon_margin,bench_mb_cycles_inter,157
+recon_margin,bench_workload_end_ns,116989
+recon_margin,bench_workload_start_ns,29
+recon_margin,cell_area_um2,15866.5
+recon_margin,core_area_um2,77699
+recon_margin,die_area_um2,80392
+recon_margin,die_aspect,2.5012
+recon_margin,excepted_endpoints,376
+recon_margin,exceptions,20
+recon_margin,hold_slack_ns,0.006751
+recon_margin,max_delays_ns,1
+recon_margin,period_ns,1
+recon_margin,power_mw,153.973
+recon_margin,setup_slack_ns,0.027544
+recon_margin,synth_cells,87568
+recon_margin,timed_endpoints,87184
+recon_margin,wire_length_um,1.34662e+06
