@@ -173,9 +173,9 @@ release 1.1").
    * - R2
      - The worst setup path, ``u_cb0``'s read data to ``u_itx`` (+15.5 ps at SS, run 19), rests on the 10% SRAM derate. A read that slowed as the cells do from TT to SS (1.36) takes 297 ps, and the path then misses by 41 ps. The floorplan table put ``u_dq`` and ``u_itx`` beside the coefficient buffers; run 19 has them right of the die's centre.
      - medium
-     - None to the timing: the kit has only a typical SRAM view, and the 10% derate is sign-off's (DR11). The specification marks the worst path's margin an estimate and gives the ratio (Known weaknesses). The floorplan table now gives ``u_dq`` (x 236 to 256 um) and ``u_itx`` (x 251 to 319 um) where run 19 placed them.
-     - none until an SS view of the SRAMs exists
-     - open
+     - None in releases 1.0 and 1.1: the kit has only a typical SRAM view, and their 10% derate is sign-off's (DR11). Release 1.2 derates the SRAMs 45%, early and late, and their setup checks 1.45 (specification, Constraints). Timed so, release 1.1 misses by 64 ps (run 30). Release 1.2 places ``u_itx`` and ``u_dq`` beside the coefficient buffers and clocks the buffers about 100 ps early (specification, Release 1.2 layout); its worst coefficient read keeps +28.4 ps at SS.
+     - release 1.2: run 36's whole sign-off, setup +27.5 ps at SS with 45%
+     - closed in release 1.2; open in releases 1.0 and 1.1
    * - R3
      - The channel rule: 1,042 / 36 tracks per um = 28.9 um, not 28; the M7 and M5 straps take tracks, so M5 and M7 do not hold all the pins of the window channels and of three line-store channels.
      - medium
@@ -185,9 +185,9 @@ release 1.1").
    * - R4
      - The bus plan holds a bus when its median bit spans a third of the width, so ten buses over 64 bits whose longest bits run 150.7 to 315.3 um have no route, station or repeater plan.
      - medium
-     - None yet. The specification (Long buses) states the median reading and lists the ten buses with their median span, longest bit and slack. A change of the bus plan's rule is left for later.
-     - bus plan, run 19
-     - open
+     - None in releases 1.0 and 1.1: the specification (Long buses) states the median reading and lists the ten buses. Release 1.2 holds every bus of 64 bits or more by its longest bit, with route, layers, repeaters, stations and a budget in the cycle for each, and ``checks/bus_plan_bits.tcl`` compares the plan with the routed database ("Eidsvoll-RECON bus plan", section Release 1.2: the plan by every bit).
+     - release 1.2: bus plan check on run 36, 20 held buses, each as planned
+     - closed in release 1.2; open in releases 1.0 and 1.1
    * - R5
      - The block took the whole 3% IR limit, so the chip's share moved with every block run.
      - medium
@@ -253,3 +253,121 @@ without a fabric reset; the crossings of release 1.1; hold of the ``hclk`` stage
 links; setup of ``attr_valid_q`` to ``ready_q`` and of the bmode check; scan with
 the new flop; the netlist derivation; the outline's arithmetic; the macro area; the
 pins per edge; the power grid; and the data flow of S0, S2 and S3.
+
+Fourth review: release 1.2 floorplan
+------------------------------------
+
+A reviewer who took no part in the work read the plan of release 1.2 before its
+layout is final: the requirements, the specification (sections Constraints, Long
+buses, Floorplan, Release 1.2 layout and Known weaknesses), the trial placement
+picture of the plan ``margin`` (trial 2, unrouted, no clock tree, 96,263 cells) and
+run 28's layout picture. Both pictures were measured by pixel (0.267 um a pixel).
+Unit extents are the 10th to 90th percentile of each unit's pixels, and a unit's
+position is the median. The reviewer read no RTL, script, run record or sign-off
+report. Figures marked "estimate" are the reviewer's own, from these measures. Run
+30 is run 28's layout timed at 45%, at SS for setup and FF for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 24 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - S1
+     - Writes into ``u_cb0`` and ``u_cb1`` at SS with 45%, once their clocks arrive about 100 ps early. Run 30 gives them +176.6 and +186.6 ps. The plan (Floorplan of release 1.2, item 3) says they keep more than +170 ps. The early capture takes its 100 ps from exactly these paths, so +76.6 and +86.6 ps remain. The trial also moves the writer away: ``u_ingress`` moves from (124.1, 128.4) um on run 28 to (113.4, 138.5) um, and the pin edges from x 119.1 and 134.3 um to x 141.3 and 156.5 um. The median write wire grows from 31.8 to 44.6 um (``u_cb0``) and from 37.0 to 59.8 um (``u_cb1``), the longest from 76.6 to 95.5 um (estimate). The writer's flops stand 13.2 to 39.9 um west of the channel mouth and up to 40.4 um below it, not 10 to 30 um west.
+     - medium
+     - The writes keep more than the plan feared, since the floorplan shortened their wires more than the advance took: on run 36 the writes into ``u_cb0`` and ``u_cb1`` keep +172.7 and +223.8 ps at SS with 45% (flow extraction), and the advance is bounded (S2). The specification (Floorplan of release 1.2, item 3) gives these figures in place of "more than +170 ps", and item 2 no longer gives the writer's distance.
+     - run 36, ``make margin-sram-slack``; run 36's whole sign-off
+     - closed
+   * - S2
+     - The clock advance of ``u_cb0`` and ``u_cb1`` has no corner and no bound. Item 3 takes the tree level that arrives nearest 100 ps before the leaf. The kit's cells scale SS : TT : FF as 1.36 : 1 : 0.71 to 0.76 (Constraints; Known weaknesses, item 10). Taken at FF, 100 ps is 179 to 192 ps at SS: the ``u_cb0`` write misses by 2.4 to 15.4 ps and the ``u_cb1`` write by up to 5.4 ps before any wire growth, and the coefficient reads lose 100 ps of hold at FF, to -7.2 ps where a read holds run 30's least SRAM read hold, +92.8 ps. Taken at TT, the writes keep +40.6 and +50.6 ps and the reads lose 71 to 76 ps of hold. Taken at SS, the reads lose 52 to 56 ps of hold (estimate), to +36.8 ps in that case. The read needs at least 64.9 ps at SS, less what its wire gains (S3), and "nearest" does not exclude a level under that.
+     - high
+     - The advance is taken at SS: the tree stage loads SS and FF, and a pin's late arrival is SS's. ``flow/cts_margin.tcl`` aims at 100 ps before the leaf and stops outside a window of 40 to 150 ps, with the pin's slew within 50 ps. Run 36: ``u_cb0`` 438.6 to 328.3 ps (110.3 ps), ``u_cb1`` 440.1 to 342.5 ps (97.6 ps). The reads' hold at FF with the SRAMs' early side at 0.55 keeps +55.0 ps (``u_cb0``) and +64.7 ps (``u_cb1``).
+     - run 36, ``make margin-sram-slack``; run 36's whole sign-off
+     - closed
+   * - S3
+     - The plan's reason for the move does not follow from its own figures. The worst path (run 30, SS) is a 363 ps launch clock, a 316 ps read and 639 ps in ``u_itx``'s select and 10 full adders, against 1,000 ps plus a 309 ps capture clock less 30 ps uncertainty. At -64 ps that leaves 25 ps for the 150 um wire and the flop's setup together. The 22 um move and the regions can then gain at most 25 ps of the 64.9 ps, and the advance of S2 must carry at least 39.9 ps. If the 639 ps includes the wire, the plan does not say how much. ``itx_region`` also ends 1.0 um from the clock gates' fence, so ``u_itx``'s gated branch shortens, and each ps that its 309 ps capture clock loses is lost by the read.
+     - medium
+     - The specification (Floorplan of release 1.2) gives the read's budget by part on run 36 at SS: launch and capture clocks, read, wire and logic, and the slack with the advance.
+     - run 36's whole sign-off, worst ``u_cb0`` read
+     - closed
+   * - S4
+     - The plan creates long buses that its bus plan does not hold. ``u_rec`` moves from (194.0, 112.1) um on run 28 to (271.7, 127.0) um, x 220.7 to 297.7 um. The read data of ``u_ls_yi`` and ``u_ls_ci``, 128 bits each, leave the (YI, CI) channel at (126.7, 86.0) um. Their span to ``u_rec``'s median grows from 93.4 to 186.0 um and to its 90th percentile to 239.6 um (estimate). Both pass the third of 149.5 um even by the plan's median rule, and the line-store latency allows one station at most. The address, ``ce`` and row writes into the same macros grow alike. ``u_rec.recon`` (128 bits) and ``u_rec.row_blocks`` (384 bits), 160.7 and 157.6 um on run 19, move with ``u_rec``.
+     - high
+     - No move: the line-store reads keep their cycle. The bus plan by every bit holds ``u_ls_yi``'s and ``u_ls_ci``'s read data (longest bits 264.3 and 238.6 um, no repeater, no station, +354.8 and +392.9 ps at SS with 45% on run 36), ``u_rec.recon`` (199.9 um, +154.8 ps) and ``u_rec.row_blocks`` (178.5 um, +292.0 ps), and the check holds each to its row. The writes into the two line stores keep +407.3 and +197.3 ps.
+     - bus plan check, run 36 (``runs/bus_plan_margin.csv``)
+     - closed
+   * - S5
+     - ``u_seq.s1_mb`` (570 bits, +23.7 ps at SS on run 19, the least slack of the ten buses without a plan) loses its ends. ``u_seq`` splits into 60.7% of its cells at (109.9, 98.2) um, under ``ingress_region``, and 39.0% at (246.9, 160.2) um, under the scan pins, 137.0 um apart in x. On run 28, 92.5% stood at (141.7, 139.9) um. Its readers spread over x 134 to 321 um. The longest bit grows from 219.4 um to 267.3 um (estimate, to ``u_mc``'s east cells at (321.4, 154.0) um). Its (e) mark also disagrees with run 30, which gives every SRAM read at least +193.7 ps and every write at least +112.2 ps at 45%, while ``u_seq`` is no part of the engineering change.
+     - medium
+     - No region for ``recon_seq``: ``u_seq.s1_mb`` meets its cycle with +73.8 ps at SS with 45% over a longest bit of 247.2 um and 205 repeaters (run 36), more than the 30 ps uncertainty, so it needs no station. Its bus plan row holds route, repeaters and budget. The (e) mark belongs to release 1.0's table in section Long buses, which is kept as the record of release 1.0.
+     - bus plan check, run 36
+     - closed
+   * - S6
+     - ``u_ingress.frame`` (512 bits, longest bit 315.3 um, +107.4 ps on run 19) starts further from its far end: ``u_ingress`` moves 10.7 um west and 10.1 um north, so the longest bit grows to about 336.1 um (estimate). Its end at ``u_mbb_f``'s ``ce_in`` keeps +112.2 ps at 45% on run 30.
+     - low
+     - ``u_ingress.frame`` has its row: longest bit 321.7 um, 43 repeaters, +81.2 ps at SS with 45% (run 36).
+     - bus plan check, run 36
+     - closed
+   * - S7
+     - ``u_mc`` spreads east. In the trial 68.2% of its cells stand at (58.6, 71.5) um, 11.2% at (234.4, 115.0) um and 20.6% at (313.7, 129.7) um, beside ``u_lf``. On run 28, 79.7% stood at (59.2, 73.6) um and 20.3% at (220.7, 112.9) um. Its 90th percentile moves from x 221.5 to 313.9 um. Nets between the main and the east cells run about 255 um in x (estimate), 1.7 times the third. The plan names neither the nets nor their width, and the bus plan has no row for them.
+     - medium
+     - No change. The check walks every bus of 64 bits or more, ``u_mc``'s included: none of them crosses a third of the die on run 36; the longest is ``u_mc.row_bytes``, 75.0 um. The nets between ``u_mc``'s groups are narrower buses or single nets, whose timing sign-off holds.
+     - bus plan check, run 36
+     - closed
+   * - S8
+     - The AHB-Lite pins stand at x 144.1 to 146.8 um (over the mouth between ``u_cb0`` and ``u_cb1``), 155.6 to 168.1 um (over ``u_cb1``, now x 156.5 to 173.1 um), 196.7 to 197.0 um (over the clock gates' fence) and 217.5 to 218.3 um (over ``u_mbb_r``). ``itx_region`` takes the place below them, and ``recon_ahb`` moves from a median x of 158.5 um on run 28 to 242.6 um (x 236.8 to 254.4 um), under the scan pins. Each AHB-Lite pin net west of x 169 um runs 68.7 to 98.5 um east, over ``u_cb1``, the fence and ``u_mbb_r`` on M5 to M7, or in the 2.16 um ring, where the ``clk`` trunk takes M6 over 43.1 um. The plan sets no layer for pin nets over macros. The budget of 1,040 ps (2,000 ps less 900 ps and 60 ps) holds the timing; the route is not planned.
+     - medium
+     - No change: ``recon_ahb``'s buses are under 64 bits, outside the bus plan's rule, and ``hclk``'s setup keeps +146.0 ps (run 36, flow extraction) of its 1,040 ps budget. The pin nets route where the router puts them, over the macros on M5 to M7; sign-off's routing and DRC checks pass.
+     - run 36's whole sign-off
+     - closed
+   * - S9
+     - The ``clk`` trunk runs 32.1 um south on M7 at x 178.2 um to the root buffer ``clkbuf_0_clk`` at (178.0, 147.1) um (run 19). Both now lie in ``itx_region`` (x 132.8 to 180.3 um), in the 7.2 um strip between ``u_cb1``'s east edge (173.1 um) and the fence (181.3 um), which the trial fills with ``u_itx`` cells. The placer keeps other cells out of a region, so the root buffer is either moved or stands in a region that is not its own. The trial has 0 clock tree cells, so the picture cannot show it.
+     - medium
+     - The tree builder places the root buffer; the legaliser keeps it out of the region. On run 36 ``clkbuf_0_clk`` stands at (180.36, 166.32) um, outside ``itx_region``, whose box ends at x 180.34 um there.
+     - run 36 DEF
+     - closed
+   * - S10
+     - The trial is unrouted, and the plan gives no routing figure for the channel mouth or the itx region. The mouth (x 141.3 to 156.5 um, 15.2 um wide) takes the coefficient buffers' 276 pin nets (2 x 138: 64 in, 64 out, 7 address, clock, ``ce``, write), 146 of them from the west under ``u_cb0``, and the AHB-Lite pins at x 144.1 to 146.8 um come down onto it. ``u_dq`` (x 134.2 to 150.0 um, y 130.5 to 151.1 um) stands below the mouth at the region's density of 0.47. The nets of S5, S7 and S8 cross the region.
+     - low
+     - Run 36 routed: global routing ended with 10 gcell edges short of a track, detailed routing with 0 violations; sign-off's routing and DRC checks pass.
+     - run 36's whole sign-off
+     - closed
+   * - S11
+     - Spare cells are about 1% of the cells, about 963 at the trial's 96,263 (estimate), "spread over the datapath". The placer keeps every cell outside the units of ``ingress_region`` and ``itx_region`` out of them (7,593 um2, x 97.8 to 198.0 um), so no spare stands beside the worst path or the writes of S1, where a metal-only change is most likely. The plan does not say how spare flops are clocked or scanned. A flop with a tied clock is an unconstrained endpoint, on which the flow in CI fails. On ``clk`` it adds tree sinks and idle power. On a chain it changes the 1,263 to 1,264 flop chains.
+     - medium
+     - The mix is 100 clusters of NAND2 x2, NOR2 x2, INV, BUF, AOI22, OAI22, XOR2 and SDFH, each with a TIELO ("Eidsvoll-RECON integration notes", section Spare cells). Clusters that fall in a region join it: 20 of 100 stand in the coefficient path's regions on run 36. The spare flops' inputs, ``CLK`` included, are tied low, and they are on no chain; the flow's check of unclocked pins names them and passes them alone, and sign-off's ``constrained`` and ``equiv`` checks pass. The utilisation, scan-chain and clock-group checks count them.
+     - run 36; ``make margin-checks``; run 36's whole sign-off
+     - closed
+   * - S12
+     - The plan keeps the signal pins shape for shape, but names nothing else that chip integration holds fixed: the supply pins (the M7 straps, one ``VSS`` and one ``VDD`` every 10.8 um, where the chip's M8 straps cross), the obstructions on M1 to M7, and the block's IR share of 1.5% per rail (run 28 1.41%) with the two 2 mW macros moved 22 um. A new layout changes the Liberty model, netlist, SPEF and scan order, while the LEF must stay. The plan gives no check that the outline, pins, pin order and straps equal release 1.1's, and no sign-off limits for release 1.2 beside the 45% derate.
+     - medium
+     - "Eidsvoll-RECON integration notes", section Changes from release 1.1 to 1.2, lists what stays equal (outline, all 854 LEF pins with the supply straps, pin order, feed points) and what changes. Sign-off's ``frozen`` check holds ports, pins, pin order and outline to release 1.1's outline-and-pins view. Release 1.2's limits are the locked ``signoff/recon_margin.limits.toml``: release 1.0's with the 45% derate.
+     - run 36's whole sign-off (``frozen``)
+     - closed
+   * - S13
+     - The specification opens with "This document describes release 1.1", and its figures are of release 1.0 unless marked, while section Release 1.2 layout describes a third layout. The trial picture's title says "routed layout" for an unrouted placement with 0 clock tree cells.
+     - low
+     - The specification now says which release each section describes. The trial picture was not committed.
+     - document
+     - closed
+
+The reviewer also worked eleven cases without a fault: the macro positions
+(``u_cb0`` at x 124.5 to 141.3 um and ``u_cb1`` at x 156.5 to 173.1 um in the trial,
+within 0.4 um of the plan, and the other 16 macros where run 28 has them); the
+regions' edges, 2.2 um above the line stores and 1.0 um from the fence; the entropy
+pins (west edge, y 91.2 to 127.3 um) into ``u_port_ent``'s banks at x 0 to 10 um and
+80 to 100 um and on into ``u_ingress``, all under 149.5 um; the channel between the
+coefficient buffers, 15.2 um against the 7.7 um that 276 pins need at 36 tracks a
+um; the coefficient read data, 64 bits each, which shorten from 138.6 um (run 19) to
+50.2 to 65.4 um at the median (estimate); the residues from ``u_itx`` to ``u_rec``,
+120.5 um between medians against 131.4 um on run 28; setup of the line-store reads,
++437.2 and +478.7 ps at 45% on run 28, against about 93 um more wire; ``u_mbb_r``'s
+reads by ``u_lf``, whose ends do not move (+451.0 ps at 10% on run 19, about +375 ps
+at 45%); the writes' hold at FF, which the early capture raises; the buses of
+``u_ls_yf1``, ``u_ls_yf2``, ``u_ls_yf3``, ``u_ls_cf0`` and ``u_lf.u_bottom``, whose
+ends stay; and the timing of the AHB-Lite pins, with 1,040 ps for about 99 um.

@@ -8,8 +8,10 @@ release 1.0 is run 19: the RTL of commit 22e70d0 laid out on the fixed outline,
 with 103,407 placed cells (taps apart), 51.3% utilisation and 5.78% SLVT cells.
 Figures of other runs name their run. Release 1.1 is run 19's routed database
 with a functional engineering change, and section Changes from release 1.0 to
-1.1 says what it changes for you. The figures below are of release 1.0 unless
-they name release 1.1.
+1.1 says what it changes for you. Release 1.2 is release 1.1's function on a
+new layout of the same outline and pins, run 36, and section Changes from
+release 1.1 to 1.2 says what it changes. The figures below are of release 1.0
+unless they name another release.
 
 Hand-off views
 --------------
@@ -467,3 +469,149 @@ Scan changes by one flop. The new flop joins chain 4 between two flops of its
 clock leaf. On run 28 chain 4 holds 1,264 flops, 20,215 flops are on the 16
 chains of 1,263 to 1,264 flops, nine chains invert an odd number of times and
 seven an even number, and every chain flushes (``make eco1-checks``).
+
+Changes from release 1.1 to 1.2
+-------------------------------
+
+Release 1.2 is release 1.1's function on a new layout (run 36). It changes no
+port, pin, register offset, field or reset value, and its cycles per MB are
+release 1.1's: the RTL and the synthesised netlist are release 1.1's. ``ID``
+reads 0x56503852, as in releases 1.0 and 1.1. Take the release from the
+hand-off.
+
+What stays equal, and what holds it:
+
+1. The outline, 448.416 x 179.28 um, and the 854 pins of the LEF, the 852
+   signal pins and the ``VDD`` and ``VSS`` M7 straps, shape for shape. Release
+   1.2's floorplan copies the signal pins from release 1.1's outline-and-pins
+   view (``views/eco1/recon_pins.def``), and the grid script is release 1.0's.
+   Sign-off's ``frozen`` check of ``signoff/recon_margin.toml`` holds ports,
+   pins, pin order and outline to that view. A comparison of the two LEF files
+   finds every ``PIN`` block equal.
+2. The IR feed points: ``signoff/recon.power.toml`` is the grid's in all three
+   releases (``make margin-check-power-sources``).
+3. The clocks, resets, port budgets and the register map.
+
+What changes for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - view
+     - release 1.2 against 1.1
+     - why
+   * - ``recon.gds``, ``recon.v``, ``recon_*.spef``
+     - change
+     - a new placement, tree and routing. ``u_cb0`` and ``u_cb1`` stand 22 um
+       further east; the other 16 macros keep their places. 105,402 cells
+       (run 36) against 104,159 (run 28), spare cells included.
+   * - ``recon.lef``, obstructions
+     - change
+     - they follow the new routed shapes: the ``OBS`` rectangles change on M2
+       to M7 (M7 4,096 to 5,145, M5 11,130 to 9,529, run 28 to run 36)
+   * - ``recon_ss.lib``, ``recon_tt.lib``, ``recon_ff.lib``
+     - change in values
+     - written from release 1.2's database with the 45% SRAM derate. No port
+       arc passes through an SRAM (the timing reports that the models are
+       compared with name no SRAM pin, run 36), so the derate reaches the
+       models only through the layout that closed against it.
+   * - ``recon_func_*.sdc``, ``recon_shift_*.sdc``
+     - change
+     - each carries ``set_timing_derate`` of 0.55 and 1.45 on the three SRAM
+       cells' delays (``-cell_delay``) and 1.45 on their setup checks
+       (``-cell_check -late``), in place of 0.90 and 1.10 on delays only. A top
+       that reads the block's SDC times the SRAMs as the block did.
+   * - scan chains
+     - change in order
+     - 16 chains of 1,263 to 1,264 flops, as before, stitched on the new
+       placement. The 100 spare flops are on no chain.
+   * - ``recon_spares.csv``
+     - new
+     - the spare cells, below
+
+The views of release 1.2 are built by ``make margin-views`` into
+``build/recon_margin/views`` and committed in ``views/margin/``; sign-off's
+``rebuilt`` check holds them equal. ``views/margin/recon_pins.def`` is release
+1.2's own outline-and-pins view.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 holds 1,000 spare cells for later metal-only changes, in 100
+clusters of 10, and 100 tie cells (run 36). Releases 1.0 and 1.1 hold none.
+``views/margin/recon_spares.csv`` lists every one: name, master, cluster, kind,
+the placed origin in um, orientation and area. ``make margin-spares`` writes it
+from the layout (``flow/spares_list.py``), and ``make check-margin-spares``
+holds the committed copy equal to it.
+
+Every cluster holds the same cells, all RVT:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 10 30
+
+   * - names
+     - master
+     - cells
+     - use
+   * - ``spare_N_nand2_0``, ``spare_N_nand2_1``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - NAND2, or an inverter with one input tied high
+   * - ``spare_N_nor2_0``, ``spare_N_nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - NOR2
+   * - ``spare_N_inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 1
+     - inverter
+   * - ``spare_N_buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - buffer
+   * - ``spare_N_aoi22``
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - AOI22, or a multiplexer with ``spare_N_inv``
+   * - ``spare_N_oai22``
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - OAI22
+   * - ``spare_N_xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - XOR2
+   * - ``spare_N_flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - scan flop, the design's own master
+   * - ``spare_N_tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - ties every input of the cluster low
+
+``N`` is the cluster, 0 to 99. The spare cells take 129.8 um2 and the tie cells
+4.4 um2; the utilisation check counts both as cells and reports the spares on
+a line of their own (51.6%, run 36). The kit has no multiplexer cell.
+
+The placement stage adds the clusters after global placement. The core is cut
+into 24 x 10 bins of 18.5 x 17.5 um; a bin qualifies with at least 100 cells and
+more datapath flops than flops of ``u_ahb``, ``u_seq``, ``u_clkrst`` and
+``u_egress``, and with its centre 3 um clear of macros and their channels and
+2 um clear of the clock-gate fence and the egress region. The 100 densest of
+the 128 qualifying bins get a cluster; 20 clusters fall in the regions of the
+coefficient path and join them. Half of the 18,928 datapath flops lie within
+7.6 um of a cluster, 99% within 20.4 um and all within 69.3 um (run 36).
+
+Every input of a spare cell, the flop's ``CLK``, ``D``, ``SE`` and ``SI``
+included, is tied to its cluster's ``TIELOx1`` through the net
+``spare_N_tie_lo``; every output is open. The spare flops are off the clock
+tree and on no scan chain, so they add no clock load and no toggling. The spare
+gates and tie cells are ``dont_touch``; the flops are not, since the tree
+builder stops on a ``dont_touch`` flop. To use a spare, disconnect its inputs
+from ``spare_N_tie_lo``, connect them and its output to the change's nets and
+route those nets again. Connect a spare flop's ``CLK`` to the nearest leaf of
+its clock, and put it on a chain (``SI`` from the previous flop's ``QN``,
+``SE`` to ``scan_en``) to keep full scan.

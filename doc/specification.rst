@@ -15,10 +15,14 @@ link formats and registers are in "Eidsvoll-RECON interface". The unit contracts
 are in "Eidsvoll-RECON units". The algorithms, with their sources in RFC 6386, are
 in "Eidsvoll-RECON algorithms".
 
-This document describes release 1.1. Release 1.1 mends four faults of release 1.0
-at the ports by a functional engineering change on release 1.0's routed database
-(section Release 1.1 engineering change). Figures of runs are of release 1.0
-unless they say otherwise.
+This document describes releases 1.0, 1.1 and 1.2. Release 1.1 mends four faults
+of release 1.0 at the ports by a functional engineering change on release 1.0's
+routed database (section Release 1.1 engineering change). Release 1.2 has release
+1.1's function on a new layout of the same outline and pins, timed with the SRAMs
+derated 45% (sections Constraints and Release 1.2 layout). The sections from Rates
+and clock to Verification describe release 1.0's layout, which release 1.1 keeps;
+section Release 1.2 layout says what release 1.2 changes. Figures of runs are of
+release 1.0 unless they say otherwise.
 
 Rates and clock
 ---------------
@@ -372,8 +376,58 @@ mV at TT, sign-off's IR check), within the block's share. Sign-off's limit file
 (``signoff/recon.limits.toml``) holds the block to the whole 3%, so the 1.5% share
 is checked by reading each run's figure.
 
+Constraints
+-----------
+
+Two modes are timed: ``func`` (both clocks at speed, ``flow/recon.func.sdc``) and
+``shift`` (both clocks from the tester at 10 ns, ``flow/recon.shift.sdc``), each with
+``flow/recon.crossings.sdc``. Cells and wires are derated 5%, early and late.
+
+The SRAMs have a typical timing view only, read at every corner. Each mode file
+derates their arcs by the Tcl variable ``sram_derate_pct``, early and late, at every
+corner, on the three fakeram cells and so on every SRAM instance:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - release
+     - SRAM derate
+     - set by
+   * - 1.0 and 1.1
+     - 10%
+     - the mode files' default
+   * - 1.2
+     - 45%, and the SRAMs' setup checks 45% (``-cell_check -late``)
+     - ``flow/recon.margin.sdc``, read ahead of each mode file
+
+The 45% comes from the kit's own cells. At the middle of their delay tables the RVT
+cells slow from TT to SS by a median of 1.39 (inverters and buffers), 1.44 (simple
+gates) and 1.45 (AND-OR gates), and run 19's ``clk`` insertion delay by 1.36. The
+SRAM arcs take the largest, 1.45. A read of 218 ps at TT then takes 316 ps at SS.
+The same figure serves the early side, 0.55, which lies below the cells' TT-to-FF
+spread (a median of 0.71 to 0.76), so hold at FF is judged with a faster SRAM than
+the cells suggest. The setup times at the SRAM pins take the same derate, so a
+write must arrive 45% of the view's setup time earlier as well. The hold times at
+the SRAM pins keep the view's values: an early derate below 1 would shorten them,
+which sign-off refuses as a derate that helps (run 35's first whole sign-off
+failed its ``sdc`` check on that), and the limits give no figure above 1 for them.
+
+What the figure does not cover:
+
+1. The kit's SRAM-threshold (SRAM) cells slow by a median of 1.43 to 1.50. A read
+   that followed them would take up to 11 ps more than the 45% allows.
+2. The view is a typical one. No derate turns it into a slow view: a read whose
+   delay depends on its load or input slew in another way at SS is not modelled.
+3. The derate is one figure for every arc of the macro. Clock-to-output, setup and
+   hold of a real memory do not scale alike.
+
 Long buses
 ----------
+
+This section gives releases 1.0 and 1.1. Release 1.2 holds every bus of 64 bits
+or more by its longest bit ("Eidsvoll-RECON bus plan", section Release 1.2: the
+plan by every bit).
 
 Every bus over 64 bits that crosses a third of the outline gets a row in the bus plan
 ("Eidsvoll-RECON bus plan"): route, layers, pipeline stations, repeaters and its worst
@@ -810,11 +864,158 @@ Sign-off of run 28
    synthesized and final netlists of run 28 (24 of 24 runs). Sign-off's fault check
    planted all four faults and saw each fail its bench run (4 of 4).
 
+Release 1.2 layout
+------------------
+
+Release 1.2 is release 1.1's function on a new layout. The RTL is release 1.1's
+patched copy (``eco/design.json``), synthesised as for release 1.1. The outline,
+pins, pin order and register map are release 1.1's. The SRAMs are derated 45%
+(section Constraints). The layout is built by ``make margin`` in
+``build/recon_margin``, with release 1.0's flow and four additions: the floorplan
+plan ``margin``, regions for the coefficient path, early clocks for the coefficient
+buffers, and spare cells.
+
+Release 1.1 at 45%
+~~~~~~~~~~~~~~~~~~
+
+Run 30 timed run 28's routed layout with release 1.2's constraints (``signoff run
+signoff/recon_margin.toml --only slack``). Setup fails at SS only: 32 of 43,218
+endpoints, worst -64 ps, -913.9 ps in all. TT and FF pass, and hold passes at every
+corner (+7.1 ps at FF). ``flow/sram_slack.tcl`` on sign-off's parasitics sorts the
+failing endpoints by class (it counts one endpoint more, -943.8 ps in all, since it
+reads the kit's Liberty where sign-off reads its own copy):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - class
+     - endpoints
+     - worst (ps)
+     - total (ps)
+   * - from an SRAM
+     - 33
+     - -64.9
+     - -943.8
+   * - into an SRAM
+     - 0
+     -
+     -
+   * - the rest
+     - 0
+     -
+     -
+
+Every failing endpoint is a ``u_itx.low_b`` flop read from ``u_cb0`` or ``u_cb1``.
+Every other SRAM read keeps at least +193.7 ps (``u_ls_cf0``) and every write at least
++112.2 ps (``u_mbb_f``'s ``ce_in`` from ``u_ingress.frame``). The writes into the
+coefficient buffers keep +176.6 ps (``u_cb0``) and +186.6 ps (``u_cb1``). At FF every
+SRAM read keeps at least +92.8 ps of hold and every write +25.8 ps.
+
+The worst path (run 30, SS) starts at ``u_cb0``'s clock pin, which the tree reaches
+at 363 ps. The read takes 316 ps. The read data then cross 150 um to ``u_itx``,
+whose select and a chain of 10 full adders take 639 ps, and reach ``u_itx.low_b[46]``,
+whose clock arrives at 309 ps. So the path loses 54 ps to clock skew, late launch
+against early capture, and the wire is the one part that the floorplan can shorten.
+
+Floorplan of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan ``margin`` (``FLOORPLAN_PLAN=margin``) changes four things against release
+1.1 and keeps the rest:
+
+1. ``u_cb0`` and ``u_cb1`` move 22 um east, to x 124.2 to 140.9 um and 156.4 to
+   173.1 um, on the north edge as before. Their shared pin channel (x 140.9 to
+   156.4 um) then opens between the ingress, which writes them, and the inverse
+   transform, which reads them. No other macro moves: the line stores, the reference
+   windows and the two MB buffers keep the paths of the table above, which hold
+   more than +100 ps.
+2. Two regions hold the coefficient path. ``ingress_region`` (x 97.8 to 132.8 um,
+   y 110.1 to 177.1 um) holds ``recon_ingress``. ``itx_region`` (x 132.8 to
+   180.3 um, y 88.2 to 177.1 um, and x 180.3 to 198.0 um, y 88.2 to 146.1 um)
+   holds ``recon_itx`` and ``recon_dq``. The split lies at the middle of ``u_cb0``,
+   so that the channel's mouth belongs to the reader, whose path is the longer,
+   while the writer stands west of it. The itx region goes round
+   the clock gates' fence. The global placer keeps other cells out of a region, so
+   each region holds its units whole: the flops by name, and the gates by the units
+   of their neighbours on nets of up to 32 pins (``flow/unit_of.tcl``). The regions
+   are sized for the run 28 cell area plus 15% at a density of 0.44 and 0.47.
+3. The clock pins of ``u_cb0`` and ``u_cb1`` get a clock buffer of their own
+   beside the channel, fed from the net up their branch of the tree whose
+   arrival lies nearest 100 ps before the leaf, with the pin's slew within 50 ps
+   (``flow/cts_margin.tcl``). The advance is taken at SS and must lie between
+   40 and 150 ps, or the stage stops: at least the read's miss on run 30 less
+   what the floorplan can give, at most the writes' slack less their longer
+   wires (design review S1 to S3). On run 36 the advance is 110.3 ps for
+   ``u_cb0`` and 97.6 ps for ``u_cb1``, and the writes keep +172.7 and +223.8 ps
+   at SS with 45%, since the floorplan shortened their wires more than the
+   advance took (flow extraction).
+4. The pins are release 1.1's, copied shape for shape from its outline-and-pins
+   view (``flow/pins_copy.tcl``, ``views/eco1/recon_pins.def``).
+5. An ungated flop on a port path that the tree clocks more than 25 ps after
+   the mean of those flops gets a clock buffer of its own in the same way,
+   brought to the mean: sign-off holds them within 50 ps at each corner. On run
+   34, ``pix_ready_q`` stood 53.7 ps late at SS. Run 36 gives one such buffer,
+   to ``pix_ready_q``.
+
+The moves displace ``recon_rec``, ``recon_seq`` and ``recon_ahb`` from x 146 to
+200 um: ``recon_rec`` moves east beside ``u_mbb_r``, which it writes, and towards
+the loop filter, which reads ``u_mbb_r``. Its reads of ``u_ls_yi`` and ``u_ls_ci``
+(x 102 to 151 um) grow longer; they kept +437.2 and +478.7 ps at 45% on run 28.
+
+The coefficient read on run 36
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst coefficient read of run 36's sign-off, ``u_cb1``'s read data into
+``u_itx.high_b[10]``, keeps +28.4 ps at SS with 45% (run 30: ``u_cb0`` into
+``u_itx.low_b[46]``, -64.0 ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - part, SS
+     - run 30 (ps)
+     - run 36 (ps)
+   * - launch clock at the buffer's pin
+     - 363.2
+     - 346.6
+   * - read, 1.45 times the view
+     - 316.1
+     - 316.1
+   * - wire and logic to the flop (select, 10 full adders)
+     - 638.8
+     - 622.8
+   * - capture clock at the flop, early
+     - 308.9
+     - 356.3
+   * - uncertainty, reconvergence pessimism, setup
+     - -54.8
+     - -42.4
+   * - slack
+     - -64.0
+     - +28.4
+
+The buffer's own clock took 16.6 ps off the launch, and the capture clock,
+behind ``u_itx``'s gate, came 47.4 ps later: a skew of 54.3 ps against the read
+became 9.7 ps for it. The read data run 70.4 um (``u_cb0``) and 68.5 um
+(``u_cb1``) at most on run 36, against 154.4 and 139.1 um on run 28, and the wire
+and logic took 16.0 ps less.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 carries spare cells for later metal-only changes: a planned mix of
+gates and flops, about 1% of the cells, spread over the datapath, inputs tied
+(``flow/spares.tcl``). The utilisation check counts them, and "Eidsvoll-RECON
+integration notes" lists them.
+
 Known weaknesses
 ----------------
 
 These weaknesses are known. Items 3 to 6 are faults of release 1.0 that release
-1.1 mends. The others are open in both releases.
+1.1 mends. Items 22 to 25 concern release 1.2 alone. The others are open in every
+release unless they say otherwise.
 
 1. The model has not been compared with an independent VP8 decoder. The model and
    the RTL agree in every bench run, but both come from this project's reading of
@@ -868,14 +1069,15 @@ These weaknesses are known. Items 3 to 6 are faults of release 1.0 that release
 9. The block holds 103,407 placed cells on run 19, 2.07 times the estimate of
    about 50,000. The loop filter alone takes about 27,000 cells (run 14).
 10. The SRAMs have a typical timing view only. Every path through an SRAM is an
-    estimate at SS and FF, and the 10% derate is the only margin for the missing
-    corners. That derate is smaller than the cells' own spread: run 19's ``clk``
-    insertion delay is 329.2 ps at SS and 241.7 ps at TT, a ratio of 1.36, and a
-    read that slowed as much would take 297 ps instead of 240 ps. The block's worst
-    setup path, ``u_cb0``'s read data to ``u_itx`` (+15.5 ps at SS, run 19), and
-    ``u_cb1``'s (+34.0 ps) start at an SRAM, so their margins are estimates; by
-    that ratio they would miss by 41 and 23 ps. The macros' share of the workload
-    power rests on the same view.
+    estimate at SS and FF. Releases 1.0 and 1.1 derate the view 10%, less than
+    the cells' own spread: run 19's ``clk`` insertion delay is 329.2 ps at SS and
+    241.7 ps at TT, a ratio of 1.36. Timed at 45% (run 30), release 1.1 misses
+    setup at SS by 64 ps on ``u_cb0``'s read into ``u_itx``. Release 1.2 is
+    timed at 45% and meets it (section Release 1.2 layout), but 45% is itself a
+    figure taken from the kit's logic cells: the kit's SRAM-threshold cells
+    slow by a median of 1.43 to 1.50, up to 11 ps more on a read, and one
+    figure serves every arc of the macro (section Constraints). The macros'
+    share of the workload power rests on the same view.
 11. ``STALL_ENT`` and ``STALL_AXI`` count only the cycles in which one unit alone
     holds the pipeline, so they understate the waiting when several units are
     busy.
@@ -904,9 +1106,31 @@ These weaknesses are known. Items 3 to 6 are faults of release 1.0 that release
     so DRC and LVS judge the block without the memories' layout.
 19. Frames with many SPLITMV or B_PRED MBs are not held to 240 cycles an MB, and no
     run record gives their cycles an MB.
-20. The bus plan holds a bus by its median bit, so ten buses over 64 bits whose
-    longest bits pass a third of the outline have no route, station or repeater
-    plan (section Long buses).
+20. Releases 1.0 and 1.1 hold a bus in the bus plan by its median bit, so
+    ten buses over 64 bits whose longest bits pass a third of the outline have
+    no route, station or repeater plan there (section Long buses). Release 1.2
+    holds every bus of 64 bits or more by its longest bit ("Eidsvoll-RECON bus
+    plan", section Release 1.2: the plan by every bit).
 21. The third design review read the plan on the fixed outline and the release 1.1
     engineering change ("Eidsvoll-RECON design review", section Third review:
-    release 1.1 and the outline). Its findings R1, R2 and R4 stay open.
+    release 1.1 and the outline). Its finding R1 stays open. R2 and R4 are
+    closed in release 1.2 and stay open in releases 1.0 and 1.1.
+22. Release 1.2 needs 6,061 hold buffers against release 1.0's 5,085; 3,783 of
+    them stand at SRAM inputs (run record "Release 1.2 layout", section Hold at
+    its cause). Its clock tree reaches the port flops at a mean of 363.8 ps at
+    SS against about 303 ps on run 34, and the cause of the deeper tree was not
+    traced.
+23. The coefficient buffers and two port flops are clocked by buffers of their
+    own, chosen at the tree with placed wires (section Release 1.2 layout). A
+    later change of the tree must keep their advance within its window; the
+    flow stops outside it, but only at the tree stage.
+24. The bus plan's rows of release 1.2 are written by rule from run 36's own
+    measured figures. They hold later changes of this layout, and they do not
+    show that another floorplan would give shorter buses.
+25. The fourth design review read the plan of release 1.2 before its layout
+    ("Eidsvoll-RECON design review", section Fourth review: release 1.2
+    floorplan). Its findings S1 to S13 are closed by run 36, some with a reason
+    and no change (S5, S7, S8): ``recon_seq`` splits into two groups, 20% of
+    ``recon_mc`` stands east beside ``recon_rec``, and ``recon_ahb`` stands 70 to
+    100 um from its pins. Each keeps its timing at SS with 45%, and none has a
+    bus of 64 bits or more that the plan does not hold.

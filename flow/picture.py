@@ -201,7 +201,7 @@ print(f"picture: {named} cells named by unit, {len(cells) - named - counts[UNREA
 picture = db.Layout()
 picture.dbu = 0.001
 canvas = picture.create_cell("picture")
-frame = db.DBox(die.left - 16, die.bottom - 47, die.right + 16, die.top + 22)
+frame = db.DBox(die.left - 16, die.bottom - 51, die.right + 16, die.top + 22)
 width = 1800
 height = round(width * frame.height() / frame.width())
 pixel = frame.width() / width
@@ -360,8 +360,8 @@ for stage, entries in columns.items():
         text(label, x + 6, y, size)
     x += 6 + CHAR * size * max(len(label) for label, _ in entries) + 6
 
-text("Flops take the unit in their names, other cells", note_x, die.bottom - 38, 3.2)
-text("the unit of the nearest flops on their nets.", note_x, die.bottom - 42, 3.2)
+text("Flops take the unit in their names, other cells", note_x, die.bottom - 42, 3.2)
+text("the unit of the nearest flops on their nets.", note_x, die.bottom - 46, 3.2)
 
 # Render the picture
 view = lay.LayoutView()

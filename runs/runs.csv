@@ -43,3 +43,11 @@ run,date,rtl,stage,cells,utilisation_pct,slvt_pct,wns_clk_ps,tns_clk_ps,wns_hclk
 28,2026-12-21,ECO on run 19,eco,104159,51.41,6.26,6.8,0.0,156.8,7.1,0,0,15703.9,"release 1.1 layout: four mends, 441 gates and 1 flop added, 86 removed, no start cell moved; -245.3 ps before repair, 367 setup buffers"
 28,2026-12-21,ECO on run 19,signoff,104159,51.41,6.26,12.3,0.0,,7.1,0,0,15703.9,"whole sign-off of release 1.1: SIGNOFF PASS, 31 checks; 838 cells added, 86 removed, 0 moved, 1,837 nets rerouted; IR 1.41%; own checks all pass"
 29,2026-12-21,ECO on run 19,signoff,104159,51.41,6.26,12.3,0.0,,7.1,0,0,15703.9,"clean rebuild of runs 19 and 28 from a fresh clone of 90b4cab: DEF and netlists identical; release sign-offs SIGNOFF PASS, 30 checks (recon) and 32 checks (recon_eco1), records compared"
+30,2026-12-21,release 1.2 on run 28,signoff,104159,51.41,6.26,-64.0,-913.9,,7.1,,,15703.9,"run 28 timed with release 1.2's constraints (SRAMs derated 45%), sign-off slack alone: 32 of 43,218 endpoints miss at SS, every one a u_itx.low_b flop read from u_cb0 or u_cb1; TT and FF pass; writes into the buffers +176.6 and +186.6 ps"
+31,2026-12-21,release 1.2,place,99135,50.76,6.50,20.4,0.0,336.5,1.2,,,15193.6,"u_cb0/u_cb1 22 um east, regions holding the flops of u_ingress and of u_itx with u_dq; the placer kept other cells out of the regions and u_itx's gates stood east of them; u_cb0 read +33.7 ps at placement (ideal clocks) against -39.3 ps on run 19's placement"
+32,2026-12-21,release 1.2,place,96263,,,23.6,0.0,353.9,1.4,,,,"regions hold their units whole (gates by neighbours' units); coefficient path in one cluster at x 98 to 198 um; reads +29.2 and +33.7 ps at placement, writes +293.3 and +319.3 ps"
+33,2026-12-21,release 1.2,cts,,,,,,,,,,,"buffers' clock pins hung straight on a net up the tree: 166 ps of slew at u_cb0's pin; dropped at the tree"
+34,2026-12-21,release 1.2,route,103294,51.37,5.33,24.3,0.0,196.0,5.2,7,0,15666.5,"own clock buffers for u_cb0 and u_cb1 (advance about 90 ps), 1,000 spare cells; a second build gave the same DEF; sign-off slack +32.3 ps SS, hold +5.2 ps FF; clocks failed: pix_ready_q 53.7 ps after the port flops' mean at SS"
+35,2026-12-21,release 1.2,route,103407,51.36,4.18,34.1,0.0,184.8,6.4,,0,15656.9,"own clock buffers also for late port flops (pix_ready_q, u_port_ent.ready_q); 3,630 hold buffers; whole sign-off 30 checks passed, setup +44.2 ps SS, hold +6.3 ps FF; sdc failed: the early -cell_check derate of 0.55 helps hold"
+36,2026-12-21,release 1.2,route,105402,51.63,4.72,15.9,0.0,146.0,6.8,10,0,15866.5,"release 1.2 layout: SRAM setup checks derated 1.45, hold checks not; 6,061 hold buffers (3,783 at SRAM inputs); own checks all pass: utilisation 51.6%, SLVT 4.72%, chains 1263-1264, idle 3.97%, latencies 2 and 3, bus plan 20 held buses as planned"
+36,2026-12-21,release 1.2,signoff,105402,51.63,4.72,27.5,0.0,,6.8,10,0,15866.5,"whole sign-off of release 1.2: SIGNOFF PASS, 31 checks; setup +27.5 ps SS and hold +6.8 ps FF with the SRAMs derated 45%; worst coefficient read +28.4 ps; IR 1.44%; power 154.0 mW; port skew 37.0 ps; frozen ports, pins, pin order, outline unchanged"
