@@ -124,7 +124,7 @@ check-bus_plan_margin:
 # against a copy of the plan with five faults, one a row
 check-bus_plan_margin-bad:
 	$(call check_bad,bus_plan_margin_small,CHECK_DEF=$(CHECK_CASES)/bus_plan_bad.def CHECK_SPEF= CHECK_SDC=$(CHECK_CASES)/checks_bad.sdc CHECK_PLAN=$(CHECK_CASES)/bus_plan_margin_bad.csv CHECK_OUT=$(CHECKS_OUT)/bad/bus_plan_margin_small.csv CHECK_REPORT=$(CHECKS_OUT)/bad/bus_plan_margin_small.txt $(CHECK_TCL) checks/bus_plan_bits.tcl,FAIL bus_plan: u_a.data_q .* is not in the plan)
-	python3 $(CHECK_CASES)/bus_plan_margin_bad.py $(BUS_MARGIN_PLAN) --out $(CHECKS_OUT)/bad/bus_plan_margin.csv --expect $(CHECKS_OUT)/bad/bus_plan_margin.expect
+	python3 $(CHECK_CASES)/bus_plan_margin_bad.py $(BUS_MARGIN_PLAN) --table $(BUS_MARGIN_TABLE) --out $(CHECKS_OUT)/bad/bus_plan_margin.csv --expect $(CHECKS_OUT)/bad/bus_plan_margin.expect
 	$(call check_bad,bus_plan_margin,CHECK_DEF=$(BUS_MARGIN_DEF) CHECK_SPEF=$(BUS_MARGIN_SPEF) CHECK_PLAN=$(CHECKS_OUT)/bad/bus_plan_margin.csv CHECK_OUT=$(CHECKS_OUT)/bad/bus_plan_margin_table.csv CHECK_REPORT=$(CHECKS_OUT)/bad/bus_plan_margin.txt $(BUS_MARGIN_RUN),FAIL bus_plan: [0-9]+ differences)
 	@while read -r pattern; do grep -E -q "$$pattern" $(CHECKS_OUT)/bad/bus_plan_margin.log \
 	  || { echo "check-bus_plan_margin-bad: no line $$pattern"; exit 1; }; done < $(CHECKS_OUT)/bad/bus_plan_margin.expect

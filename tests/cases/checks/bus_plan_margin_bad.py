@@ -8,6 +8,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("plan")
 parser.add_argument("--out", required=True)
 parser.add_argument("--expect", required=True)
+parser.add_argument("--table", help="measured table: the dropped row must be a held bus")
 args = parser.parse_args()
 
 # Read the good plan
@@ -25,6 +26,15 @@ repeated = max(free, key=lambda index: int(rows[index]["repeaters"]))
 if int(rows[repeated]["repeaters"]) < 1:
     sys.exit("bus_plan_margin_bad: no row plans a repeater")
 free.remove(repeated)
+# Drop a bus that the layout holds; a row for a short bus only gives a note
+if args.table:
+    with open(args.table, newline="") as handle:
+        held = {row["bus"] for row in csv.DictReader(handle) if row["held"] == "yes"}
+    choices = [index for index in free if rows[index]["bus"] in held]
+    if not choices:
+        sys.exit(f"bus_plan_margin_bad: no row of {args.plan} is a held bus of {args.table}")
+    free.remove(choices[0])
+    free.insert(0, choices[0])
 missing, layered, stationed, budgeted = free[:4]
 expect = []
 
