@@ -963,6 +963,22 @@ The moves displace ``recon_rec``, ``recon_seq`` and ``recon_ahb`` from x 146 to
 the loop filter, which reads ``u_mbb_r``. Its reads of ``u_ls_yi`` and ``u_ls_ci``
 (x 102 to 151 um) grow longer; they kept +437.2 and +478.7 ps at 45% on run 28.
 
+Sign-off configuration of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/recon_margin.toml`` includes the locked limits
+``signoff/recon_margin.limits.toml`` (release 1.0's with the 45% derate), the feed
+points ``signoff/recon.power.toml`` (the same grid), ``signoff/recon_margin.frozen.toml``,
+``signoff/recon_margin.views.toml`` and release 1.1's faults
+(``signoff/recon_eco1.faults.toml``). It names ``eco/design.json`` as its design and
+release 1.1's synthesised netlist as ``files.synth``; each mode reads
+``flow/recon.margin.sdc`` first. The ``[frozen]`` table keeps ports, pins, pin order
+and outline against release 1.1's outline-and-pins view, ``views/eco1/recon_pins.def``,
+which ``make check-eco1-pins`` holds equal to run 28's layout; placement and clock
+tree are new by design and not kept. ``[[rebuilt]]`` holds ``views/margin/`` equal
+to what ``make margin-views`` builds. ``-D layout=build/recon_eco1`` times release
+1.1's layout with release 1.2's constraints, as run 30 did.
+
 The coefficient read on run 36
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
