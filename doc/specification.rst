@@ -921,7 +921,7 @@ against early capture, and the wire is the one part that the floorplan can short
 Floorplan of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The plan ``margin`` (``FLOORPLAN_PLAN=margin``) changes four things against release
+The plan ``margin`` (``FLOORPLAN_PLAN=margin``) changes five things against release
 1.1 and keeps the rest:
 
 1. ``u_cb0`` and ``u_cb1`` move 22 um east, to x 124.2 to 140.9 um and 156.4 to
@@ -961,7 +961,8 @@ The plan ``margin`` (``FLOORPLAN_PLAN=margin``) changes four things against rele
 The moves displace ``recon_rec``, ``recon_seq`` and ``recon_ahb`` from x 146 to
 200 um: ``recon_rec`` moves east beside ``u_mbb_r``, which it writes, and towards
 the loop filter, which reads ``u_mbb_r``. Its reads of ``u_ls_yi`` and ``u_ls_ci``
-(x 102 to 151 um) grow longer; they kept +437.2 and +478.7 ps at 45% on run 28.
+(x 102 to 151 um) grow longer: they keep +351.8 and +392.1 ps at SS with 45% on
+run 36, against +437.2 and +478.7 ps on run 28.
 
 Sign-off configuration of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -51,3 +51,4 @@ run,date,rtl,stage,cells,utilisation_pct,slvt_pct,wns_clk_ps,tns_clk_ps,wns_hclk
 35,2026-12-21,release 1.2,route,103407,51.36,4.18,34.1,0.0,184.8,6.4,,0,15656.9,"own clock buffers also for late port flops (pix_ready_q, u_port_ent.ready_q); 3,630 hold buffers; whole sign-off 30 checks passed, setup +44.2 ps SS, hold +6.3 ps FF; sdc failed: the early -cell_check derate of 0.55 helps hold"
 36,2026-12-21,release 1.2,route,105402,51.63,4.72,15.9,0.0,146.0,6.8,10,0,15866.5,"release 1.2 layout: SRAM setup checks derated 1.45, hold checks not; 6,061 hold buffers (3,783 at SRAM inputs); own checks all pass: utilisation 51.6%, SLVT 4.72%, chains 1263-1264, idle 3.97%, latencies 2 and 3, bus plan 20 held buses as planned"
 36,2026-12-21,release 1.2,signoff,105402,51.63,4.72,27.5,0.0,,6.8,10,0,15866.5,"whole sign-off of release 1.2: SIGNOFF PASS, 31 checks; setup +27.5 ps SS and hold +6.8 ps FF with the SRAMs derated 45%; worst coefficient read +28.4 ps; IR 1.44%; power 154.0 mW; port skew 37.0 ps; frozen ports, pins, pin order, outline unchanged"
+37,2026-12-21,release 1.2,signoff,105402,51.63,4.72,27.5,0.0,,6.8,10,0,15866.5,"clean rebuild of run 36 from a fresh clone of 991b1ad: DEF and final netlist identical, GDS identical apart from its time stamps; own checks all pass; runs/bus_plan_margin.csv written byte for byte; release sign-off SIGNOFF PASS, 32 checks, record compared"
