@@ -79,7 +79,14 @@ f9953f6's) ended::
     SIGNOFF PASS recon_eco1: 32 passed; not applicable: antenna, levels
 
 with its record compared, as release 1.1's release run did on 90b4cab
-(``runs/release_1_1.rst``). Release 1.0's release run on the same clone had not ended at this record's commit.
+(``runs/release_1_1.rst``). Then ``signoff run signoff/recon.toml --release`` on
+the rebuilt release 1.0 ended::
+
+    SIGNOFF PASS recon: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with its record compared, as release 1.0's release runs did
+(``runs/release_1_0.rst``). Each run took about 36 minutes; they ran one after
+the other.
 
 CI dry run
 ----------
