@@ -6,6 +6,7 @@ include tests/mutants/mutants.mk
 include tests/latency/latency.mk
 include eco/eco1.mk
 include eco/margin.mk
+include eco/eco2.mk
 include tests/mutants/eco1_mutants.mk
 
 BUILD     ?= build/recon

@@ -7,11 +7,14 @@ loop-filtered pixel tiles to the frame writer. Software controls it over AHB-Lit
 This document gives everything that you can see at the ports and registers, bit by
 bit, so that you can verify the unit from it alone.
 
-This document gives release 1.1. Release 1.0 differs in four cases: the first
-rise of ``ent_ready`` after a core reset, ``IRQ_STATUS`` through a fabric reset,
-a 4x4 mode code above 9, and a pause of the entropy link right after a frame
-message. Section Differences from release 1.0 gives release 1.0's behaviour in
-each. The ports and the register map are the same in both.
+This document gives release 1.3. Releases 1.1 and 1.2 (one RTL) differ in two
+cases: a change of ``AXI_ATTR`` while bursts are outstanding, and two error events
+close together. Section Differences from release 1.2 gives their behaviour.
+Release 1.0 differs in four more cases: the first rise of ``ent_ready`` after a
+core reset, ``IRQ_STATUS`` through a fabric reset, a 4x4 mode code above 9, and a
+pause of the entropy link right after a frame message. Section Differences from
+release 1.0 gives release 1.0's behaviour in each. The ports and the register map
+are the same in every release.
 
 Bit and byte order is little-endian everywhere. Pixel ``i`` of a 256-bit word is
 bits ``[8i+7:8i]``. A signed field is two's complement.
@@ -330,11 +333,16 @@ windows is free, and a slave must not depend on it. A beat whose ``axi_rresp`` i
 OKAY (0) sets ``ERROR.axi``. The unit uses the data as returned and goes on.
 
 ``axi_arid``, ``axi_arprot`` and ``axi_arcache`` carry the values of ``AXI_ATTR`` that
-the core held when the request entered the address register. A request issued
-while a write of ``AXI_ATTR`` crosses into the core carries either the old or the
-new values. Write ``AXI_ATTR`` only while ``STATUS.busy`` is 0. A change of
-``arid`` with bursts outstanding would let the slave return data out of order,
-since the unit does not read ``axi_rid``, and the pixels would then not be defined.
+the core held when the request entered the address register. The core changes its
+copy of ``AXI_ATTR`` only at a rising edge of ``clk`` at which no burst is
+outstanding, counted from the fetch's address queue (two requests) through the
+address register to the beat with ``axi_rlast``. So no request carries an
+``arid`` other than that of every burst still outstanding, whatever resets and
+register writes happen: while bursts are outstanding, new requests keep their
+``arid``. The unit does not read ``axi_rid``. A slave that returns bursts of
+different IDs out of order therefore still returns the unit's bursts in order,
+since all the bursts outstanding at any time share one ID. Section Registers gives
+when a write takes effect, and section Resets what a reset does.
 
 The unit raises ``axi_arvalid`` without waiting for ``axi_arready``: an empty request
 register loads the fetch's next request whatever ``axi_arready`` is. A slave may
@@ -516,10 +524,16 @@ write, at the latest, and beats offered before then can still be taken. Work alr
 taken completes, and the MBs behind the one that waits for beats finish and send
 their tiles.
 
-``AXI_ATTR`` takes effect for requests issued after the write has crossed into the
-core, within 10 ``clk`` cycles plus 3 ``hclk`` cycles when no earlier value is still
-crossing. After two writes in quick succession the core can take the first value
-for a while, and it ends with the second. Bit 7 reads 0.
+A write of ``AXI_ATTR`` takes effect for requests that enter the address register
+after the core takes the value. The core takes it at the first rising edge of
+``clk`` at which the value has crossed into the core and no burst is outstanding
+(section AXI4 read port). The crossing takes up to 10 ``clk`` cycles plus 3
+``hclk`` cycles when no earlier value is still crossing. While bursts are
+outstanding the value waits, and the register reads the new value meanwhile. The
+wait ends at the latest when the pipeline drains: at each frame boundary (section
+Throughput), and once the work taken is done when ``CTRL.enable`` is 0. After two
+writes in quick succession the core can take the first value for a while, and it
+ends with the second. Bit 7 reads 0.
 
 Counters
 ~~~~~~~~
@@ -559,10 +573,10 @@ Interrupts
 
 1. ``IRQ_STATUS.frame_done`` is set when the last beat of a frame's last tile has
    been taken, at most 2 ``clk`` cycles and 5 ``hclk`` cycles later.
-2. ``IRQ_STATUS.error`` is set when a bit of ``ERROR`` changes from 0 to 1: once
-   for the first malformed beat and once for the first AXI4 error response after
-   each core or soft reset. Item 7 gives the case in which the two come close
-   together.
+2. ``IRQ_STATUS.error`` is set when a bit of ``ERROR`` changes from 0 to 1 (an
+   error event): once for the first malformed beat and once for the first AXI4
+   error response after each core or soft reset. No error event is lost, at any
+   spacing: item 7 gives the case in which two come close together.
 3. Events while ``STATUS.core_reset`` is 1 are not recorded.
 4. When an event and a write of 1 to clear its bit meet in one cycle, the event
    wins. Two events of different kinds set both bits.
@@ -570,14 +584,24 @@ Interrupts
 6. A fabric reset clears ``IRQ_STATUS`` and loses the events around it, as section
    Resets gives (``hresetn``, item 4).
 7. Each event flips a toggle in the core, which the fabric side samples at each
-   rising edge of ``hclk``. Two events of one kind that reach the fabric side less
-   than one ``hclk`` cycle apart can flip it twice between two samples, and then
-   neither is recorded. Frame completions lie at least 39 ``clk`` cycles apart,
-   since a tile takes at least 39 cycles on the link, so each is recorded while
-   the ``hclk`` period is 38 ``clk`` cycles or shorter. A malformed beat and an
-   AXI4 error response can set their bits of ``ERROR`` one ``clk`` cycle apart:
-   ``IRQ_STATUS.error`` is then set once or not at all, while ``ERROR`` and
-   ``STATUS.error`` read 1.
+   rising edge of ``hclk``; a change of the sample sets the bit. Two frame
+   completions that reached the fabric side less than one ``hclk`` cycle apart
+   could flip the frame toggle twice between two samples, and neither would be
+   recorded. Frame completions lie at least 39 ``clk`` cycles apart, since a tile
+   takes at least 39 cycles on the link, so each is recorded while the ``hclk``
+   period is 38 ``clk`` cycles or shorter. Error events are held apart by the
+   core: it flips the error toggle only once the fabric side has taken the last
+   flip, which the core sees through a two-flop synchroniser in ``clk``. An error
+   event that comes before then waits, and the events that wait together flip the
+   toggle once. Each error event therefore sets ``IRQ_STATUS.error``: at most 2
+   ``clk`` cycles and 5 ``hclk`` cycles after it sets its bit of ``ERROR`` when it
+   does not wait, and at most 10 ``hclk`` cycles and 5 ``clk`` cycles after the
+   error event before it when it waits. This
+   holds for a malformed beat and an AXI4 error response that set their bits of
+   ``ERROR`` in one cycle or any number of cycles apart, for events on either
+   side of a soft reset, and at any ``hclk`` period. Software that clears
+   ``IRQ_STATUS.error`` after the first of two events sees the bit set again by
+   the second, unless both waited together.
 
 Errors
 ------
@@ -729,12 +753,16 @@ the AHB-Lite transfer state takes it at the pin.
 2. The registers return to their reset values. ``CTRL.enable`` falls to 0, so
    ``ent_ready`` falls within 1 ``hclk`` cycle and 4 ``clk`` cycles after ``hresetn``
    falls, and the core finishes the work it has taken and waits. ``AXI_ATTR`` at 0
-   is sent to the core, so requests issued after the core takes it carry
-   ``AXI_ATTR`` 0. Bursts with the old ``arid`` can still be outstanding then, and
-   the unit does not read ``axi_rid``. With a slave that may return bursts of
-   different IDs out of order, the pixels of the MBs whose bursts straddle the
-   change are therefore not defined. Assert ``hresetn`` alone only while
-   ``STATUS.busy`` reads 0, or with ``AXI_ATTR.arid`` at 0.
+   is sent to the core. The core takes it at the first rising edge of ``clk`` at
+   which no burst is outstanding (section AXI4 read port). Requests issued until
+   then carry the old values, the same as the bursts outstanding; requests after
+   it carry 0. Since ``CTRL.enable`` is 0, the fetch has no burst outstanding once
+   the work taken is done, so the core takes 0 then at the latest. A fabric reset
+   that comes while an earlier value of ``AXI_ATTR`` is still crossing ends the
+   same way: the core holds the earlier value or the old one until it takes 0.
+   Write ``AXI_ATTR`` and ``CTRL.enable`` again after the reset; the core takes
+   the new ``AXI_ATTR`` by the same rule. The pixels of every MB are defined, with
+   any slave that keeps the order of each ID.
 3. The core keeps ``ERROR``, ``ERROR_POS``, the counters and its pipeline.
 4. ``IRQ_STATUS`` is 0 and ``ahb_irq`` low from the first rising edge of ``hclk``
    after ``hresetn`` falls (edge F). Leaving the reset sets no bit. An event
@@ -802,12 +830,48 @@ hexadecimal text for ``$readmemh``:
 |                  | pixel beats, 8 hex digits each                                    |
 +------------------+-------------------------------------------------------------------+
 
+Differences from release 1.2
+----------------------------
+
+Releases 1.1 and 1.2 have one RTL, release 1.1's. They behave as this document
+gives except in the two cases below, which are their known faults. Release 1.3
+mends them, by a change of metal and via layers on release 1.2's layout, and
+changes nothing else at the ports and registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - case
+     - release 1.3
+     - releases 1.1 and 1.2
+   * - a fabric reset alone, or a write of ``AXI_ATTR``, while bursts are
+       outstanding
+     - the core takes the new value only at a rising edge of ``clk`` with no
+       burst outstanding (sections AXI4 read port, Registers and Resets,
+       ``hresetn``, item 2), so every burst outstanding carries one ``arid``
+     - the core takes the new value as soon as it has crossed, within 10 ``clk``
+       cycles plus 3 ``hclk`` cycles. Requests after it carry the new ``arid``
+       while bursts with the old one are outstanding. With a slave that may
+       return bursts of different IDs out of order, the pixels of the MBs whose
+       bursts straddle the change are not defined. Software must write
+       ``AXI_ATTR`` only while ``STATUS.busy`` reads 0, and assert ``hresetn``
+       alone only while ``STATUS.busy`` reads 0 or with ``AXI_ATTR.arid`` at 0.
+   * - two error events less than one ``hclk`` cycle apart at the fabric side
+     - each sets ``IRQ_STATUS.error`` (section Interrupts, item 7)
+     - each flips the error toggle at once, so two flips can fall between two
+       samples of the fabric side. ``IRQ_STATUS.error`` is then set once or not at
+       all, while ``ERROR`` and ``STATUS.error`` read 1. A malformed beat and an
+       AXI4 error response can set their bits of ``ERROR`` 0 or 1 ``clk`` cycle
+       apart, and two events of one kind can fall on either side of a soft reset.
+
 Differences from release 1.0
 ----------------------------
 
-Release 1.0, the RTL of commit 22e70d0, behaves as this document gives except in
-the four cases below, which are its known faults. Release 1.1 mends them and
-changes nothing else at the ports and registers.
+Release 1.0, the RTL of commit 22e70d0, behaves as release 1.1 does (section
+Differences from release 1.2) except in the four cases below, which are its known
+faults. Release 1.1 mends them and changes nothing else at the ports and
+registers.
 
 .. list-table::
    :header-rows: 1
