@@ -15,11 +15,13 @@ link formats and registers are in "Eidsvoll-RECON interface". The unit contracts
 are in "Eidsvoll-RECON units". The algorithms, with their sources in RFC 6386, are
 in "Eidsvoll-RECON algorithms".
 
-This document describes releases 1.0, 1.1 and 1.2. Release 1.1 mends four faults
+This document describes releases 1.0, 1.1, 1.2 and 1.3. Release 1.1 mends four faults
 of release 1.0 at the ports by a functional engineering change on release 1.0's
 routed database (section Release 1.1 engineering change). Release 1.2 has release
 1.1's function on a new layout of the same outline and pins, timed with the SRAMs
-derated 45% (sections Constraints and Release 1.2 layout). The sections from Rates
+derated 45% (sections Constraints and Release 1.2 layout). Release 1.3 mends two
+faults of the fabric interface by a change of metal and via layers on release
+1.2's layout, using its spare cells (section Release 1.3 metal-only change). The sections from Rates
 and clock to Verification describe release 1.0's layout, which release 1.1 keeps;
 section Release 1.2 layout says what release 1.2 changes. Figures of runs are of
 release 1.0 unless they say otherwise.
@@ -225,11 +227,14 @@ Signals between ``hclk`` and ``clk`` cross in four ways:
    ``hresetn`` resets the ``hclk`` side to 0. In release 1.1 it does not. Two events
    of one kind less than one ``hclk`` cycle apart can flip the toggle twice between
    two samples, and then neither is recorded ("Eidsvoll-RECON interface", section
-   Interrupts).
+   Interrupts). In release 1.3 the error toggle's reference returns to the core
+   through a two-flop synchroniser (``u_ahb.u_core.u_sync_error_ack``), and the
+   core flips the error toggle only once the reference equals it, so error events
+   are never lost.
 4. The asynchronous resets: synchronisers with asynchronous assertion.
 
 ``hclk`` may run at 2.000 ns or any longer period: levels and handshakes work at
-any ratio of the clocks, and only the event toggles of item 3 depend on it.
+any ratio of the clocks, and only the frame toggle of item 3 depends on it.
 
 Every crossing path and asynchronous input is bounded by ``set_max_delay
 -ignore_clock_latency`` of 1.000 ns, with ``set_false_path -hold``. There are no clock
@@ -1027,12 +1032,170 @@ gates and flops, about 1% of the cells, spread over the datapath, inputs tied
 (``flow/spares.tcl``). The utilisation check counts them, and "Eidsvoll-RECON
 integration notes" lists them.
 
+Release 1.3 metal-only change
+-----------------------------
+
+Release 1.3 mends two faults of the fabric interface that every earlier release
+has: a fabric reset or a write of ``AXI_ATTR`` could change ``arid`` while bursts
+were outstanding (design review finding R1, Known weaknesses 14 and 15), and two
+error events close together could lose the error interrupt (Known weakness 16).
+"Eidsvoll-RECON interface" gives the mended behaviour (sections AXI4 read port,
+Registers, Interrupts, Resets and Differences from release 1.2). Release 1.2's
+base layers stand as taped out: the change is made in metal and via layers only,
+on run 36's routed database, with release 1.2's spare cells (section Spare
+cells). ``make eco2`` rebuilds run 36 (``make margin``) and then applies the
+change (``flow/eco2.tcl``) and times it (``flow/eco2_finish.tcl``).
+
+RTL changes of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two patches in ``eco/eco2/rtl`` act on release 1.1's patched RTL, which release
+1.2 laid out:
+
+1. ``1_attr_idle.patch``: ``u_refetch`` gives ``idle``, its burst count
+   ``outstanding`` at 0. The count runs from a burst's entry into the fetch's
+   two-request address queue to its beat with ``axi_rlast``, so it covers the
+   queue, the AR register and the slave. The core answers an attribute request
+   only in a cycle with ``idle`` at 1, or once it has answered:
+   ``attr_req_take = attr_req_sync & (fetch_idle | attr_ack_q)`` stands where
+   ``attr_req_sync`` stood. With the queue empty no request can enter the AR
+   register at the edge at which ``attr_q`` changes, so every burst outstanding
+   carries one ``arid``.
+2. ``2_error_flow.patch``: the fabric side's reference ``u_ahb.error_toggle_ref_q``
+   returns to the core through ``u_ahb.u_core.u_sync_error_ack``. The core flips
+   ``error_toggle_q`` on an error event only when the toggle equals the
+   synchronised reference; otherwise the event waits in ``error_pend_q``, and the
+   events that wait together flip the toggle once. The synchroniser has no reset,
+   as the fabric's toggle synchronisers have none: after a core reset it still
+   gives the fabric's true reference, which a reset to 0 would hide until the
+   reference had returned to 0.
+
+Release 1.3's bench cases are patches in ``eco/eco2/tb``, and its design file is
+``eco/eco2/design.json`` (run record "Release 1.3 bench cases").
+
+The mend shaped to the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of release 1.2's 100 spare clusters holds two NAND2x1, two NOR2x1, one INVx1,
+one BUFx2, one AOI22x1, one OAI22x1, one XOR2x1 and one scan flop SDFHx1, which
+has no reset and only a QN output. The two mends are written to need few flops
+and only these gate kinds:
+
+1. The attribute mend needs no flop. The fetch's burst count exists; a NAND2
+   beside it decodes a count above 0 from the AND4 that synthesis already built
+   for its low four bits, and one AOI22 beside the register file's core side
+   gives ``attr_req_take`` from the QN outputs of the request synchroniser and
+   of ``attr_ack_q``.
+2. The error mend keeps the existing toggle and fabric side, and adds three flops
+   (two synchroniser stages and ``error_pend_q``) and six gates. Two other forms
+   were weighed and not taken. One toggle a kind of error needs five new flops
+   (a core toggle, two synchroniser stages, and the fabric's late and reference
+   flops) and still loses two events of one kind on either side of a soft reset
+   when ``hclk`` is slow. A four-phase request and acknowledge needs as many flops
+   as the chosen form and a second change on the fabric side.
+
+The change takes 13 of the 1,000 spare cells and no cell of the base layers.
+
+Gates on spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco2.tcl`` finds every net from the registers and pins that the RTL
+names, takes the free spare of each kind nearest to its target from the
+committed list ``views/margin/recon_spares.csv``, renames it, and moves its pins
+from the cluster's tie net to the nets below. It proves that no cell changed its
+master, place or orientation. Run 39 placed them so (places in um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 16 14
+
+   * - instance
+     - function
+     - spare (cluster)
+     - place
+   * - ``eco2_fetch_busy``
+     - NAND2 of the AND4 of ``outstanding[3:0]``'s QN and ``outstanding[4]``'s QN:
+       ``idle`` at 0
+     - ``spare_47_nand2_0`` (47)
+     - 67.3, 116.1
+   * - ``eco2_fetch_busy_1``, ``eco2_fetch_busy_2``
+     - BUFx2 repeaters on the 230 um wire to the core side
+     - ``spare_67_buf``, ``spare_70_buf``
+     - 124.0, 133.4; 179.5, 132.8
+   * - ``eco2_attr_req_take``
+     - AOI22 of the request synchroniser's QN (twice), the busy wire and
+       ``attr_ack_q``'s QN; takes the loads of the old ``attr_req_sync`` inverter
+     - ``spare_85_aoi22`` (85)
+     - 253.6, 150.9
+   * - ``u_ahb.u_core.u_sync_error_ack.stage1_q``
+     - first stage, D from ``error_toggle_ref_q``'s inverter
+     - ``spare_85_flop`` (85)
+     - 255.4, 150.9
+   * - ``eco2_error_ack_stage1``
+     - INV between the stages
+     - ``spare_85_inv`` (85)
+     - 253.3, 150.9
+   * - ``u_ahb.u_core.u_sync_error_ack.stage2_q``
+     - second stage
+     - ``spare_94_flop`` (94)
+     - 273.8, 168.8
+   * - ``eco2_error_caught_up_n``
+     - XOR2 of the toggle's QN and stage 2's QN: not caught up
+     - ``spare_85_xor2`` (85)
+     - 254.7, 150.9
+   * - ``u_ahb.u_core.error_pend_q``
+     - the waiting event
+     - ``spare_72_flop`` (72)
+     - 255.9, 133.1
+   * - ``eco2_error_fire``
+     - AOI22 of ``u_seq.error_event_q``'s QN, ``error_pend_q``'s QN and not
+       caught up (twice)
+     - ``spare_94_aoi22`` (94)
+     - 272.1, 168.8
+   * - ``eco2_error_fire_n``
+     - INV of fire
+     - ``spare_94_inv`` (94)
+     - 271.7, 168.8
+   * - ``eco2_error_pend_hold``
+     - NAND2 of the core reset's inverse and not caught up
+     - ``spare_85_nand2_0`` (85)
+     - 251.9, 150.9
+   * - ``eco2_error_pend_next``
+     - AOI22 of pend_hold (twice), the event's QN and ``error_pend_q``'s QN: its D
+     - ``spare_72_aoi22`` (72)
+     - 254.1, 133.1
+
+The toggle's next-state gate (an AO33 of the core reset's inverse and the event in
+both polarities) reads fire and its inverse where it read the event. The
+NAND2 alone drove the busy wire with a slew of 519 ps at SS on run 38; the two
+repeaters bring it to 164 ps. The three flops are 20 to 44 um from
+``error_toggle_q``.
+
+Clocks, resets and scan of the new flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Clock: all three take ``clknet_leaf_54_clk``, the ungated ``clk`` leaf of
+   ``error_toggle_q`` and ``attr_ack_q``, their functional neighbours.
+2. Reset: ``error_pend_q`` takes the core reset through its D logic, from the net
+   that ``error_toggle_q``'s next-state gate reads. The synchroniser's stages take
+   none (section RTL changes of release 1.3, item 2).
+3. Scan: stage 2 and ``error_pend_q`` join the chain that holds
+   ``error_toggle_q``, between it and ``u_ahb.u_core.u_sync_attr_req.stage2_q``,
+   through SI and SE in metal; that chain grows by two flops. Stage 1 stays off
+   the chains, as every synchroniser's first stage does (section Scan); its SE and
+   SI stay on the tie net.
+4. Crossing: ``error_toggle_ref_q`` (``hclk``) into stage 1 (``clk``) falls under
+   the existing bound for ``u_ahb.u_core.u_sync_*.stage1_q*`` (section Crossings),
+   since stage 1 takes the name that the RTL gives it.
+
 Known weaknesses
 ----------------
 
 These weaknesses are known. Items 3 to 6 are faults of release 1.0 that release
-1.1 mends. Items 22 to 25 concern release 1.2 alone. The others are open in every
-release unless they say otherwise.
+1.1 mends. Items 14 to 16 are faults of releases 1.0 to 1.2 that release 1.3
+mends. Items 22 to 25 concern release 1.2's layout, which release 1.3 keeps.
+Items 26 to 29 concern release 1.3 alone. The others are open in every release
+unless they say otherwise.
 
 1. The model has not been compared with an independent VP8 decoder. The model and
    the RTL agree in every bench run, but both come from this project's reading of
@@ -1103,20 +1266,23 @@ release unless they say otherwise.
 13. The equivalence proof takes the unknown values of three RTL array reads past
     their end as don't care, so it says nothing about those values (run record
     "Equivalence of the placed netlist").
-14. The unit does not read ``axi_rid``. It relies on the slave returning every
-    burst in order on one ID, and ``AXI_ATTR`` must not change while bursts are
-    outstanding.
-15. ``hresetn`` alone returns ``AXI_ATTR`` to 0 and sends it to the core while
-    bursts with the old ``arid`` can be outstanding. With a slave that may return
-    bursts of different IDs out of order, the pixels of the MBs whose bursts
-    straddle the change are not defined ("Eidsvoll-RECON interface", section
-    Resets, ``hresetn``, item 2). No run covers it, since the bench's slave
-    returns in order.
-16. A malformed beat and an AXI4 error response that set their ``ERROR`` bits less
-    than one ``hclk`` cycle apart flip the error toggle twice between two samples
-    of the fabric side, so ``IRQ_STATUS.error`` is set once or not at all, while
-    ``ERROR`` and ``STATUS.error`` read 1 ("Eidsvoll-RECON interface", section
-    Interrupts). This follows from the RTL; no run covers it.
+14. Releases 1.0 to 1.2, mended in release 1.3: the unit does not read
+    ``axi_rid``. It relies on the slave returning every burst in order on one ID,
+    and a write of ``AXI_ATTR`` while bursts are outstanding changes ``arid`` under
+    them. Release 1.3 still does not read ``axi_rid``; its core changes
+    ``AXI_ATTR`` only with no burst outstanding, so the slave needs to keep the
+    order of each ID only.
+15. Releases 1.0 to 1.2, mended in release 1.3: ``hresetn`` alone returns
+    ``AXI_ATTR`` to 0 and sends it to the core while bursts with the old ``arid``
+    can be outstanding. With a slave that may return bursts of different IDs out
+    of order, the pixels of the MBs whose bursts straddle the change are not
+    defined ("Eidsvoll-RECON interface", section Differences from release 1.2).
+16. Releases 1.0 to 1.2, mended in release 1.3: a malformed beat and an AXI4
+    error response that set their ``ERROR`` bits less than one ``hclk`` cycle
+    apart flip the error toggle twice between two samples of the fabric side, so
+    ``IRQ_STATUS.error`` is set once or not at all, while ``ERROR`` and
+    ``STATUS.error`` read 1 ("Eidsvoll-RECON interface", section Differences from
+    release 1.2).
 17. The block's constraints cover the functional mode and scan shift. A scan
     capture cycle is timed in neither.
 18. The GDS holds the 18 SRAM cells empty, since the kit has no layout for them,

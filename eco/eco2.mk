@@ -53,3 +53,16 @@ eco2: eco2-finish
 # Release 1.3 views and checks
 include eco/eco2_views.mk
 include eco/eco2_checks.mk
+
+# The frozen table's exceptions must be the spare flops that the change used
+.PHONY: check-eco2-frozen check-eco2-frozen-bad
+check-eco2-frozen: eco2-edit
+	@python3 flow/eco2_frozen.py $(ECO2_BUILD)/eco2_spares_used.csv signoff/recon_eco2.frozen.toml
+
+# Its bad case: a table that misses one flop must fail
+check-eco2-frozen-bad: eco2-edit
+	@mkdir -p $(ECO2_BUILD)/bad
+	@sed 's/"spare_72_flop", //' signoff/recon_eco2.frozen.toml > $(ECO2_BUILD)/bad/frozen.toml
+	@if python3 flow/eco2_frozen.py $(ECO2_BUILD)/eco2_spares_used.csv $(ECO2_BUILD)/bad/frozen.toml; then \
+	  echo "check-eco2-frozen-bad: FAIL: the bad table passed"; exit 1; \
+	else echo "check-eco2-frozen-bad: the bad table fails, as it must"; fi
