@@ -302,10 +302,13 @@ entropy decoder, the frame-buffer cache and the frame writer must be reset with
 it. ``hresetn`` is the fabric's reset. Both may assert asynchronously and are
 synchronised inside the block. Both clocks must run during and after a reset.
 "Eidsvoll-RECON interface", section Resets, says what each reset does alone.
-``hresetn`` alone returns ``AXI_ATTR`` to 0 while bursts with the old ``arid`` can
-be outstanding, and the unit does not read ``axi_rid``. If your AXI4 slave may
-return bursts of different IDs out of order, assert ``hresetn`` alone only while
-``STATUS.busy`` reads 0, or keep ``AXI_ATTR.arid`` at 0.
+In releases 1.0 to 1.2, ``hresetn`` alone returns ``AXI_ATTR`` to 0 while bursts
+with the old ``arid`` can be outstanding, and the unit does not read
+``axi_rid``. If your AXI4 slave may return bursts of different IDs out of order,
+assert ``hresetn`` alone in those releases only while ``STATUS.busy`` reads 0, or
+keep ``AXI_ATTR.arid`` at 0. Release 1.3 changes ``AXI_ATTR`` only with no burst
+outstanding, and needs neither rule. In every release, hold ``rst_n`` low for one
+``hclk`` period at least (same section).
 
 Power
 -----

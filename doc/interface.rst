@@ -577,7 +577,9 @@ Interrupts
    error event): once for the first malformed beat and once for the first AXI4
    error response after each core or soft reset. No error event is lost, at any
    spacing: item 7 gives the case in which two come close together.
-3. Events while ``STATUS.core_reset`` is 1 are not recorded.
+3. Events while ``STATUS.core_reset`` is 1 are not recorded. An error event that
+   waits (item 7) when ``rst_n`` falls is not recorded either: the core reset
+   clears it with ``ERROR``.
 4. When an event and a write of 1 to clear its bit meet in one cycle, the event
    wins. Two events of different kinds set both bits.
 5. A soft reset does not clear ``IRQ_STATUS``.
@@ -672,7 +674,12 @@ Resets
 Each reset can come alone and in mid-traffic. Both clocks must run during and
 after a reset, since every flop but the reset synchronisers takes its reset at a
 clock edge. ``hresetn`` must be low at one rising edge of ``hclk`` at least, since
-the AHB-Lite transfer state takes it at the pin.
+the AHB-Lite transfer state takes it at the pin. ``rst_n`` must be low for one
+``hclk`` period at least: the fabric side sees the core's reset through a
+synchroniser in ``hclk`` (``STATUS.core_reset``), and the core's indication lasts
+8 ``clk`` cycles past the reset. A shorter ``rst_n`` with a slow ``hclk`` can pass
+unseen by the fabric side, which then neither sends ``AXI_ATTR`` again nor holds
+back the events that the reset's toggles fake.
 
 ``rst_n`` resets the whole core domain, with the unit's link partners:
 
@@ -768,7 +775,9 @@ the AHB-Lite transfer state takes it at the pin.
    after ``hresetn`` falls (edge F). Leaving the reset sets no bit. An event
    reaches the fabric side at the second rising edge of ``clk`` after the edge
    that takes a frame's last pixel beat (``frame_done``), or at the rising edge of
-   ``clk`` after the one that sets a bit of ``ERROR`` (``error``). An event that
+   ``clk`` after the one that sets a bit of ``ERROR`` (``error``); an error event
+   that waits (section Interrupts, item 7) reaches it at the rising edge of ``clk``
+   at which it flips the toggle. An event that
    reaches it after the fourth rising edge of ``hclk`` before edge F, and before
    the first rising edge of ``hclk`` after ``hresetn`` rises (the second if
    ``hresetn`` rises close to an edge), is lost. An earlier event sets its bit as

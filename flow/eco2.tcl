@@ -166,7 +166,11 @@ global_route -end_incremental
 detailed_route -output_drc $build/9_eco2.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/9_eco2.antenna.rpt
 
-# Save the changed database, and the spares used, for the next stage
+# Save the changed database, the nets whose pins changed and the spares used,
+# for the next stage
+set handle [open $build/eco2_touched.txt w]
+foreach name [lsort -unique $eco2_touched] { puts $handle $name }
+close $handle
 write_db $build/9_eco2_edit.odb
 set handle [open $build/eco2_spares_used.csv w]
 puts $handle "spare,cluster,kind,function,distance_um"

@@ -27,23 +27,27 @@ source flow/report.tcl
 report_checks -path_delay max -group_path_count 3 -corner ss -fields {slew cap fanout} > $build/9_eco2.setup.rpt
 report_checks -path_delay min -group_path_count 3 -corner ff > $build/9_eco2.hold.rpt
 
-# Worst setup (SS) and hold (FF) through each new net, in both modes
-# The new nets are those the edit stage created (eco2_*); the flops' D pins
-# and the moved scan links are reached through them.
-set new_nets [lsort [lmap net [$block getNets] {expr {[string match eco2_* [$net getName]] ? [$net getName] : [continue]}}]]
+# Worst setup (SS) and hold (FF) through every net whose pins the edit
+# changed, the crossing into the new synchroniser and the moved scan links
+# among them. Tie nets and the clock leaf carry no data. This session loads
+# the functional mode; shift is judged by sign-off's slack check, one mode a
+# run.
+set handle [open $build/eco2_touched.txt]
+set touched [split [string trim [read $handle]] "\n"]
+close $handle
 set handle [open $build/9_eco2.new_wires.txt w]
-foreach mode {func shift} {
-  if {$mode eq "shift"} { set_case_analysis 1 [get_ports scan_en] }
-  foreach name $new_nets {
-    foreach {delay corner} {max ss min ff} {
-      set paths [find_timing_paths -through [get_nets $name] -path_delay $delay -corner $corner -group_path_count 1]
-      set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "unconstrained"}]
-      puts $handle [format "%-6s %-28s %-5s %s %s" $mode $name $delay $corner $slack]
-    }
+puts $handle "# mode func; setup at ss, hold at ff; slack in ps"
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [string match spare_*_tie_lo $name] || [$net getSigType] eq "CLOCK" || [string match clknet_* $name]} continue
+  foreach {delay corner} {max ss min ff} {
+    set paths [find_timing_paths -through [get_nets $name] -path_delay $delay -corner $corner -group_path_count 1]
+    set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "unconstrained"}]
+    puts $handle [format "%-30s %-4s %-3s %s" $name $delay $corner $slack]
   }
-  if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
 }
 close $handle
+set new_nets [lsort [lmap net [$block getNets] {expr {[string match eco2_* [$net getName]] ? [$net getName] : [continue]}}]]
 report_checks -through [get_nets $new_nets] -path_delay max -corner ss -group_path_count 5 -fields {slew cap} > $build/9_eco2.new_setup.rpt
 report_checks -through [get_nets $new_nets] -path_delay min -corner ff -group_path_count 5 > $build/9_eco2.new_hold.rpt
 
