@@ -1317,3 +1317,24 @@ unless they say otherwise.
     ``recon_mc`` stands east beside ``recon_rec``, and ``recon_ahb`` stands 70 to
     100 um from its pins. Each keeps its timing at SS with 45%, and none has a
     bus of 64 bits or more that the plan does not hold.
+26. Release 1.3's core takes a new ``AXI_ATTR`` only at an edge with no burst
+    outstanding. Within a frame the wait has no fixed bound: it ends at the
+    frame's drain at the latest, 7.8 ms for a 3840 x 2160 frame at 240 cycles an
+    MB (fifth design review, case 5). Write ``AXI_ATTR`` between frames, or with
+    ``CTRL.enable`` at 0, when the value must take effect at once.
+27. In release 1.3 an error event that comes before the fabric side has taken the
+    last flip waits. It sets ``IRQ_STATUS.error`` up to 10 ``hclk`` cycles and 5
+    ``clk`` cycles after the event before it, and ``rst_n`` drops it with
+    ``ERROR`` ("Eidsvoll-RECON interface", section Interrupts, items 3 and 7).
+28. In every release ``rst_n`` must stay low for one ``hclk`` period at least.
+    With ``hclk`` at 9.7 ns, a pulse of one ``clk`` cycle keeps the core's reset
+    indication up for 9.0 ns, and the fabric side can miss it: it then sends
+    ``AXI_ATTR`` no more, so ``ent_ready`` stays low until ``AXI_ATTR`` is written,
+    and the falling toggles set ``IRQ_STATUS`` bits with no event (fifth design
+    review, T2). No bench run drives a shorter pulse.
+29. Release 1.3 takes 13 spare cells: five of cluster 85's ten, three of cluster
+    94's and two of cluster 72's, the clusters nearest the register file's core
+    side, and one each of clusters 47, 67 and 70. A later change near
+    ``u_ahb.u_core`` finds fewer spares within 40 um. Two inverters of release
+    1.2 now drive nothing: the one after the attribute request's synchroniser and
+    the one after ``u_seq.error_event_q``, whose loads the change moved.

@@ -66,3 +66,9 @@ check-eco2-frozen-bad: eco2-edit
 	@if python3 flow/eco2_frozen.py $(ECO2_BUILD)/eco2_spares_used.csv $(ECO2_BUILD)/bad/frozen.toml; then \
 	  echo "check-eco2-frozen-bad: FAIL: the bad table passed"; exit 1; \
 	else echo "check-eco2-frozen-bad: the bad table fails, as it must"; fi
+
+# README picture of release 1.3's routed layout, the ECO's cells marked:
+# make eco2-picture PICTURE_RUN='run 39'
+.PHONY: eco2-picture
+eco2-picture: eco2
+	PICTURE_ECO=$(ECO2_BUILD)/eco2_spares_used.csv $(PYTHON_EXE) flow/picture.py $(ECO2_BUILD)/recon.def doc/layout.png "$(PICTURE_RUN)"

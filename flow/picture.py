@@ -201,7 +201,9 @@ print(f"picture: {named} cells named by unit, {len(cells) - named - counts[UNREA
 picture = db.Layout()
 picture.dbu = 0.001
 canvas = picture.create_cell("picture")
-frame = db.DBox(die.left - 16, die.bottom - 51, die.right + 16, die.top + 22)
+# A picture that marks an ECO (PICTURE_ECO, below) has a second title line
+title_top = 28 if os.environ.get("PICTURE_ECO", "") else 22
+frame = db.DBox(die.left - 16, die.bottom - 51, die.right + 16, die.top + title_top)
 width = 1800
 height = round(width * frame.height() / frame.width())
 pixel = frame.width() / width
@@ -331,9 +333,35 @@ for x in range(0, int(die.right) + 1, 10):
 ink.insert(db.DBox(0, die.bottom - 1 - pixel, die.right, die.bottom - 1))
 text("um", die.right + 3, die.bottom - 6, 3.4)
 
+# Mark an ECO's cells, when PICTURE_ECO names its list of spares used
+# (build/recon_eco2/eco2_spares_used.csv): a red frame round each cell, and a
+# line through the cells of the busy wire (eco2_fetch_busy*, then the AOI22 it
+# feeds) in their order, which stands for the wire and not its route.
+eco_marked = 0
+eco_list = os.environ.get("PICTURE_ECO", "")
+if eco_list:
+    import csv
+    places = dict(cells)
+    used = [row["function"] for row in csv.DictReader(open(eco_list))]
+    missing = [name for name in used if name not in places]
+    if missing:
+        sys.exit(f"picture: ECO cells not in the layout: {missing}")
+    frames = layer("#e41a1c")
+    for name in used:
+        centre = places[name].center()
+        frames.insert(db.DBox(centre.x - 2.5, centre.y - 2.5, centre.x + 2.5, centre.y + 2.5))
+    wire = [places[name].center() for name in used if name.startswith("eco2_fetch_busy")] + \
+           [places[name].center() for name in used if name == "eco2_attr_req_take"]
+    wires = layer("#e41a1c")
+    for start, end in zip(wire, wire[1:]):
+        wires.insert(db.DPath([start, end], 0.8))
+    eco_marked = len(used)
+    text(f"red: the {eco_marked} spare cells that release 1.3 uses; red line: their busy wire, cell to cell",
+         die.left, die.top + 16, 3.4)
+
 # Write the title
 text(f"recon, {run}: routed layout, die {die.width():.3f} x {die.height():.3f} um, "
-     f"{len(macros)} macros, {len(cells):,} placed cells (fill and taps apart), north up", die.left, die.top + 16, 4.6)
+     f"{len(macros)} macros, {len(cells):,} placed cells (fill and taps apart), north up", die.left, die.top + title_top - 6, 4.6)
 
 # Draw the legend under the axis, one column per stage, arrows between stages
 columns = collections.OrderedDict()
