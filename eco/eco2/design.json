@@ -70,8 +70,7 @@
     "plusargs": [
       "+test=workload",
       "+test=intra",
-      "+test=inter",
-      "+test=split",
+      "+test=inter +then=split",
       "+test=filter",
       "+test=maxwidth",
       "+test=streams",
@@ -79,6 +78,7 @@
       "+test=errors +vectors=eco/vectors",
       "+test=ahb +hclk_ns=3.1 +vectors=eco/vectors",
       "+test=idle",
+      "+test=reset",
       "+test=reset +hclk_ns=9.7"
     ]
   },
