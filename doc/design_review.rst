@@ -1,7 +1,7 @@
 Eidsvoll-RECON design review
 ============================
 
-The plan was reviewed three times by reading, against the requirements. Each finding below
+The plan was reviewed five times by reading, against the requirements. Each finding below
 gives the failing case, its severity, the fix in the plan or the design, and the test
 or run that covers it. The state is ``closed`` when that test has run and passed on the
 design as it stands, and ``open`` with its reason otherwise. The bench runs were made
@@ -371,3 +371,128 @@ reads by ``u_lf``, whose ends do not move (+451.0 ps at 10% on run 19, about +37
 at 45%); the writes' hold at FF, which the early capture raises; the buses of
 ``u_ls_yf1``, ``u_ls_yf2``, ``u_ls_yf3``, ``u_ls_cf0`` and ``u_lf.u_bottom``, whose
 ends stay; and the timing of the AHB-Lite pins, with 1,040 ps for about 99 um.
+
+Fifth review: release 1.3 metal-only change
+-------------------------------------------
+
+A reviewer who took no part in the change read the plan of release 1.3 before its
+release: the requirements, the interface and the specification (sections named
+below), both RTL patches and the patched RTL, the gate mapping
+(``flow/eco2.tcl``, ``flow/eco2_spares.tcl``), the spare cells it takes with their
+clusters and places, the trial layout's reports and final netlist (run 39), and
+the bench patches as they stood. The reviewer ran a two-clock model of the error
+flow (events 0 to 79 ``clk`` cycles apart, ``hclk`` 2.0 and 9.7 ns, 400 random
+phases a spacing) and the scan chain trace on run 39, and read sign-off's logic
+group on run 39 (equivalence, structure, crossings, frozen). Figures of slack are
+of run 39 at flow extraction, setup at SS and hold at FF, with the SRAMs derated
+45% on their late side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - T1
+     - Sign-off's ``frozen`` check fails on ``clock_tree``: the three spare flops, whose clock pins sat on their clusters' tie nets on run 36, are renamed to their registers and clocked from ``clknet_leaf_54_clk``, so the tree loses ``spare_72_flop``, ``spare_85_flop`` and ``spare_94_flop`` and gains three sinks.
+     - high
+     - ``signoff/recon_eco2.frozen.toml`` lists the six names under ``except`` with the reason. ``make check-eco2-frozen`` holds the list equal to the spares the change used, and ``check-eco2-frozen-bad`` sees a list that lacks one fail.
+     - run 39, sign-off ``frozen`` (7 of 7 items, 6 changes allowed)
+     - closed
+   * - T2
+     - In every release, ``rst_n`` low for less than one ``clk`` cycle with ``hclk`` at 9.7 ns keeps ``u_ahb.u_core.quiet_q`` up for 9.0 ns, and two ``hclk`` edges can both miss it. The fabric side then sends ``AXI_ATTR`` no more (``ent_ready`` stays low until software writes it), the falling toggles set ``IRQ_STATUS`` bits with no event, and ``STATUS.core_reset`` never reads 1. The interface gave no least width of ``rst_n``.
+     - high
+     - No change to the design, which every release shares: the interface (Resets) requires ``rst_n`` low for one ``hclk`` period at least, which keeps the indication up for one ``hclk`` period and 8 ns more. The specification lists it (Known weaknesses, item 28).
+     - document; no bench run drives a shorter pulse, which the interface does not allow
+     - closed
+   * - T3
+     - The trial's report of the new nets times "shift" rows with the functional constraints and ``scan_en`` at 1, so each equals its functional row, and it leaves out changed nets: the crossing into stage 1 (``_030659_``) and the scan link from ``error_toggle_q`` to ``error_pend_q``.
+     - medium
+     - ``flow/eco2.tcl`` writes every net whose pins it changed, and ``flow/eco2_finish.tcl`` reports setup at SS and hold at FF through each of them in the functional mode (``9_eco2.new_wires.txt``). Shift is judged by sign-off's ``slack`` check, each mode in its own run.
+     - run 39: worst changed net +117.1 ps setup, +39.7 ps hold; sign-off ``slack``, both modes at SS, TT and FF
+     - closed
+   * - T4
+     - Bench gaps: (a) ``IRQ_STATUS.error`` is sticky, so a second error event that waits and is lost passes every check, and a fault that ties ``error_pend_q``'s next state to 0 passes; (b) no case writes ``AXI_ATTR`` while bursts are outstanding; (c) no case asserts ``rst_n`` while the core waits for the fetch to go idle; (d) no case puts two events of one kind on either side of a soft reset at 9.7 ns.
+     - medium
+     - (b) ``fabric_reset_ooo`` writes ``AXI_ATTR`` 0x63a with 3 bursts of ``arid`` 5 outstanding. (a), (c) and (d): cases in the bench (run record "Release 1.3 bench cases"), and a seventh fault that drops the waiting event.
+     - see run record "Release 1.3 bench cases"
+     - open
+   * - T5
+     - ``rst_n`` drops a waiting error event: with ``ERROR.malformed`` set at edge e and ``ERROR.axi`` at e + 1, the second waits; ``rst_n`` at e + 5 clears ``error_pend_q`` and the event sets no bit. The interface said that no error event is lost, and timed an event from the edge after its ``ERROR`` bit.
+     - medium
+     - The interface says so (Interrupts, item 3: a waiting event that ``rst_n`` meets is not recorded, since the reset clears ``ERROR`` too) and times a waiting event from the edge at which it flips the toggle (Resets, ``hresetn``, item 4). Specification, Known weaknesses, item 27.
+     - document
+     - closed
+   * - T6
+     - The integration notes (Resets) still ask you to assert ``hresetn`` alone only while ``STATUS.busy`` reads 0 or with ``arid`` 0, without naming a release.
+     - low
+     - The sentence names releases 1.0 to 1.2, says that release 1.3 needs neither rule, and gives the ``rst_n`` width of T2.
+     - document
+     - closed
+   * - T7
+     - The specification announces Known weaknesses 26 to 29, and the list ends at 25.
+     - low
+     - Items 26 to 29 are written.
+     - document
+     - closed
+   * - T8
+     - The plan says that only the nets whose pins changed are routed again: 31 nets. Sign-off counts 34 nets rerouted.
+     - low
+     - The detailed router also moved the wires of three neighbouring nets: ``_010415_`` (``u_rec.row_blocks[149]``'s output), ``_040786_`` (into ``u_seq.s1_mb[61]``) and ``net22901`` (a hold buffer's output). The run record and the integration notes give 34; every path through them is in sign-off's ``slack`` check.
+     - run 39, sign-off ``frozen`` (``nets_rerouted`` 34) and ``slack``
+     - closed
+   * - T9
+     - The layout picture shows run 36, without the spare cells that release 1.3 uses or the 221 um busy wire.
+     - low
+     - ``make eco2-picture`` draws run 39 with the 13 cells in red and the busy wire cell to cell (``doc/layout.png``).
+     - document
+     - closed
+
+The reviewer also worked these cases through without a fault:
+
+1. ``hresetn`` alone in mid-frame with bursts of ``arid`` 5 outstanding and a slave
+   that reorders across IDs: the core takes 0 only at an edge after a cycle with
+   ``outstanding`` at 0; the queue is then empty, so the AR register loads no
+   request at that edge, and every burst outstanding shares one ``arid``.
+2. Error events 0 to 79 ``clk`` cycles apart at ``hclk`` 2.0 and 9.7 ns (model):
+   every flip set ``IRQ_STATUS.error``; none was lost at any spacing or phase.
+   The latencies stay within the interface's bounds: at most 10.0 ns (bound 12.0
+   ns) and 40.8 ns (bound 50.5 ns) for an event that does not wait, and 20.0 ns
+   (bound 25.0 ns) and 79.6 ns (bound 102.0 ns) for one that waits.
+3. A clear between two events sets the bit again; two events of one kind across a
+   soft reset both flip, since the soft reset clears neither ``error_toggle_q``
+   nor ``error_pend_q``.
+4. ``hresetn`` during an attribute handshake, answered or not: ``attr_hold_q``
+   reloads no earlier than the 5th ``hclk`` edge after ``hresetn`` rises, so the
+   value the core takes is stable; 0 is then sent and taken with the fetch idle.
+5. ``rst_n`` during the handshake, also while the core waits for the fetch: the
+   reset clears ``outstanding``, so ``idle`` is 1 at release, and a request still
+   up is taken at the 5th ``clk`` edge after ``rst_n`` rises.
+6. Both resets together, and each released first: ``attr_pending_q`` resets to 1
+   and sends ``AXI_ATTR`` after both end; ``error_toggle_ref_q`` is not reset by
+   ``hresetn``, so the acknowledge follows the toggle through either reset.
+7. ``AXI_ATTR`` written with bursts outstanding, two writes close together, and a
+   fetch that seldom idles: the value waits at most until the frame's drain (7.8
+   ms for a 3840 x 2160 frame at 240 cycles an MB, Known weaknesses, item 26);
+   nothing hangs after a core reset.
+8. Scan: the chain runs ``u_seq.error_event_q``, ``error_toggle_q``,
+   ``error_pend_q``, ``u_sync_error_ack.stage2_q``, ``u_sync_attr_req.stage2_q``
+   on ``net901`` and the ungated ``clknet_leaf_54_clk``; two more inversions keep
+   the chain's parity; 16 chains of 1,263 to 1,266 flops, 0.24% apart; SI hold at
+   FF +61.5 and +60.0 ps. Stage 1 stays off the chains.
+9. Hold at FF on the new nets: worst +47.9 ps (stage 1 to stage 2). No new path
+   starts or ends at an SRAM pin, so the SRAMs' early derate of 0.55 acts on none.
+10. Setup at SS with 45% on the new nets: +117.1 ps, from
+    ``u_refetch.outstanding[0]`` through the busy wire and its two repeaters to
+    ``u_ahb.u_core.attr_q[0]``; slews 164.1 ps and 132.2 ps; whole layout +15.9
+    ps, as run 36.
+11. The gate mapping, read from the netlist, gives the RTL's next states; sign-off's
+    ``equiv`` proves 20,234 of 20,234 registers against the resynthesised RTL.
+12. The crossing from ``error_toggle_ref_q`` into stage 1 (32 um) falls under the
+    existing bound for ``u_ahb.u_core.u_sync_*.stage1_q*``; stage 1 to stage 2 has
+    766.1 ps of setup slack at SS. After power-up the acknowledge stages are unknown
+    until the reference is known, and no unknown reaches ``error_toggle_q`` or a port.
