@@ -10,8 +10,10 @@ Figures of other runs name their run. Release 1.1 is run 19's routed database
 with a functional engineering change, and section Changes from release 1.0 to
 1.1 says what it changes for you. Release 1.2 is release 1.1's function on a
 new layout of the same outline and pins, run 36, and section Changes from
-release 1.1 to 1.2 says what it changes. The figures below are of release 1.0
-unless they name another release.
+release 1.1 to 1.2 says what it changes. Release 1.3 is a metal-only change of
+run 36 on its spare cells, run 39, and section Changes from release 1.2 to 1.3
+says what it changes. The figures below are of release 1.0 unless they name
+another release.
 
 Hand-off views
 --------------
@@ -618,3 +620,120 @@ from ``spare_N_tie_lo``, connect them and its output to the change's nets and
 route those nets again. Connect a spare flop's ``CLK`` to the nearest leaf of
 its clock, and put it on a chain (``SI`` from the previous flop's ``QN``,
 ``SE`` to ``scan_en``) to keep full scan.
+
+Changes from release 1.2 to 1.3
+-------------------------------
+
+Release 1.3 mends two faults at the fabric interface by a change of metal and
+via layers on release 1.2's routed layout (run 36), using its spare cells; run
+39 is the result. Release 1.2's base layers stand as taped out: no cell is
+added, removed, moved or resized, and fill, taps and tie cells stay. ``ID``
+reads 0x56503852, as in every release. Take the release from the hand-off.
+
+What changes at the registers ("Eidsvoll-RECON interface", section Differences
+from release 1.2):
+
+1. The core takes a new ``AXI_ATTR`` (after a register write, after a fabric
+   reset's 0, or sent again after a core reset) only at a rising edge of ``clk``
+   with no AXI4 burst outstanding. Every burst outstanding therefore carries one
+   ``arid``, and a slave that reorders across IDs returns the unit's bursts in
+   order. The rules of releases 1.0 to 1.2 (write ``AXI_ATTR`` only while
+   ``STATUS.busy`` reads 0; assert ``hresetn`` alone only while ``STATUS.busy``
+   reads 0 or with ``arid`` 0) no longer apply. The register reads the written
+   value at once; requests take it when the core does.
+2. No error event is lost: ``IRQ_STATUS.error`` is set for each, however close
+   together, and ``ahb_irq`` follows it. An event that comes before the fabric
+   side has taken the last one waits up to 10 ``hclk`` cycles and 5 ``clk``
+   cycles.
+
+What stays equal, and what holds it (run 39 against run 36):
+
+1. The outline, 448.416 x 179.28 um, and the LEF's 854 pins, shape for shape:
+   a comparison of ``views/eco2/recon.lef`` with ``views/margin/recon.lef``
+   finds every ``PIN`` block and the ``SIZE`` equal, and
+   ``views/eco2/recon_pins.def`` equals ``views/margin/recon_pins.def`` byte
+   for byte. Sign-off's ``frozen`` check holds ports, pins, pin order, outline
+   and the base layers to run 36's routed DEF.
+2. The ports, clocks, resets, port budgets, register offsets, fields and reset
+   values, and the feed points (``signoff/recon.power.toml``).
+3. The clock tree: the same buffers in the same places; three spare flops join
+   ``clknet_leaf_54_clk`` as sinks.
+
+What changes for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - view
+     - release 1.3 against 1.2
+     - why
+   * - masks
+     - M2 to M7 and V1 to V6 change; M1, V0, M8, M9 and every base layer stay
+     - 34 nets are routed again: the 31 whose pins changed and 3 neighbours that
+       the router moved (``runs/eco2_masks.csv`` gives the nets and shapes by
+       layer). Twelve metal and via masks change.
+   * - ``recon.gds``, ``recon.v``, ``recon_*.spef``
+     - change
+     - 13 spare cells are connected and renamed; the netlist holds the same
+       105,402 cells.
+   * - ``recon.lef``, obstructions
+     - change
+     - the ``OBS`` rectangles follow the rerouted wires on M4 to M7 (M4 5,459 to
+       5,454, M5 9,529 to 9,504, M6 2,538 to 2,537, M7 5,145 to 5,168); pins
+       and size are equal
+   * - ``recon_ss.lib``, ``recon_tt.lib``, ``recon_ff.lib``,
+       ``recon_func_*.sdc``, ``recon_shift_*.sdc``
+     - change in values
+     - written from run 39's database, with release 1.2's 45% SRAM derate
+   * - scan chains
+     - one chain gains two flops
+     - ``u_ahb.u_core.error_pend_q`` and ``u_ahb.u_core.u_sync_error_ack.stage2_q``
+       join the chain that holds ``u_ahb.u_core.error_toggle_q``; the first
+       stage of the new synchroniser stays off the chains
+   * - ``recon_spares.csv``
+     - used and left
+     - ``views/eco2/recon_spares.csv`` lists every spare of release 1.2 as
+       ``left`` or ``used``, with the instance name it now has
+
+The views of release 1.3 are built by ``make eco2-views`` into
+``build/recon_eco2/views`` and committed in ``views/eco2/``; sign-off's
+``rebuilt`` check holds them equal.
+
+Spare cells used and left
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 uses 13 of the 1,000 spare cells; 987 are left, with the 100 tie
+cells. "Eidsvoll-RECON specification", section Release 1.3 metal-only change,
+gives each cell's function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - cluster
+     - spares used
+     - now
+   * - 47
+     - ``nand2_0``
+     - ``eco2_fetch_busy``
+   * - 67, 70
+     - ``buf``, ``buf``
+     - ``eco2_fetch_busy_1``, ``eco2_fetch_busy_2``
+   * - 85
+     - ``aoi22``, ``flop``, ``inv``, ``xor2``, ``nand2_0``
+     - ``eco2_attr_req_take``, ``u_ahb.u_core.u_sync_error_ack.stage1_q``,
+       ``eco2_error_ack_stage1``, ``eco2_error_caught_up_n``,
+       ``eco2_error_pend_hold``
+   * - 94
+     - ``flop``, ``aoi22``, ``inv``
+     - ``u_ahb.u_core.u_sync_error_ack.stage2_q``, ``eco2_error_fire``,
+       ``eco2_error_fire_n``
+   * - 72
+     - ``flop``, ``aoi22``
+     - ``u_ahb.u_core.error_pend_q``, ``eco2_error_pend_next``
+
+Clusters 85, 94 and 72, the nearest to ``u_ahb.u_core``, keep 5, 7 and 8 of their
+10 spares. A used spare keeps ``dont_touch``, the flops included; its unused
+inputs stay on ``spare_N_tie_lo``. ``make check-eco2-spares`` holds the
+committed list equal to the layout.
