@@ -36,7 +36,7 @@ SDC_FUNC  := $(SDC_FIRST) flow/recon.func.sdc flow/recon.crossings.sdc
 SDC_SHIFT := $(SDC_FIRST) flow/recon.shift.sdc flow/recon.crossings.sdc
 SETUP     := flow/setup.tcl flow/report.tcl $(SDC_FUNC)
 
-.PHONY: all synth floorplan scan pdn place cts route finish eco gds power-sources check-power-sources views equivalence early flow-check flow-check-bad restitch-bad test unit-tests picture signoff signoff-1.0 signoff-1.1 clean
+.PHONY: all synth floorplan scan pdn place cts route finish eco gds power-sources check-power-sources views equivalence early flow-check flow-check-bad restitch-bad test unit-tests picture signoff signoff-1.0 signoff-1.1 signoff-1.2 clean
 
 all: gds
 
@@ -150,20 +150,36 @@ picture: gds
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/recon.def doc/layout.png "$(PICTURE_RUN)"
 
 
-# Full sign-off of the current release, 1.2, from clean build folders: its
-# layout and views, the project's own checks on it, the netlist latencies, the
-# hold census, the SRAM slack table and the sign-off command. Release 1.2
-# needs release 1.1's synthesised netlist and release 1.1's outline-and-pins
-# view (committed), not release 1.0's or 1.1's layouts.
+# Full sign-off of the current release, 1.3, from clean build folders: run
+# 36's layout (release 1.2's, the ECO's start), the metal-only ECO on its
+# spare cells and its views, the project's own checks on it, the netlist
+# latencies, the feed points, the hold census, the spare list and the sign-off
+# command. Release 1.3 needs release 1.1's patched copy and netlist (make
+# margin builds them), not release 1.0's or 1.1's layouts.
 # SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
 signoff:
+	rm -rf $(MARGIN_BUILD) $(ECO1_BUILD) $(ECO2_BUILD)
+	$(MAKE) margin
+	$(MAKE) eco2 eco2-views
+	$(MAKE) eco2-checks eco2-latency eco2-check-power-sources
+	$(MAKE) eco2-hold-census CENSUS_RUN='$(CENSUS_RUN)'
+	$(MAKE) check-eco2-spares check-eco2-frozen
+	$(SIGNOFF) run signoff/recon_eco2.toml $(SIGNOFF_ARGS)
+
+# Release 1.2 from clean build folders: its layout and views, the project's
+# own checks on it, the netlist latencies, the hold census, the SRAM slack
+# table and its sign-off. Release 1.2 needs release 1.1's synthesised netlist
+# and release 1.1's outline-and-pins view (committed), not release 1.0's or
+# 1.1's layouts.
+SIGNOFF_ARGS_1_2 ?= $(SIGNOFF_ARGS)
+signoff-1.2:
 	rm -rf $(MARGIN_BUILD) $(ECO1_BUILD)
 	$(MAKE) margin margin-views
 	$(MAKE) margin-checks margin-latency margin-check-power-sources
 	$(MAKE) margin-hold-census CENSUS_RUN='$(CENSUS_RUN)'
 	$(MAKE) margin-sram-slack check-margin-spares
-	$(SIGNOFF) run signoff/recon_margin.toml $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/recon_margin.toml $(SIGNOFF_ARGS_1_2)
 
 # Release 1.0 from clean build folders: its layout and views, the project's
 # own checks, the netlist latencies, the hold census and its sign-off.

@@ -45,6 +45,10 @@ step eco1-mutant-kills make eco1-mutant-kills
 # Check release 1.2's configuration: the lock and its design (release 1.1's patched copy)
 step margin-function signoff run signoff/recon_margin.toml --only lock,design --out build/signoff-margin-ci
 
+# Check release 1.3's patched copy of the sources: the lock, its design and its bench
+step eco2-source make eco2-source
+step eco2-function signoff run signoff/recon_eco2.toml --only lock,design,bench --out build/signoff-eco2-ci
+
 # Lay out to placement and check it
 step place make place
 step equivalence make equivalence
