@@ -418,9 +418,9 @@ of run 39 at flow extraction, setup at SS and hold at FF, with the SRAMs derated
    * - T4
      - Bench gaps: (a) ``IRQ_STATUS.error`` is sticky, so a second error event that waits and is lost passes every check, and a fault that ties ``error_pend_q``'s next state to 0 passes; (b) no case writes ``AXI_ATTR`` while bursts are outstanding; (c) no case asserts ``rst_n`` while the core waits for the fetch to go idle; (d) no case puts two events of one kind on either side of a soft reset at 9.7 ns.
      - medium
-     - (b) ``fabric_reset_ooo`` writes ``AXI_ATTR`` 0x63a with 3 bursts of ``arid`` 5 outstanding. (a), (c) and (d): cases in the bench (run record "Release 1.3 bench cases"), and a seventh fault that drops the waiting event.
-     - see run record "Release 1.3 bench cases"
-     - open
+     - (b) ``fabric_reset_ooo`` writes ``AXI_ATTR`` 0x63a with 3 bursts of ``arid`` 5 outstanding. (a) error_wait: two error events 1 to 4 ``clk`` cycles apart, ``IRQ_STATUS.error`` cleared at the first interrupt, and the waiting event must set it again, 16 cases a run. (c) attr_wait_reset: ``AXI_ATTR`` 0x71b written with bursts of ``arid`` 10 outstanding, ``rst_n`` while the core's request waits; every request after it carries 0x71b. (d) error_soft_reset: malformed beats on either side of a soft reset with the clear between; the handshake holds them at least 14 ``clk`` cycles (2.0 ns) and 33 (9.7 ns) apart, not within one ``hclk`` cycle. The seventh fault ``error_pend_lost`` ties ``error_pend_q``'s next state to 0 and fails ``errors``.
+     - bench runs ``errors``, ``reset`` and ``reset`` at 9.7 ns (run record "Release 1.3 bench cases"); sign-off ``faults`` 7 of 7 and ``gatesim`` in the whole sign-off of run 39
+     - closed
    * - T5
      - ``rst_n`` drops a waiting error event: with ``ERROR.malformed`` set at edge e and ``ERROR.axi`` at e + 1, the second waits; ``rst_n`` at e + 5 clears ``error_pend_q`` and the event sets no bit. The interface said that no error event is lost, and timed an event from the edge after its ``ERROR`` bit.
      - medium

@@ -799,7 +799,12 @@ A soft reset (``CTRL.soft_reset``) resets the pipeline and nothing else:
 3. It then resets the pipeline in one cycle. ``ERROR``, ``ERROR_POS``, the counters
    and ``STATUS.stream_id`` are cleared. ``CTRL.enable``, ``AXI_ATTR`` and
    ``IRQ_STATUS`` keep their values.
-4. Beats that the entropy link takes between the write and the pipeline reset are
+4. The request reaches the core through a two-flop synchroniser in ``clk``. Beats
+   that the entropy link takes at the first and second rising edges of ``clk``
+   after the write completes (the third if the edges fall close together) are
+   parsed as before the write: a malformed beat among them sets
+   ``ERROR.malformed`` and ``IRQ_STATUS.error``, and the pipeline reset then
+   clears ``ERROR``. Beats taken from the next edge to the pipeline reset are
    discarded, a frame message among them. From the pipeline reset on, the link
    takes and discards beats up to beat 0 of a frame message. Send the next frame's
    beat 0 after ``CTRL.soft_reset`` reads 0.
@@ -845,7 +850,10 @@ Differences from release 1.2
 Releases 1.1 and 1.2 have one RTL, release 1.1's. They behave as this document
 gives except in the two cases below, which are their known faults. Release 1.3
 mends them, by a change of metal and via layers on release 1.2's layout, and
-changes nothing else at the ports and registers.
+changes nothing else at the ports and registers. One statement of this document
+was corrected for every release: beats taken in the first two ``clk`` cycles
+after a write of ``CTRL.soft_reset`` are parsed, not discarded (section Resets,
+soft reset, item 4).
 
 .. list-table::
    :header-rows: 1

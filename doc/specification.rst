@@ -1338,3 +1338,12 @@ unless they say otherwise.
     ``u_ahb.u_core`` finds fewer spares within 40 um. Two inverters of release
     1.2 now drive nothing: the one after the attribute request's synchroniser and
     the one after ``u_seq.error_event_q``, whose loads the change moved.
+30. In every release a beat that the entropy link takes at the first or second
+    rising edge of ``clk`` after a write of ``CTRL.soft_reset`` completes is
+    parsed before the request reaches the core: a malformed one sets
+    ``ERROR.malformed`` and ``IRQ_STATUS.error`` before the soft reset clears
+    ``ERROR``. Until release 1.3 the interface said that every beat taken after
+    the write is discarded. A bench probe with the malformed beat moved 1 to 6
+    ``clk`` cycles later found it at ``hclk`` 2.0 ns and 9.7 ns; the interface now
+    states it ("Eidsvoll-RECON interface", section Resets, soft reset, item 4).
+    The bench case error_soft_reset keeps its beat before the write completes.

@@ -351,7 +351,10 @@ register, reset or interrupt behaviour, so release 1.3 leaves it unchanged.
 Not checked
 -----------
 
-1. The cases ran on the RTL only. The netlists' gate-level runs were not made.
+1. The cases were written and measured on the RTL. The whole sign-off of run 39
+   (``runs/signoff_run39.rst``) then ran all twelve runs on the synthesised and
+   final netlists (``gatesim``, 24 of 24) and the mutants (96.7%, and 95.0% in
+   control).
 2. error_soft_reset puts its two events 14 ``clk`` cycles apart at ``hclk`` 2.0 ns
    and 33 ``clk`` cycles (3.4 ``hclk`` cycles) apart at 9.7 ns, not within one
    ``hclk`` cycle: the soft reset's handshake lies between them (section Cases).
@@ -365,4 +368,7 @@ Not checked
 5. attr_wait_reset sees at the ports that no request carried ``AXI_ATTR`` 0x71b
    before ``rst_n`` and that a burst was outstanding in every cycle. That the
    core's request was still up as ``rst_n`` fell comes from the scratch monitor.
-6. The mutants and the Poppy runs were not run.
+6. The four-state simulator (Poppy) runs every bench run, the new cases among
+   them, on the RTL and both netlists in the netlist latency check (``make
+   eco2-latency``), which the release run of release 1.3 makes
+   (``runs/release_1_3.rst``).

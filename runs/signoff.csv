@@ -41,6 +41,27 @@ recon_eco1,setup_slack_ns,0.0123
 recon_eco1,synth_cells,87568
 recon_eco1,timed_endpoints,87184
 recon_eco1,wire_length_um,1.21902e+06
+recon_eco2,bench_cycles,116959
+recon_eco2,bench_idle_from_ns,2055
+recon_eco2,bench_idle_to_ns,7054
+recon_eco2,bench_mb_cycles,148
+recon_eco2,bench_mb_cycles_inter,157
+recon_eco2,bench_workload_end_ns,116989
+recon_eco2,bench_workload_start_ns,29
+recon_eco2,cell_area_um2,15866.5
+recon_eco2,core_area_um2,77699
+recon_eco2,die_area_um2,80392
+recon_eco2,die_aspect,2.5012
+recon_eco2,excepted_endpoints,380
+recon_eco2,exceptions,20
+recon_eco2,hold_slack_ns,0.006751
+recon_eco2,max_delays_ns,1
+recon_eco2,period_ns,1
+recon_eco2,power_mw,153.983
+recon_eco2,setup_slack_ns,0.027544
+recon_eco2,synth_cells,87209
+recon_eco2,timed_endpoints,87194
+recon_eco2,wire_length_um,1.34748e+06
 recon_margin,bench_cycles,116959
 recon_margin,bench_idle_from_ns,2055
 recon_margin,bench_idle_to_ns,7054
