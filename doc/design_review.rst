@@ -167,9 +167,9 @@ release 1.1").
    * - R1
      - ``hresetn`` alone in mid-traffic with ``AXI_ATTR.arid`` 5: requests after it carry ``arid`` 0 while bursts with ``arid`` 5 are outstanding, so with a slave that reorders across IDs the pixels are not defined. The second part, a request cut by ``hresetn`` giving a mix of old and 0 bits, does not hold: ``u_ahb.attr_hold_q`` takes no reset and loads only with no request up and the core seen out of reset, so it stays stable until the core has taken it.
      - high
-     - No RTL change in release 1.1. The interface (Resets, ``hresetn``, item 2) says that requests after the fabric reset carry ``AXI_ATTR`` 0, that the pixels of MBs whose bursts straddle the change are not defined with a slave that may reorder across IDs, and that ``hresetn`` alone is asserted only with ``STATUS.busy`` 0 or ``arid`` 0. The specification states the hold register's behaviour (Crossings) and the weakness (Known weaknesses).
-     - none: the bench's slave returns in order
-     - open
+     - Releases 1.1 and 1.2: no RTL change; the interface (Differences from release 1.2) says that requests after the fabric reset carry ``AXI_ATTR`` 0, that the pixels of MBs whose bursts straddle the change are not defined with a slave that may reorder across IDs, and that ``hresetn`` alone is asserted only with ``STATUS.busy`` 0 or ``arid`` 0. Release 1.3 mends it in metal on release 1.2's spare cells: the core takes a new ``AXI_ATTR`` only at an edge with no burst outstanding (interface, AXI4 read port and Resets, ``hresetn``, item 2; specification, Release 1.3 metal-only change). The specification states the hold register's behaviour (Crossings).
+     - release 1.3: bench cases fabric_reset_ooo, reset_first_cycle and attr_wait_reset with an out-of-order slave (run record "Release 1.3 bench cases"), fault ``attr_idle``; whole sign-off of run 39, SIGNOFF PASS. Releases 1.0 to 1.2: none, their bench's slave returns in order
+     - closed in release 1.3 (run 39); open in releases 1.0 to 1.2
    * - R2
      - The worst setup path, ``u_cb0``'s read data to ``u_itx`` (+15.5 ps at SS, run 19), rests on the 10% SRAM derate. A read that slowed as the cells do from TT to SS (1.36) takes 297 ps, and the path then misses by 41 ps. The floorplan table put ``u_dq`` and ``u_itx`` beside the coefficient buffers; run 19 has them right of the die's centre.
      - medium

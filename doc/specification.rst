@@ -1296,8 +1296,9 @@ unless they say otherwise.
     plan", section Release 1.2: the plan by every bit).
 21. The third design review read the plan on the fixed outline and the release 1.1
     engineering change ("Eidsvoll-RECON design review", section Third review:
-    release 1.1 and the outline). Its finding R1 stays open. R2 and R4 are
-    closed in release 1.2 and stay open in releases 1.0 and 1.1.
+    release 1.1 and the outline). Its finding R1 is closed in release 1.3 and
+    stays open in releases 1.0 to 1.2. R2 and R4 are closed in release 1.2 and
+    stay open in releases 1.0 and 1.1.
 22. Release 1.2 needs 6,061 hold buffers against release 1.0's 5,085; 3,783 of
     them stand at SRAM inputs (run record "Release 1.2 layout", section Hold at
     its cause). Its clock tree reaches the port flops at a mean of 363.8 ps at

@@ -37,9 +37,12 @@ step mutant-kills make mutant-kills
 # Run sign-off's function groups on the sources
 step signoff-function signoff run signoff/recon.toml --only lock,design,bench,coverage,mutants --out build/signoff-quick
 
-# Run sign-off's function groups on the ECO's patched copy of the sources
+# Check release 1.1's patched copy of the sources: the lock and its design
+# Its bench gives way to release 1.3's, to keep CI within 20 minutes: release
+# 1.1's patches and bench are locked and unchanged, and make signoff-1.1 and
+# make signoff-1.2 run that bench in full.
 step eco1-source make eco1-source
-step eco1-function signoff run signoff/recon_eco1.toml --only lock,design,bench --out build/signoff-eco1-ci
+step eco1-function signoff run signoff/recon_eco1.toml --only lock,design --out build/signoff-eco1-ci
 step eco1-mutant-kills make eco1-mutant-kills
 
 # Check release 1.2's configuration: the lock and its design (release 1.1's patched copy)
