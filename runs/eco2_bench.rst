@@ -310,9 +310,9 @@ Release 1.3 passes
 ``signoff run signoff/recon_eco2.toml --only lock,design,bench`` on release 1.3's
 RTL, with the three new cases: ``design 14 of 14 items passed``, ``bench 16 of 16
 items passed`` (125 s with the build). ``lock`` had nothing to compare in that
-checkout, which has no ``../shared/lock``; ``signoff lock --shared`` with the
-project's shared folder gave ``LOCK PASS``, with 0 of 106 locked files missing or
-changed. Sign-off gives ``rtl_simulation_s`` 5.827 s, against the bench's limit of
+checkout, which had no specification lock beside it; ``signoff lock`` pointed at
+the specification's lock gave ``LOCK PASS``, with 0 of 106 locked files missing
+or changed. The whole sign-off of run 39 compared the lock in full. Sign-off gives ``rtl_simulation_s`` 5.827 s, against the bench's limit of
 40 s. The table gives Verilator's wall time of each run in seconds, from the same
 sign-off run on a machine shared with a layout run. The runs ``errors``, ``reset``
 and ``reset,hclk_ns=9.7`` grew by 18458, 3126 and 47607 cycles.

@@ -55,3 +55,4 @@ run,date,rtl,stage,cells,utilisation_pct,slvt_pct,wns_clk_ps,tns_clk_ps,wns_hclk
 38,2026-12-21,release 1.3,eco,105402,51.63,4.72,15.9,0.0,146.1,6.8,,0,15866.5,"first metal-only ECO trial on run 36: 11 spare cells, no repeater; the busy wire from u_refetch to u_ahb.u_core (230 um) driven by a NAND2x1 had a slew of 519 ps at SS, new-net setup +68.3 ps; sign-off's netlist reader refused a cell and a net of one name"
 39,2026-12-21,release 1.3,eco,105402,51.63,4.72,15.9,0.0,146.1,6.8,,0,15866.5,"metal-only ECO on run 36: 13 spare cells (2 BUFx2 repeaters on the busy wire, slew 164 ps), 0 cells added, removed, moved or resized, 31 nets changed; changed nets +117.1 ps setup SS, +39.7 ps hold FF (flow extraction); sign-off --only: equiv, structure, crossings, frozen (6 clock-tree exceptions) and slack pass, setup +27.5 ps SS, hold +6.8 ps FF"
 39,2026-12-21,release 1.3,signoff,105402,51.63,4.72,27.5,0.0,,6.8,,0,15866.5,"whole sign-off of release 1.3 (--record, bench of 9ecba72): SIGNOFF PASS, 31 checks; setup +27.5 ps SS and hold +6.8 ps FF with the SRAMs derated 45%; frozen against run 36: base layers, ports, pins, pin order, outline, clock tree 0 changes, 34 nets rerouted; faults 7 of 7; gatesim 24 of 24; IR 1.44%; power 154.0 mW"
+40,2026-12-21,release 1.3,release,105402,51.63,4.72,27.5,0.0,,6.8,,0,15866.5,"release run of release 1.3: make signoff SIGNOFF_ARGS=--release as one command from a fresh clone of d72f8c0 with build/ linked to an empty folder, 93 min; DEF and final netlist equal to run 39 byte for byte, GDS apart from its time stamps; own checks all pass; SIGNOFF PASS, 32 checks, record 23 of 23 compared; a first attempt from 77148bb with no lock beside the clone read lock N/A and was stopped"
