@@ -15,13 +15,15 @@ link formats and registers are in "Eidsvoll-RECON interface". The unit contracts
 are in "Eidsvoll-RECON units". The algorithms, with their sources in RFC 6386, are
 in "Eidsvoll-RECON algorithms".
 
-This document describes releases 1.0, 1.1, 1.2 and 1.3. Release 1.1 mends four faults
+This document describes releases 1.0 to 1.4. Release 1.1 mends four faults
 of release 1.0 at the ports by a functional engineering change on release 1.0's
 routed database (section Release 1.1 engineering change). Release 1.2 has release
 1.1's function on a new layout of the same outline and pins, timed with the SRAMs
 derated 45% (sections Constraints and Release 1.2 layout). Release 1.3 mends two
 faults of the fabric interface by a change of metal and via layers on release
-1.2's layout, using its spare cells (section Release 1.3 metal-only change). The sections from Rates
+1.2's layout, using its spare cells (section Release 1.3 metal-only change). Release 1.4
+is a new layout of release 1.3's design with the SRAM clocks gated by access and a
+clock plan for the macros (section Release 1.4 power and area). The sections from Rates
 and clock to Verification describe release 1.0's layout, which release 1.1 keeps;
 section Release 1.2 layout says what release 1.2 changes. Figures of runs are of
 release 1.0 unless they say otherwise.
@@ -1187,6 +1189,239 @@ Clocks, resets and scan of the new flops
 4. Crossing: ``error_toggle_ref_q`` (``hclk``) into stage 1 (``clk``) falls under
    the existing bound for ``u_ahb.u_core.u_sync_*.stage1_q*`` (section Crossings),
    since stage 1 takes the name that the RTL gives it.
+
+Release 1.4 power and area
+--------------------------
+
+Release 1.4 is a new layout of release 1.3's design for the same slot, with the
+same outline, pins and pin order. It changes no behaviour at the ports or
+registers, cycle for cycle. It recovers two costs of release 1.3 (run 39): the
+macros' clocks never stop, and hold buffers stand at the SRAM inputs. This
+section is the plan, written before the change; section Release 1.4 layout
+gives what the layout reached. ``make lowpower`` builds it.
+
+Power of release 1.3 by group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check of run 39 (``signoff run signoff/recon_eco2.toml
+--record``) gives 154.0 mW at TT on the workload's activity. Its
+``power/instances.tsv`` gives each instance; the groups below are summed from it.
+Sign-off adds the requirements' allowance for IR analysis (4 mW for each
+256x128 or 64x256 macro, 2 mW for each 128x64 macro, 68.0 mW in all) to every
+macro, whatever its activity.
+
+======================================  =========  ==========  ======================
+group                                   instances  power, mW   share of 154.0 mW
+======================================  =========  ==========  ======================
+macros, allowance for IR analysis       18         68.00       44.2%
+macros, Liberty view                    18         51.41       33.4%
+registers and latches                   20,331     17.67       11.5%
+clock buffers                           2,129      8.97        5.8%
+combinational cells                     76,380     7.20        4.7%
+hold buffers (``hold<N>``)              6,061      0.62        0.4%
+clock gates                             29         0.11        0.1%
+tie cells, taps and fill                185,752    0.00        0.0%
+total                                              153.98
+======================================  =========  ==========  ======================
+
+Of the macros' 51.41 mW, 48.45 mW is internal power, 0.64 mW switching and 2.32
+mW leakage. The registers' 17.67 mW is mostly their clock pins' internal power
+(16.49 mW internal). The clock network is the clock buffers and gates, 9.08 mW
+(sign-off's ``clock_power_mw``), and the registers' clock pins.
+
+The macro figure rests on the kit's SRAM view. The view charges its clock pin's
+internal energy at every rising edge of ``clk``, with no condition on ``ce_in``.
+Every wrapper of release 1.3 takes the free-running ``clk``, so an idle macro is
+charged as a busy one: run 39's idle run gives 50.74 mW in the macros against
+50.77 mW on the workload (project check ``idle_power``). A real macro that gates
+its clock inside on the chip enable would draw less at idle than this view says,
+and so would save less from a gate outside it. The savings below are the view's.
+
+Access duty of the macros
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A macro's access duty is the share of ``clk`` cycles with its ``ce`` high.
+Sign-off's activity of run 39 (``activity/activity.tcl``, the workload run on
+the final netlist) gives each ``ce_in``'s duty and toggle rate. The clock duty
+of release 1.4's gate is the share of cycles with ``ce`` high in that cycle or
+the one before: the duty plus the falling edges of ``ce`` a cycle.
+
+=================================  =============  =============  ==============
+macros                             access duty    clock duty     idle run
+                                   (workload)     (workload)
+=================================  =============  =============  ==============
+``u_cb0``, ``u_cb1``               0.266, 0.269   0.297, 0.299   0
+``u_rw_y0``, ``u_rw_y1``           0.114, 0.108   0.206, 0.198   0
+``u_rw_c0``, ``u_rw_c1``           0.142, 0.134   0.244, 0.232   0
+``u_ls_yi``                        0.018          0.031          0
+``u_ls_ci``                        0.013          0.025          0
+``u_ls_yf0..3``, ``u_ls_cf0..3``   0.013 each     0.025 each     0
+``u_mbb_r``, ``u_mbb_f``           0.162, 0.162   0.242, 0.238   0
+mean of 18                         0.083          0.123          0
+=================================  =============  =============  ==============
+
+The idle column is the bench's ``idle`` run, counted on the RTL by
+``tests/duty/duty.sh`` (``make lowpower-duty``) in the run's idle window, 4,999
+``clk`` cycles: no macro is accessed, so each gate stays shut. The same script
+counts 0.083 and 0.124 as the means of the access and clock duty over the whole
+workload window (116,960 cycles) on the RTL, and release 1.4's accesses equal
+release 1.3's, count for count, in both runs and for all 18 wrappers.
+
+SRAM clock gating
+~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper (``recon_sram_256x128``, ``recon_sram_64x256``,
+``recon_sram_128x64``) gates its macro's clock with the project's clock-gate
+wrapper ``recon_icg``, instance ``u_icg``. There is one gate for each macro,
+18 in all, and none is shared: each macro has its own ``ce``, and the four
+filter stores of one plane, which share an address, are written one at a time.
+
+1. The gate's enable is ``ce | ce_q``, where ``ce_q`` is ``ce`` one ``clk``
+   cycle before (a flop in the wrapper, on the free ``clk``). The gate opens for
+   each cycle with an access and for the one cycle after it.
+2. The cycle after keeps the macro's behaviour at its pins as in release 1.3.
+   The macro's view and the project's model make the read data unknown after an
+   edge with ``ce_in`` low. With the extra edge the read data go unknown one
+   cycle after the last access, exactly as with a free clock, and then hold that
+   unknown value while the clock is stopped. So every bench run sees the same
+   values at the macro's pins, cycle for cycle, and a design that used stale
+   read data would still show unknown pixels. The extra edge costs the
+   difference between the access duty and the clock duty above, 0.040 of the
+   mean.
+3. The gate's test enable is ``scan_en``.
+
+What a macro sees:
+
+1. Scan shift (``scan_en`` 1): the gate is open and the macro takes every edge
+   of the tester's clock. Its inputs come from flops that shift, so it may read
+   and write, as in release 1.3. No chain passes through a macro.
+2. Capture (``scan_mode`` 1, ``scan_en`` 0): the gate opens on the captured
+   ``ce | ce_q``, as in functional mode.
+3. After each reset: ``rst_n`` and ``CTRL.soft_reset`` clear the units'
+   states, so every ``ce`` is low. The gate gives the one edge after the last
+   access and then stops. ``hresetn`` resets the fabric side only and leaves
+   the core and its macros running. ``ce_q`` has no reset: it is ``ce`` of the
+   cycle before from the first edge on.
+4. The cycle after its clock was off: the gate's latch is open while ``clk`` is
+   low, so a ``ce`` that rises in the cycle before the edge opens the gate for
+   that edge. The first access after idle takes the same edge as in release
+   1.3.
+
+The enable path to a gate is ``ce``'s path to the macro, through the OR of
+``ce`` and ``ce_q``, into the gate's ``ENA``. Its setup is the gate's own
+Liberty check, which takes no SRAM derate. Against the ``ce_in`` check at the
+macro, the ``ENA`` slack is the ``ce_in`` slack less the gate's delay, the OR's
+delay and the gate's setup, plus the 72.5 ps of the derated ``ce_in`` setup.
+With the kit's cells at SS that is about 69 ps less than the ``ce_in`` slack. The
+plan below does not score the ``ENA`` slack; sign-off's setup check times every
+gate's ``ENA`` at SS.
+
+Clock plan of the macros
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree clocks each gate like a flop. A macro's clock arrives at the gate's
+arrival plus the gate's delay. Each macro's arrival is planned against the
+flops that write it and the flops that take its read data. Four slacks bound
+it, each the worst over the macro's pins:
+
+1. Hold at the inputs, at SS and FF, against the view's 50 ps made 45% longer:
+   72.5 ps (``flow/recon.lowpower.sdc``, an early ``-cell_check`` derate of
+   1.45 on the three SRAM masters). An earlier macro clock adds to it.
+2. Hold of the read paths at the flops that take the read data, at SS and FF.
+   An earlier macro clock takes from it.
+3. Setup at the inputs at SS with the 45% derate (the writes). An earlier macro
+   clock takes from it.
+4. Setup of the read paths at SS with the 45% derate (the reads). An earlier
+   macro clock adds to it.
+
+The budget asks 20 ps of hold on both sides, 30 ps on the writes and 20 ps on
+the reads. It is a goal: a net up the branch moves a macro's clock by 21 to 71
+ps, and a macro whose window is narrower than that step keeps less (section
+Release 1.4 layout lists them). The script ``flow/clock_plan.tcl`` places each gate just above or
+below its macro at the clock pin's x, then tries the gate's clock pin on its
+leaf and on a clock buffer of its own fed from each net up its branch, times
+each, and keeps the one whose least margin over the budget is the largest.
+Hold repair then mends what is left. The table of each run's plan is
+``5_cts.clock_plan.txt`` in the layout's build folder; section Release 1.4
+layout gives the plan as laid out.
+
+The tree's deeper delay since run 34
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``clocks`` check gives run 36's clock tree a mean arrival at the
+port flops of 363.8 ps at SS. This is the mean of the early and late arrivals,
+on sign-off's own extraction. Run 34's "about 303 ps" is the same figure of
+run 34's sign-off. Runs 34 and 35 were rebuilt from run 36's power grid with the
+flow of their commit, each equal to its ``runs/runs.csv`` row. The rebuilt run 34
+gives 306.4 ps at the port flops on its extracted wires, and run 36's flow
+gives 365.9 ps. The mean late arrivals at SS at each stage are:
+
+==========================================  ===============  ===============
+stage                                       run 36, ps       run 34, ps
+==========================================  ===============  ===============
+after ``clock_tree_synthesis``              392.2            334.7
+after the setup repair of the tree stage    414.8            337.5
+``8_eco.odb`` on extracted wires            393.1            330.2
+==========================================  ===============  ===============
+
+The cause is in two parts.
+
+1. The tree itself accounts for 58 ps of the difference. Run 36's SRAM hold
+   checks were timed without run 35's derate, and this moved timing-driven
+   placement a little: the HPWL is 1,104,740 um against 1,105,422 um. On run
+   36's placement the tree builder makes a tree with 12 levels and 2,101
+   buffers, against 10 levels and 2,013 buffers on run 34's. A swap trial
+   (each placement under each constraint file) shows that the placement sets
+   the depth. The builder pads every branch to its latest one. In run 36 the
+   latest are:
+
+   - the gated subtree of ``u_icg_mc``, whose root buffer was legalised to x
+     131.8 um, just west of ``itx_region``, 66 um further from its flops than
+     in run 34;
+   - the clock pins of ``u_ls_yf0``, ``u_cb1`` and ``u_cb0``, at 438 to 440 ps.
+
+   With ``ingress_region`` and ``itx_region`` lifted for the tree alone, run
+   36's placement gives 349.5 to 365.4 ps and run 34's 306.7 to 330.8 ps. The
+   35 to 43 ps that remain between the two placements are not traced.
+2. The repair after the tree adds 21 ps in run 36 and 0.7 ps in run 34. In run
+   36 ``repair_timing -setup`` moved 313 clock buffers, 1,305 um in all; in run
+   34 it moved 77, 54 um in all.
+
+Release 1.4 takes the SRAM clock pins off the builder's padding: each macro
+sits behind its gate, and the plan sets its arrival. The regions and the
+repair's moves of clock buffers stay as in release 1.2. Letting the tree's
+buffers stand in the regions gave -54 ps at the latest sink in a trial at the
+tree stage; it was not legalised, routed or signed off, and release 1.4 does
+not take it (Known weaknesses).
+
+Expected savings
+~~~~~~~~~~~~~~~~
+
+=====================================  ======================================  ==============
+item                                   basis                                   expected
+=====================================  ======================================  ==============
+SRAM clock gating, workload            macros' internal power 48.45 mW scaled  -42 mW
+                                       by the clock duty 0.123, if the clock
+                                       pin's energy dominates it
+SRAM clock gating, idle                the macros' clocks stop; leakage 2.32   -48 mW
+                                       mW stays
+hold buffers                           6,061 to 3,030 or fewer                 -0.3 mW,
+                                                                               -250 um2
+gates, ``ce_q`` flops, own buffers     18 gates, 18 flops, up to 18 BUFx8     +0.3 mW
+=====================================  ======================================  ==============
+
+Release 1.4's targets, against release 1.3's run 39, are a workload power at TT
+of at most 123 mW (20% below 154.0 mW, sign-off's figure), a block idle power
+at TT, macros included, of at most 15% of the workload power, at most 3,030
+hold buffers, and fewer than 105,402 cells as placed. Workload power is
+expected at about 154.0 - 42 = 112 mW. The requirements' idle limit is the
+standard cells' ratio: the gates, ``ce_q`` flops and own buffers add about 0.3
+mW at idle to the standard cells, so it is expected at about 4.9%, against 3.99%
+in release 1.3 and the limit of 15%. The block's idle power, macros included,
+is expected at about 72 mW on sign-off's accounting, which adds the 68.0 mW
+allowance for IR analysis to every macro whatever its activity: about 64% of
+the workload power. No design change moves the allowance. Without it, the
+block's idle power is about 4 mW against about 44 mW.
 
 Known weaknesses
 ----------------
