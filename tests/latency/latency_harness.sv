@@ -15,5 +15,9 @@ endmodule
 
 // Probe the SRAM macros at their pins, the same modules in RTL and netlists
 // The bench itself may not bind into the design, so the probes live here.
-bind fakeram_256x128 recon_latency_probe u_latency_probe (.clk(clk), .ce(ce_in), .we(we_in), .addr(addr_in));
-bind fakeram7_64x256 recon_latency_probe u_latency_probe (.clk(clk), .ce(ce_in), .we(we_in), .addr({2'b00, addr_in}));
+// The probes count cycles of the free clock, the bench's clk: from release
+// 1.4 on a macro's clock pin is gated, and its edges stop between accesses,
+// so they cannot serve as the time base. Up to release 1.3 the macro's clock
+// pin is that same clock.
+bind fakeram_256x128 recon_latency_probe u_latency_probe (.clk(latency_harness.tb.clk), .ce(ce_in), .we(we_in), .addr(addr_in));
+bind fakeram7_64x256 recon_latency_probe u_latency_probe (.clk(latency_harness.tb.clk), .ce(ce_in), .we(we_in), .addr({2'b00, addr_in}));

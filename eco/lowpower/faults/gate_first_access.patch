@@ -1,0 +1,12 @@
+Fault of release 1.4: the line stores' clock gate misses the first access after an idle cycle (its enable is the access of the cycle before only).
+--- a/build/recon_lowpower/rtl/recon_sram_256x128.sv
++++ b/build/recon_lowpower/rtl/recon_sram_256x128.sv
+@@ -26,7 +26,7 @@
+   // The macro's clock: open for an access and the cycle after it
+   recon_icg u_icg (
+     .clk(clk),
+-    .enable(ce | ce_q),
++    .enable(ce_q),
+     .test_enable(test_enable),
+     .clk_gated(clk_macro)
+   );
