@@ -7,6 +7,7 @@ include tests/latency/latency.mk
 include eco/eco1.mk
 include eco/margin.mk
 include eco/eco2.mk
+include eco/lowpower.mk
 include tests/mutants/eco1_mutants.mk
 
 BUILD     ?= build/recon
@@ -30,13 +31,17 @@ SYNTH_STAMP      ?= $(STAMPS)/synth
 FLOORPLAN_INPUTS ?=
 PLACE_INPUTS     ?=
 CTS_INPUTS       ?=
+# Release 1.4 (eco/lowpower.mk) builds its tree by a script of its own, and
+# keeps no extra hold margin at the SRAM inputs at global route (flow/route.tcl)
+CTS_SCRIPT       ?= flow/cts.tcl
+ROUTE_SRAM_HOLD_MARGIN ?= 20
 SPARES           ?=
 export FLOW_HOME BUILD THREADS RTL_FILES SDC_FIRST FLOORPLAN_PLAN SPARES
 SDC_FUNC  := $(SDC_FIRST) flow/recon.func.sdc flow/recon.crossings.sdc
 SDC_SHIFT := $(SDC_FIRST) flow/recon.shift.sdc flow/recon.crossings.sdc
 SETUP     := flow/setup.tcl flow/report.tcl $(SDC_FUNC)
 
-.PHONY: all synth floorplan scan pdn place cts route finish eco gds power-sources check-power-sources views equivalence early flow-check flow-check-bad restitch-bad test unit-tests picture signoff signoff-1.0 signoff-1.1 signoff-1.2 clean
+.PHONY: all synth floorplan scan pdn place cts route finish eco gds power-sources check-power-sources views equivalence early flow-check flow-check-bad restitch-bad test unit-tests picture signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 clean
 
 all: gds
 
@@ -62,10 +67,10 @@ place: pdn
 	@$(STAGE) place $(BUILD)/4_place.def "$(STAMPS)/pdn flow/place.tcl flow/scan_stitch.tcl $(PLACE_INPUTS) $(SETUP)" $(PNR_RUN) flow/place.tcl
 
 cts: place
-	@$(STAGE) cts $(BUILD)/5_cts.odb "$(STAMPS)/place flow/cts.tcl flow/scan_restitch.tcl $(CTS_INPUTS) $(SETUP)" $(PNR_RUN) flow/cts.tcl
+	@$(STAGE) cts $(BUILD)/5_cts.odb "$(STAMPS)/place $(CTS_SCRIPT) flow/scan_restitch.tcl $(CTS_INPUTS) $(SETUP)" $(PNR_RUN) $(CTS_SCRIPT)
 
 route: cts
-	@$(STAGE) route $(BUILD)/6_route.odb "$(STAMPS)/cts flow/route.tcl $(SETUP)" $(PNR_RUN) flow/route.tcl
+	@$(STAGE) route $(BUILD)/6_route.odb "$(STAMPS)/cts flow/route.tcl $(SETUP)" env ROUTE_SRAM_HOLD_MARGIN=$(ROUTE_SRAM_HOLD_MARGIN) $(PNR_RUN) flow/route.tcl
 
 finish: route
 	@$(STAGE) finish $(BUILD)/7_final.odb "$(STAMPS)/route flow/finish.tcl $(SETUP)" $(PNR_RUN) flow/finish.tcl
@@ -150,22 +155,37 @@ picture: gds
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/recon.def doc/layout.png "$(PICTURE_RUN)"
 
 
-# Full sign-off of the current release, 1.3, from clean build folders: run
-# 36's layout (release 1.2's, the ECO's start), the metal-only ECO on its
-# spare cells and its views, the project's own checks on it, the netlist
-# latencies, the feed points, the hold census, the spare list and the sign-off
-# command. Release 1.3 needs release 1.1's patched copy and netlist (make
-# margin builds them), not release 1.0's or 1.1's layouts.
+# Full sign-off of the current release, 1.4, from clean build folders: the
+# new layout of release 1.3's design with the SRAM clocks gated, its views,
+# the project's own checks on it, the netlist latencies, the feed points, the
+# hold census, the SRAM slack table, the spare list, the copied faults and
+# the sign-off command. Release 1.4 needs release 1.3's patched copy (make
+# eco2-source, from release 1.1's), not any earlier layout.
 # SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
 signoff:
+	rm -rf $(LP_BUILD) $(ECO1_BUILD) $(ECO2_BUILD)
+	$(MAKE) lowpower lowpower-views
+	$(MAKE) lowpower-checks lowpower-latency lowpower-check-power-sources
+	$(MAKE) lowpower-hold-census CENSUS_RUN='$(CENSUS_RUN)'
+	$(MAKE) lowpower-sram-slack check-lowpower-spares check-lowpower-faults
+	$(SIGNOFF) run signoff/recon_lowpower.toml $(SIGNOFF_ARGS)
+
+# Release 1.3 from clean build folders: run 36's layout (release 1.2's, the
+# ECO's start), the metal-only ECO on its spare cells and its views, the
+# project's own checks on it, the netlist latencies, the feed points, the hold
+# census, the spare list and the sign-off command. Release 1.3 needs release
+# 1.1's patched copy and netlist (make margin builds them), not release 1.0's
+# or 1.1's layouts.
+SIGNOFF_ARGS_1_3 ?= $(SIGNOFF_ARGS)
+signoff-1.3:
 	rm -rf $(MARGIN_BUILD) $(ECO1_BUILD) $(ECO2_BUILD)
 	$(MAKE) margin
 	$(MAKE) eco2 eco2-views
 	$(MAKE) eco2-checks eco2-latency eco2-check-power-sources
 	$(MAKE) eco2-hold-census CENSUS_RUN='$(CENSUS_RUN)'
 	$(MAKE) check-eco2-spares check-eco2-frozen
-	$(SIGNOFF) run signoff/recon_eco2.toml $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/recon_eco2.toml $(SIGNOFF_ARGS_1_3)
 
 # Release 1.2 from clean build folders: its layout and views, the project's
 # own checks on it, the netlist latencies, the hold census, the SRAM slack

@@ -10,6 +10,8 @@ CHECK_SPARES   ?= 0
 BUS_TABLE      ?= runs/bus_plan.csv
 BUS_REPORT     ?= build/checks/bus_plan.txt
 IDLE_WINDOWS   ?=
+# IDLE_EXTRA="--macro-allowance-mw N" adds the block's idle ratio, macros included (release 1.4)
+IDLE_EXTRA     ?=
 FLOW_HOME      ?= /opt/orfs/flow
 OPENROAD       ?= openroad
 CHECKS_OUT     ?= build/checks
@@ -81,7 +83,7 @@ check-x_after_reset-bad:
 # IDLE_WINDOWS="--window RUN FROM_NS TO_NS" stands in for a run that fails before its figures; the check still fails.
 check-idle_power:
 	@mkdir -p $(CHECKS_OUT)
-	SIM4_RUN='$(SIM4_RUN)' python3 checks/idle_power.py $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) $(IDLE_WINDOWS) \
+	SIM4_RUN='$(SIM4_RUN)' python3 checks/idle_power.py $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) $(IDLE_WINDOWS) $(IDLE_EXTRA) \
 	  --design-file $(CHECK_DESIGN) --work $(CHECKS_OUT)/power --out $(CHECKS_OUT)/idle_power.txt
 check-idle_power-bad:
 	$(call check_bad,idle_power,SIM4_RUN='$(SIM4_RUN)' python3 checks/idle_power.py $(CHECK_DEF) --from-log $(CHECK_CASES)/idle_power_bad.log --out $(CHECKS_OUT)/bad/idle_power.txt,FAIL idle_power: idle standard-cell power)

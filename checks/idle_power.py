@@ -52,6 +52,9 @@ def main():
     parser.add_argument("--work", default="build/checks/power")
     parser.add_argument("--out", default="build/checks/idle_power.txt")
     parser.add_argument("--from-log", default="", help="judge the power lines of an earlier analysis log alone")
+    parser.add_argument("--macro-allowance-mw", type=float, default=None,
+                        help="the macros' fixed power for IR analysis (the limits' [power] macro_mw summed over the "
+                             "instances), which sign-off adds to its power figure: reported with the block's idle ratio")
     parser.add_argument("--window", nargs=3, action="append", default=[], metavar=("RUN", "FROM_NS", "TO_NS"),
                         help="a window for a run whose bench fails before it prints its own; the check then fails")
     arguments = parser.parse_args()
@@ -162,6 +165,17 @@ def judge(arguments, log, failed):
         lines.append(f"{test}_annotated_pct {annotated:.1f}")
     lines.append(f"idle_ratio_pct {ratio:.2f}")
     lines.append(f"limit_pct {LIMIT_PCT:.0f}")
+    # The block's ratio, macros included (release 1.4): the macros' Liberty
+    # power alone, and with the fixed IR allowance that sign-off adds to both
+    if arguments.macro_allowance_mw is not None:
+        block = {test: 1000 * total for test, (total, _, _) in power.items()}
+        allowance = arguments.macro_allowance_mw
+        lines.append(f"block_idle_mw {block['idle']:.3f}")
+        lines.append(f"block_workload_mw {block['workload']:.3f}")
+        lines.append(f"block_idle_ratio_pct {100.0 * block['idle'] / block['workload']:.2f}")
+        lines.append(f"macro_allowance_mw {allowance:.3f}")
+        lines.append(f"block_idle_ratio_with_allowance_pct "
+                     f"{100.0 * (block['idle'] + allowance) / (block['workload'] + allowance):.2f}")
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(f"idle_power: {line}" for line in lines))

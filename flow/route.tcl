@@ -35,9 +35,13 @@ repair_timing -setup -setup_margin 0
 # parasitics in the ECO stage. A margin just under 0 (-1 fs) stops the repair
 # from padding endpoints that meet hold narrowly (run 15: part of 2,358
 # buffers at this step); the ECO stage pads them on extracted wires instead.
+# Release 1.4 sets ROUTE_SRAM_HOLD_MARGIN to 0: its clock plan keeps 20 ps
+# of hold at the SRAM inputs at the tree, and the ECO stage repairs hold on
+# extracted wires; run 47 paid 1,792 buffers at SRAM inputs at this step.
+set sram_hold_margin [expr {[info exists ::env(ROUTE_SRAM_HOLD_MARGIN)] ? $::env(ROUTE_SRAM_HOLD_MARGIN) : 20}]
 set sram_clk_pins [get_pins -of_objects [get_cells -hier *u_macro] -filter "name==clk"]
 if {[llength $sram_clk_pins] != 18} { error "route: found [llength $sram_clk_pins] of 18 SRAM clock pins" }
-set_clock_uncertainty -hold 30 $sram_clk_pins
+set_clock_uncertainty -hold [expr {10 + $sram_hold_margin}] $sram_clk_pins
 repair_timing -hold -hold_margin -0.001
 set_clock_uncertainty -hold 10 $sram_clk_pins
 

@@ -48,9 +48,18 @@ step eco1-mutant-kills make eco1-mutant-kills
 # Check release 1.2's configuration: the lock and its design (release 1.1's patched copy)
 step margin-function signoff run signoff/recon_margin.toml --only lock,design --out build/signoff-margin-ci
 
-# Check release 1.3's patched copy of the sources: the lock, its design and its bench
+# Check release 1.3's patched copy of the sources: the lock and its design
+# Its bench gives way to release 1.4's, to keep CI within 20 minutes: release
+# 1.4's bench is release 1.3's, unchanged, and runs below on release 1.4's
+# RTL; make signoff-1.3 runs it on release 1.3's RTL in full.
 step eco2-source make eco2-source
-step eco2-function signoff run signoff/recon_eco2.toml --only lock,design,bench --out build/signoff-eco2-ci
+step eco2-function signoff run signoff/recon_eco2.toml --only lock,design --out build/signoff-eco2-ci
+
+# Check release 1.4's patched copy of the sources: the lock, its design and its bench,
+# and the faults that it copies from release 1.3
+step lowpower-source make lowpower-source
+step lowpower-faults make check-lowpower-faults
+step lowpower-function signoff run signoff/recon_lowpower.toml --only lock,design,bench --out build/signoff-lowpower-ci
 
 # Lay out to placement and check it
 step place make place

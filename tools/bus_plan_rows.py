@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Write release 1.2's bus plan rows from a measured bus table.
 
-Usage: tools/bus_plan_rows.py [--provisional] TABLE.csv RUN [BUS ...] > checks/bus_plan_margin.csv
+Usage: tools/bus_plan_rows.py [--provisional] [--release R] TABLE.csv RUN [BUS ...] > checks/bus_plan_margin.csv
+
+--release names the release in the plan's comment line (default 1.2; release
+1.4 writes checks/bus_plan_lowpower.csv by the same rules).
 
 The check measures a bus's wire delay only when the plan has a row for it. With
 --provisional, a bus without that figure gets a budget of the whole cycle, so
@@ -34,6 +37,9 @@ args = sys.argv[1:]
 provisional = args[:1] == ["--provisional"]
 if provisional:
     args = args[1:]
+release = "1.2"
+if args[:1] == ["--release"]:
+    release, args = args[1], args[2:]
 table, run, kept = args[0], args[1], set(args[2:])
 rows = [row for row in csv.DictReader(open(table)) if row["held"] == "yes" or row["bus"] in kept]
 missing = kept - {row["bus"] for row in rows}
@@ -43,7 +49,7 @@ if not rows:
     sys.exit(f"bus_plan_rows: {table} holds no held bus")
 out = csv.writer(sys.stdout, lineterminator="\n")
 print("bus,bits,from,to,route,layers,repeaters,stations,budget_ps")
-print(f"# Release 1.2 bus plan, written by tools/bus_plan_rows.py from {run}'s measured table")
+print(f"# Release {release} bus plan, written by tools/bus_plan_rows.py from {run}'s measured table")
 for row in sorted(rows, key=lambda row: row["bus"]):
     x0, x1 = math.floor(float(row["x_from_um"])), math.ceil(float(row["x_to_um"]))
     y0, y1 = math.floor(float(row["y_from_um"])), math.ceil(float(row["y_to_um"]))

@@ -1,0 +1,143 @@
+# Clock tree of release 1.4
+# Release 1.0's tree (flow/cts.tcl), with the SRAM clock gates placed beside
+# their macros first and the SRAM clock plan (flow/clock_plan.tcl) in place
+# of release 1.2's early clocks for the coefficient buffers.
+source flow/setup.tcl
+read_db $build/4_place.odb
+read_constraints $sdc_func
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+source flow/clock_hang.tcl
+
+# Each SRAM's clock gate and its flop of the access before stand just above
+# or below the macro, at the clock pin's x, on the horizontal edge nearer the
+# pin, so that the gated clock runs a few microns and the gate's branch is the
+# macro's own. (Beside the pin's own edge, run 41's legaliser moved u_ls_yf0's
+# gate 30 um, since the 15 um channel between u_ls_yf0 and u_ls_yf1 has no
+# free row; its pin then had 70.8 ps of slew at SS.) A gate that stands in a
+# region joins the region's group, so that the legaliser keeps it there.
+# The gate drives the macro's 25 fF clock pin: synthesis's ICGx1 gave it
+# 112 ps of slew at SS (run 41), so it takes the LVT ICGx4, the drive of the
+# tree's own LVT buffers; the tree builder may size it further.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+
+# Placement's setup repair also mends hold, with ideal clocks, and with the
+# SRAM hold checks at 72.5 ps it put 610 buffers at SRAM inputs (run 47).
+# The clock plan below sets the macros' clocks, so those buffers go here and
+# the repair after the plan decides on propagated clocks.
+set placement_hold {}
+foreach inst [$block getInsts] {
+  if {[regexp {^hold\d+$} [$inst getName]]} { lappend placement_hold [$inst getName] }
+}
+if {[llength $placement_hold]} { remove_buffers {*}$placement_hold }
+puts "cts_lowpower: [llength $placement_hold] hold buffers of placement removed"
+
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set wrapper [string range [$inst getName] 0 end-8]
+  set pin_box [[$inst findITerm clk] getBBox]
+  set macro_box [$inst getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set upper [expr {$pin_y - [$macro_box yMin] > [$macro_box yMax] - $pin_y}]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  foreach name [list $wrapper.u_icg.u_cell "$wrapper.ce_q\$_DFF_P_"] {
+    set cell [$block findInst $name]
+    if {$cell eq "NULL"} { error "cts_lowpower: no instance $name" }
+    if {[string match *u_icg.u_cell $name]} { $cell swapMaster $gate_master }
+    set height [[$cell getMaster] getHeight]
+    set y [expr {$upper ? [$macro_box yMax] + 2 * $dbu : [$macro_box yMin] - 2 * $dbu - $height}]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    join_region $cell $x $y
+    incr moved_gates
+  }
+}
+detailed_placement
+puts "cts_lowpower: $moved_gates SRAM clock gates and flops placed beside their macros' clock pins"
+
+# Price clock wires as M5
+# The platform's clock estimate is 51 ohm/um; the trunks route on M5 at 19.
+set_wire_rc -clock -layer M5
+
+# Build one tree per clock, slew bounded for 60 ps at TT
+# The SRAM clock pins are sinks of the register tree, balanced with the flops
+# (run 12: 351 to 380 ps at SS). LVT buffers: the RVT tree of run 6 was 461 ps
+# deep at SS. Leaves of 12 sinks within 20 um: with the default clusters of 25
+# to 40, 567 clock pins had over 75 ps at SS.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 -max_slew 50 -max_skew 40 -apply_ndr none
+
+# The SRAM clock plan, timed as the repair below will time it: with the
+# constraints read again for the built tree
+set ::clock_tree_built 1
+read_constraints $sdc_func
+source flow/clock_plan.tcl
+set handle [open $build/5_cts.clock_plan.txt w]
+puts $handle $plan_report
+close $handle
+
+# Flops on port paths of clk that the tree clocks late, as in release 1.2
+# (flow/cts_margin.tcl): an ungated flop more than 25 ps after the mean gets
+# a buffer of its own beside it, fed from the net up its branch that brings
+# it nearest the mean.
+source flow/port_regs.tcl
+set hang_slew 50.0
+set arrivals [port_register_arrivals clk]
+set total 0.0
+dict for {pin arrival} $arrivals { set total [expr {$total + $arrival}] }
+set mean [expr {$total / [dict size $arrivals]}]
+puts [format "cts_lowpower: %d flops on port paths of clk, mean late arrival %.1f ps" [dict size $arrivals] $mean]
+set moved 0
+dict for {pin arrival} $arrivals {
+  if {$arrival <= $mean + 25.0} continue
+  set inst [$block findInst [file dirname $pin]]
+  set iterm [$inst findITerm CLK]
+  if {![llength [branch_nets $iterm]]} {
+    puts [format "cts_lowpower: %s is %.1f ps late behind a clock gate; left as it is" $pin [expr {$arrival - $mean}]]
+    continue
+  }
+  set box [$inst getBBox]
+  set reached [hang_on_buffer $iterm $pin $mean port[incr moved] [$box xMin] [$box yMin]]
+  puts [format "cts_lowpower: %s on clkbuf_port%d_early, late arrival %.1f ps to %.1f ps (mean %.1f ps)" $pin $moved $arrival $reached $mean]
+}
+
+# Stitch the scan chains again, leaf by leaf, before hold repair
+source flow/scan_restitch.tcl
+
+# Read the constraints again with the tree built
+# Port budgets now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_constraints $sdc_func
+estimate_parasitics -placement
+
+# Repair setup, then hold at FF
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+
+# Repair hold on the shift paths too
+# With scan_en at 1 every flop takes SI. Hold is checked on one edge, so the
+# functional clocks serve for the tester's 10 ns.
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_clock_skew -setup > $build/5_cts.skew.rpt
+report_clock_skew -hold >> $build/5_cts.skew.rpt
+set stage 5_cts
+source flow/report.tcl
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $build/5_cts.setup.rpt
+report_checks -path_delay min -group_path_count 3 > $build/5_cts.hold.rpt
+
+# Save
+write_db $build/5_cts.odb
+write_def $build/5_cts.def
+puts "cts_lowpower: done"
