@@ -8,6 +8,7 @@ include eco/eco1.mk
 include eco/margin.mk
 include eco/eco2.mk
 include eco/lowpower.mk
+include tests/mutants/lowpower_mutants.mk
 include tests/mutants/eco1_mutants.mk
 
 BUILD     ?= build/recon

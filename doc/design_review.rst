@@ -1,7 +1,7 @@
 Eidsvoll-RECON design review
 ============================
 
-The plan was reviewed five times by reading, against the requirements. Each finding below
+The plan was reviewed six times by reading, against the requirements. Each finding below
 gives the failing case, its severity, the fix in the plan or the design, and the test
 or run that covers it. The state is ``closed`` when that test has run and passed on the
 design as it stands, and ``open`` with its reason otherwise. The bench runs were made
@@ -496,3 +496,79 @@ The reviewer also worked these cases through without a fault:
     existing bound for ``u_ahb.u_core.u_sync_*.stage1_q*``; stage 1 to stage 2 has
     766.1 ps of setup slack at SS. After power-up the acknowledge stages are unknown
     until the reference is known, and no unknown reaches ``error_toggle_q`` or a port.
+
+Sixth review: release 1.4 power and area
+----------------------------------------
+
+A reviewer who took no part in the change read the plan of release 1.4 before its
+layout: the requirements, the specification (sections Memories, Fixed latencies,
+Clocks and resets, Scan, Constraints, Release 1.4 power and area and Known
+weaknesses) and the interface, the RTL patch and the patched RTL, the SRAM models
+and the kit's SRAM and clock-gate views, the constraint files with
+``flow/recon.lowpower.sdc``, the clock plan scripts (``flow/cts_lowpower.tcl``,
+``flow/clock_plan.tcl``, ``flow/clock_hang.tcl``) and a trial layout's plan table
+(run 46). The reviewer ran Verilator on the RTL of releases 1.3 and 1.4 (the
+bench's 12 runs, the latency monitor's harness, and a hash of every wrapper's
+read data at each falling ``clk`` edge) and OpenSTA on small netlists built from
+the kit's views at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - U1
+     - The latency monitor's probes count the rising edges of each macro's clock pin. In release 1.4 that pin is the gate's output, whose edges stop between accesses, so a B_PRED MB's row writes to ``u_mbb_r`` look 3 edges apart and the monitor fails the intra, workload and idle runs (``BENCH FAIL: ... writes luma words 0 and 2 3 cycles apart``). The RTL's own latencies are unchanged: line-store read 2 cycles, intra 4x4 turnaround 3 cycles.
+     - high
+     - ``tests/latency/latency_harness.sv`` binds the probes to the bench's free ``clk`` (``latency_harness.tb.clk``), which up to release 1.3 is the macro's clock pin itself. The probes still sample ``ce``, ``we`` and the address at the macro's pins.
+     - ``make lowpower-latency`` on release 1.4's RTL and both netlists (LATENCY_RUN)
+     - closed
+   * - U2
+     - The plan said the enable path to a gate is ``ce``'s path less the gate's delay, timed with the 45% derate. The gate's ``ENA`` check is the cell's own and takes no derate; with the OR of ``ce`` and ``ce_q`` and the gate's setup, the ``ENA`` slack is the ``ce_in`` slack less about 69 ps at SS, not 46.5 ps. The plan's score does not include ``ENA``.
+     - medium
+     - The specification (Release 1.4 power and area, SRAM clock gating) states the ``ENA`` budget as it is. Sign-off's setup check times every gate's ``ENA`` at SS, TT and FF; the plan's score still leaves it out (Known weaknesses).
+     - sign-off ``slack`` of the release layout (SLACK_RUN)
+     - closed
+   * - U3
+     - The plan's budget asks 20 ps of hold on both sides of each macro, but the nets up a branch move a macro's clock in steps of 21 to 71 ps. On run 46 ``u_mbb_f`` (-7.6 ps), ``u_cb1`` (9.4 ps) and ``u_cb0`` (9.9 ps) keep less, and no net gives ``u_mbb_f`` both hold guards.
+     - medium
+     - The specification calls the guard a goal, and the layout's record lists each macro below it with the hold buffers that remain at its inputs. Finer steps (a smaller own buffer or a delay cell) were not tried.
+     - run record "Release 1.4 layout", clock plan table (GUARD_RUN)
+     - open
+   * - U4
+     - The plan gave the block's idle ratio with the macros' leakage (about 9%) where the requirements' limit is the standard cells' own ratio; the gates, ``ce_q`` flops and own buffers add about 0.30 mW at idle to the standard cells.
+     - low
+     - The specification gives the requirements' ratio (expected about 4.9%) and keeps the block's ratio, macros and the IR allowance included, beside it.
+     - project check ``idle_power`` (IDLE_RUN)
+     - closed
+   * - U5
+     - The plan held a placeholder in place of the tree's traced cause, and cited a workload power target of 123 mW with no source.
+     - low
+     - The cause is written in (section The tree's deeper delay since run 34), and the specification states release 1.4's targets as its own.
+     - document
+     - closed
+   * - U6
+     - Comments in ``flow/recon.lowpower.sdc`` and ``flow/clock_plan.tcl`` cited a section that does not exist, and the plan script spoke of three slacks while it scores four.
+     - low
+     - ``flow/clock_plan.tcl`` and ``flow/recon.lowpower.sdc`` cite the section by its title, and the script counts four slacks.
+     - document
+     - closed
+
+The reviewer also worked these cases through without a fault: an access in the
+first cycle after a macro's clock was off (the gate's latch is open while ``clk``
+is low, so the access takes its edge as in release 1.3; the fault
+``gate_first_access`` breaks exactly this); back-to-back accesses and gaps of one
+to five cycles (every access edge is given; only edges with ``ce`` and ``ce_q``
+both low are removed); read data after a cycle without access (each wrapper's
+read data hashed at every falling ``clk`` edge are equal in releases 1.3 and 1.4
+in all 12 bench runs); scan shift and capture and the fall of ``scan_en`` (no
+short pulse in either order); ``rst_n``, ``hresetn`` and ``CTRL.soft_reset``
+(``ce`` goes low, the gate gives one more edge; ``hresetn`` reaches no ``ce``);
+the early ``-cell_check`` derate of 1.45 (it lengthens the SRAM hold check to
+72.5 ps and leaves setup at 72.5 ps); and the idle case (0 macro clock edges and
+0 accesses in the idle window, against 4,999 edges in release 1.3).

@@ -8,8 +8,14 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set hang_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-# The tree's own slew bound, in ps
+# The tree's own slew bound at a hung pin, in ps
 set hang_slew 50.0
+# The bound at a hung buffer's input, on the net up the branch that feeds it,
+# in ps at SS. The tree's own upper nets run at 45 to 75 ps there (run 54), so
+# a bound of 50 or 60 ps left most pins on their leaves; 80 ps at SS is about
+# 59 ps at TT. It stops the overload of run 49, where 11 hung loads took
+# clknet_2_0__f_clk to 165 ps.
+set hang_up_slew 80.0
 
 # Late arrival and slew at a pin, in ps
 proc late_arrival {pin_name} { return [get_property [get_pins $pin_name] arrival_max_rise] }
@@ -58,13 +64,18 @@ proc join_region {inst x y} {
 
 # Give a clock pin a BUFx8 of its own at (x, y), fed from the net up its
 # branch that brings the arrival at the pin measured (measured_pin) nearest
-# the target, with that pin's slew within the tree's bound; drop the leaf
-# buffers left with no load. Returns the arrival reached at measured_pin.
+# the target, with that pin's slew within hang_slew and the slew at the new
+# buffer's input within hang_up_slew; drop the leaf buffers left with no load. The input's bound
+# keeps the nets up the tree from taking more load than they can drive: run
+# 49 hung 11 loads on clknet_2_0__f_clk, whose slew rose to 170.6 ps at SS. Returns the arrival reached at measured_pin, or
+# an empty string when no net keeps the slew (the pin then stays on its leaf).
 proc hang_on_buffer {iterm measured_pin target name x y} {
-  upvar #0 block block hang_master hang_master hang_slew hang_slew
+  upvar #0 block block hang_master hang_master hang_slew hang_slew hang_up_slew hang_up_slew
   set candidates [branch_nets $iterm]
   if {![llength $candidates]} { error "clock_hang: $measured_pin has no branch of clock buffers to climb" }
   set old [$iterm getNet]
+  # The leaf itself is the first candidate: a hang must come nearer the target
+  set start_gap [expr {abs([late_arrival $measured_pin] - $target)}]
   set buffer [odb::dbInst_create $block $hang_master clkbuf_${name}_early]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -77,21 +88,33 @@ proc hang_on_buffer {iterm measured_pin target name x y} {
   set input [$buffer findITerm A]
   global_connect
   set best ""
-  set best_gap 1e9
+  set best_gap $start_gap
   foreach net $candidates {
     if {[$input getNet] ne "NULL"} { $input disconnect }
     $input connect $net
     estimate_parasitics -placement
     set arrival [late_arrival $measured_pin]
     set slew [late_slew $measured_pin]
-    puts [format "clock_hang: %s from %s arrives at %.1f ps, slew %.1f ps" $measured_pin [$net getName] $arrival $slew]
+    set up_slew [late_slew [$buffer getName]/A]
+    puts [format "clock_hang: %s from %s arrives at %.1f ps, slew %.1f ps, at the buffer's input %.1f ps" \
+      $measured_pin [$net getName] $arrival $slew $up_slew]
     set gap [expr {abs($arrival - $target)}]
-    if {$slew <= $hang_slew && $gap < $best_gap} {
+    if {$slew <= $hang_slew && $up_slew <= $hang_up_slew && $gap < $best_gap} {
       set best $net
       set best_gap $gap
     }
   }
-  if {$best eq ""} { error "clock_hang: no net up the branch of $measured_pin keeps its clock slew within $hang_slew ps" }
+  if {$best eq ""} {
+    # No net keeps the slew: undo, and leave the pin on its leaf
+    $input disconnect
+    $iterm disconnect
+    $iterm connect $old
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $leaf
+    estimate_parasitics -placement
+    puts "clock_hang: no net up the branch of $measured_pin comes nearer the target within the slew bounds; left on its leaf"
+    return ""
+  }
   $input disconnect
   $input connect $best
   set net $old

@@ -55,7 +55,7 @@ proc worst_slack {pins kind} {
 }
 
 # Mean late arrival at the clock pins of a set of flops
-proc mean_clock_arrival {cells} {
+proc mean_flop_arrival {cells} {
   set total 0.0
   set count 0
   foreach cell $cells {
@@ -105,8 +105,8 @@ set plan_rows {}
 foreach sram $plan_srams {
   set wrapper [string range $sram 0 end-8]
   set inputs [get_pins [list $sram/addr_in* $sram/wd_in* $sram/we_in $sram/ce_in]]
-  lassign [mean_clock_arrival [get_fanin -to $inputs -flat -startpoints_only -only_cells]] writers writer_count
-  lassign [mean_clock_arrival [get_fanout -from [get_pins $sram/rd_out*] -flat -endpoints_only -only_cells]] readers reader_count
+  lassign [mean_flop_arrival [get_fanin -to $inputs -flat -startpoints_only -only_cells]] writers writer_count
+  lassign [mean_flop_arrival [get_fanout -from [get_pins $sram/rd_out*] -flat -endpoints_only -only_cells]] readers reader_count
   set start [late_arrival $sram/clk]
   lassign [plan_slacks $sram] hold0 write0 read0 rhold0 score0
   set gate [$block findInst $wrapper.u_icg.u_cell]
@@ -138,9 +138,11 @@ foreach sram $plan_srams {
       estimate_parasitics -placement
       lassign [plan_slacks $sram] hold write read read_hold score
       set slew [late_slew $sram/clk]
-      puts [format "clock_plan: %s from %s: clock %.1f ps, slew %.1f ps, hold %.1f, write %.1f, read %.1f, read hold %.1f ps" \
-        $sram [$net getName] [late_arrival $sram/clk] $slew $hold $write $read $read_hold]
-      if {$slew <= $hang_slew && $score > $best_score} {
+      set up_slew [late_slew [$buffer getName]/A]
+      puts [format "clock_plan: %s from %s: clock %.1f ps, slew %.1f ps (buffer input %.1f ps), hold %.1f, write %.1f, read %.1f, read hold %.1f ps" \
+        $sram [$net getName] [late_arrival $sram/clk] $slew $up_slew $hold $write $read $read_hold]
+      # The net up the branch must still drive its loads within the bound
+      if {$slew <= $hang_slew && $up_slew <= $hang_up_slew && $score > $best_score} {
         set best $net
         set best_score $score
         set best_slacks [list $hold $write $read $read_hold]

@@ -63,6 +63,10 @@ puts "cts_lowpower: $moved_gates SRAM clock gates and flops placed beside their 
 set_wire_rc -clock -layer M5
 
 # Build one tree per clock, slew bounded for 60 ps at TT
+# The skew bound stays at release 1.0's 40 ps. The builder keeps back 56 ps of
+# it for cells, legalising and routing (CTS-0911 suggests about 68 ps); run 50
+# set 70 ps and got a tree of 269 to 372 ps, skew 102.9 ps, and 7,395 hold
+# buffers at this stage, against run 49's 4,102.
 # The SRAM clock pins are sinks of the register tree, balanced with the flops
 # (run 12: 351 to 380 ps at SS). LVT buffers: the RVT tree of run 6 was 461 ps
 # deep at SS. Leaves of 12 sinks within 20 um: with the default clusters of 25
@@ -74,37 +78,80 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L 
 # constraints read again for the built tree
 set ::clock_tree_built 1
 read_constraints $sdc_func
+# The port step comes before the SRAM plan, so that the plan times the
+# macros against the clocks that the port step leaves (run 51 did it after).
+# Registers on port paths of clk, held to the mean of every register
+# Sign-off's clocks check holds each register on a port path within 50 ps of
+# the mean clock arrival over all registers of clk (mean_clock_arrival, from
+# sign-off's SDC helper), at every corner. Release 1.2 balanced the port flops
+# against their own mean; on release 1.4's tree that left 355 of 750 port
+# registers more than 50 ps after the all-register mean at SS (run 48), the
+# axi_rdata flops behind u_port_r's gate 80 ps after it. The set is sign-off's:
+# the chains' first and last flops count, since scan_in and scan_out are timed
+# in functional mode. An ungated register more than 20 ps after the mean gets
+# a buffer of its own beside it, fed from the net up its branch that brings it
+# nearest the mean. Behind a clock gate the gate's clock pin gets it, once a
+# gate, so that its whole group moves, but only for a register more than 40
+# ps after the mean: a unit's gate carries thousands of flops, most of them
+# off the ports, and a chain's end flop 28 to 37 ps late (run 49's first try,
+# in u_rec, u_itx, u_refetch and u_egress) is inside sign-off's 50 ps.
+source flow/port_regs.tcl
+source flow/clock_hang.tcl
+set hang_slew 60.0
+# Time the tree on placed wires first (run 52 read the arrivals without them)
+estimate_parasitics -placement
+set arrivals [port_register_arrivals clk 1]
+set mean [mean_clock_arrival clk ss]
+puts [format "cts_lowpower: %d registers on port paths of clk; mean late arrival of every register at SS %.1f ps" [dict size $arrivals] $mean]
+set moved 0
+set gates_done {}
+dict for {pin arrival} $arrivals {
+  if {$arrival <= $mean + 20.0} continue
+  set inst [$block findInst [file dirname $pin]]
+  set iterm [$inst findITerm CLK]
+  if {![llength [branch_nets $iterm]]} {
+    if {$arrival <= $mean + 40.0} continue
+    # Behind a clock gate: hang the gate's clock pin, once
+    set gate ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set gate [$other getInst] }
+    }
+    while {$gate ne "" && [string match clkbuf_* [$gate getName]]} {
+      set up [[$gate findITerm A] getNet]
+      set gate ""
+      foreach other [$up getITerms] { if {[$other isOutputSignal]} { set gate [$other getInst] } }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      puts [format "cts_lowpower: %s is %.1f ps late and no gate or buffer branch was found; left as it is" $pin [expr {$arrival - $mean}]]
+      continue
+    }
+    if {[$gate getName] in $gates_done} continue
+    lappend gates_done [$gate getName]
+    set gate_clk [$gate findITerm CLK]
+    if {![llength [branch_nets $gate_clk]]} {
+      puts [format "cts_lowpower: %s is %.1f ps late behind %s, whose clock has no buffer branch; left as it is" $pin [expr {$arrival - $mean}] [$gate getName]]
+      continue
+    }
+    set box [$gate getBBox]
+    set reached [hang_on_buffer $gate_clk $pin $mean port[incr moved] [$box xMin] [$box yMin]]
+    if {$reached eq ""} continue
+    puts [format "cts_lowpower: gate %s on clkbuf_port%d_early: %s late arrival %.1f ps to %.1f ps (mean %.1f ps)" [$gate getName] $moved $pin $arrival $reached $mean]
+    continue
+  }
+  set box [$inst getBBox]
+  set reached [hang_on_buffer $iterm $pin $mean port[incr moved] [$box xMin] [$box yMin]]
+  if {$reached eq ""} continue
+  puts [format "cts_lowpower: %s on clkbuf_port%d_early, late arrival %.1f ps to %.1f ps (mean %.1f ps)" $pin $moved $arrival $reached $mean]
+}
+
 source flow/clock_plan.tcl
 set handle [open $build/5_cts.clock_plan.txt w]
 puts $handle $plan_report
 close $handle
 
-# Flops on port paths of clk that the tree clocks late, as in release 1.2
-# (flow/cts_margin.tcl): an ungated flop more than 25 ps after the mean gets
-# a buffer of its own beside it, fed from the net up its branch that brings
-# it nearest the mean.
-source flow/port_regs.tcl
-set hang_slew 50.0
-set arrivals [port_register_arrivals clk]
-set total 0.0
-dict for {pin arrival} $arrivals { set total [expr {$total + $arrival}] }
-set mean [expr {$total / [dict size $arrivals]}]
-puts [format "cts_lowpower: %d flops on port paths of clk, mean late arrival %.1f ps" [dict size $arrivals] $mean]
-set moved 0
-dict for {pin arrival} $arrivals {
-  if {$arrival <= $mean + 25.0} continue
-  set inst [$block findInst [file dirname $pin]]
-  set iterm [$inst findITerm CLK]
-  if {![llength [branch_nets $iterm]]} {
-    puts [format "cts_lowpower: %s is %.1f ps late behind a clock gate; left as it is" $pin [expr {$arrival - $mean}]]
-    continue
-  }
-  set box [$inst getBBox]
-  set reached [hang_on_buffer $iterm $pin $mean port[incr moved] [$box xMin] [$box yMin]]
-  puts [format "cts_lowpower: %s on clkbuf_port%d_early, late arrival %.1f ps to %.1f ps (mean %.1f ps)" $pin $moved $arrival $reached $mean]
-}
-
-# Stitch the scan chains again, leaf by leaf, before hold repair
+# Stitch the scan chains again, leaf by leaf, before hold repair, with each
+# chain's first and last clk flops taken near the mean clock arrival
+set ::restitch_ends_near_mean 1
 source flow/scan_restitch.tcl
 
 # Read the constraints again with the tree built

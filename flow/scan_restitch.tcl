@@ -45,6 +45,46 @@ proc by_leaf {flops} {
   return $order
 }
 
+# Release 1.4 (flow/cts_lowpower.tcl sets ::restitch_ends_near_mean): a
+# chain's first and last clk flops sit on port paths (scan_in and scan_out are
+# timed in functional mode), so sign-off holds their clock within 50 ps of the
+# mean of every register of clk. By place alone, run 53's heads were the
+# SRAM gates' ce_q flops and u_itx.transpose2[144], 54 to 66 ps late at SS.
+# Of the first and of the last tenth of the chain's clk flops, the flop whose
+# late arrival at SS lies nearest the mean moves to the chain's end; each
+# move adds one link. A chain that starts with hclk flops keeps its head.
+proc ends_near_mean {order} {
+  set mean [mean_clock_arrival clk ss]
+  set clk_at [lsearch -exact -index 1 $order clk]
+  if {$clk_at < 0} { return $order }
+  set count [expr {[llength $order] - $clk_at}]
+  set span [expr {max(1, $count / 10)}]
+  set nearest {}
+  foreach {from to} [list $clk_at [expr {$clk_at + $span - 1}] [expr {[llength $order] - $span}] [expr {[llength $order] - 1}]] {
+    set best $from
+    set gap 1e9
+    for {set i $from} {$i <= $to} {incr i} {
+      set name [[lindex $order $i 0] getName]
+      set arrival [get_property [get_pins "$name/CLK"] arrival_max_rise]
+      if {abs($arrival - $mean) < $gap} { set gap [expr {abs($arrival - $mean)}]; set best $i }
+    }
+    lappend nearest $best
+  }
+  lassign $nearest head tail
+  set head_flop [lindex $order $head]
+  set tail_flop [lindex $order $tail]
+  set rest {}
+  for {set i $clk_at} {$i < [llength $order]} {incr i} {
+    if {$i != $head && $i != $tail} { lappend rest [lindex $order $i] }
+  }
+  set front [lrange $order 0 [expr {$clk_at - 1}]]
+  if {$clk_at > 0} {
+    # The head after the lockup latch is no port register: only the tail moves
+    return [concat $front [list $head_flop] $rest [list $tail_flop]]
+  }
+  return [concat [list $head_flop] $rest [list $tail_flop]]
+}
+
 # Find the scan_out path's first sink: the port, or the input of its buffer
 # The walk back passes a buffer or an inverter only while it feeds the path
 # alone: one that also drives functional loads must stay on the old flop
@@ -105,6 +145,9 @@ dict for {chain flops} $members {
   set clk_flops  [lsearch -all -inline -index 1 $flops clk]
   if {[llength $hclk_flops] + [llength $clk_flops] != [llength $flops]} { error "scan_restitch: chain $chain has flops of another clock" }
   set order [concat [by_leaf $hclk_flops] [by_leaf $clk_flops]]
+  if {[info exists ::restitch_ends_near_mean] && $::restitch_ends_near_mean} {
+    set order [ends_near_mean $order]
+  }
 
   # Free every SI pin of the chain and the scan_out sink
   foreach flop $order { [[lindex $flop 0] findITerm SI] disconnect }

@@ -56,3 +56,18 @@ run,date,rtl,stage,cells,utilisation_pct,slvt_pct,wns_clk_ps,tns_clk_ps,wns_hclk
 39,2026-12-21,release 1.3,eco,105402,51.63,4.72,15.9,0.0,146.1,6.8,,0,15866.5,"metal-only ECO on run 36: 13 spare cells (2 BUFx2 repeaters on the busy wire, slew 164 ps), 0 cells added, removed, moved or resized, 31 nets changed; changed nets +117.1 ps setup SS, +39.7 ps hold FF (flow extraction); sign-off --only: equiv, structure, crossings, frozen (6 clock-tree exceptions) and slack pass, setup +27.5 ps SS, hold +6.8 ps FF"
 39,2026-12-21,release 1.3,signoff,105402,51.63,4.72,27.5,0.0,,6.8,,0,15866.5,"whole sign-off of release 1.3 (--record, bench of 9ecba72): SIGNOFF PASS, 31 checks; setup +27.5 ps SS and hold +6.8 ps FF with the SRAMs derated 45%; frozen against run 36: base layers, ports, pins, pin order, outline, clock tree 0 changes, 34 nets rerouted; faults 7 of 7; gatesim 24 of 24; IR 1.44%; power 154.0 mW"
 40,2026-12-21,release 1.3,release,105402,51.63,4.72,27.5,0.0,,6.8,,0,15866.5,"release run of release 1.3: make signoff SIGNOFF_ARGS=--release as one command from a fresh clone of d72f8c0 with build/ linked to an empty folder, 93 min; DEF and final netlist equal to run 39 byte for byte, GDS apart from its time stamps; own checks all pass; SIGNOFF PASS, 32 checks, record 23 of 23 compared; a first attempt from 77148bb with no lock beside the clone read lock N/A and was stopped"
+41,2026-12-21,release 1.4,cts,,,,,,,,,,,"first tree with the SRAM clock gates: stopped by the plan; u_cb0's clock pin had 112.8 ps of slew at SS, since the tree builder put a BUFx12f 46 um from the macro on the gate's net; the gates now drive their macros alone"
+42,2026-12-21,release 1.4,cts,,,,,,,,,,,"stopped: u_cb0's pin 50.5 ps (bound 50, now 60 ps at SS for macro pins), then u_ls_yf0's gate legalised 30 um away (70.8 ps), since the 15 um channel between u_ls_yf0 and u_ls_yf1 has no free row; the gates now stand above or below their macros"
+43,2026-12-21,release 1.4,cts,,,,,,,,,,,"clock plan by forecast (advance = hold need at FF x 1.35, guard 10 ps): 2,861 hold buffers at the tree"
+44,2026-12-21,release 1.4,cts,,,,,,,,,,,"forecast plan with a 25 ps guard: u_ls_cf1 advanced 53 ps at SS lost 20 ps of hold at FF (long wire to the net up its branch); forecasts dropped, each candidate is timed"
+45,2026-12-21,release 1.4,cts,,,,,,,,,,,"timed plan without the read paths' hold: most macros hung at the root, about 150 ps before their writers; 8,900 hold buffers at the readers; read hold added to the score"
+46,2026-12-21,release 1.4,cts,,,,,,,,,,,"timed plan with four slacks: SRAM hold at the inputs 9 to 78 ps at the tree (u_mbb_f -7.6 ps); 2,615 hold buffers at the tree, 1,975 of them at flop D pins"
+47,2026-12-21,release 1.4,route,105459,51.61,6.38,14.4,0.0,208.5,2.8,,0,15851.1,"first full layout: 5,648 hold buffers (634 placement, 2,615 tree, 2,214 global route with 1,792 at SRAM inputs from the extra 20 ps margin, 185 ECO)"
+48,2026-12-21,release 1.4,route,104621,51.53,6.25,21.0,0.0,166.3,5.0,,0,15792.8,"placement's 634 hold buffers removed at the tree, no extra SRAM margin at global route: 4,798 hold buffers (669 at SRAM inputs); whole sign-off FAIL: port skew 79.6 ps at SS (355 of 750 port registers over 50 ps of the all-register mean), hold -7.4 ps at FF on axi_rdata into u_port_r, fault patch header; power 110.67 mW"
+49,2026-12-21,release 1.4,route,105735,51.71,8.06,54.8,0.0,209.1,5.3,,0,15935.5,"port registers held to the all-register mean (gates of u_port_r, u_port_ent, u_port_ar, u_seq stage and u_egress hung): 5,839 hold buffers; sign-off slack 42 of 42, clocks FAIL (39 over at SS, u_rw_y0.ce_q +113.9 ps, clknet_2_0__f_clk at 165 ps slew with 11 hung loads); a rebuild gave the same DEF"
+50,2026-12-21,release 1.4,cts,,,,,,,,,,,"tree builder's skew bound 70 ps (CTS-0911's hint): tree 269 to 372 ps, skew 102.9 ps, 7,395 hold buffers at the tree; stopped, bound back to 40 ps"
+51,2026-12-21,release 1.4,route,106362,51.72,6.51,18.5,0.0,214.5,6.2,,0,15941.4,"slew at a hung buffer's input held to 50 ps: port skew 4 over at SS (own measure), but the SRAM plan kept most macros on their leaves and 6,494 hold buffers (2,259 at SRAM inputs)"
+52,2026-12-21,release 1.4,route,,,,,,,,,,,"port step moved ahead of the SRAM plan but read the arrivals before estimating the placed wires (mean 173.0 ps): its hangs made port flops later; 6,668 hold buffers at the tree; discarded"
+53,2026-12-21,release 1.4,route,105796,51.66,5.96,27.3,0.0,209.0,5.9,,0,15890.8,"port step timed on placed wires ahead of the SRAM plan, slew at hung buffers' inputs 60 ps: about 6,000 hold buffers; flow reading of port skew at SS: 4 registers over 50 ps, three of them chain heads (u_rw_y0.ce_q, u_ls_cf2.ce_q, u_itx.transpose2[144]) and u_clkrst.u_core_rst_stage2, which its hang made later"
+54,2026-12-21,release 1.4,route,106058,51.66,4.15,10.4,0.0,225.3,6.1,,0,15894.9,"each chain's first and last clk flops taken near the mean (flow/scan_restitch.tcl), a hang kept only where it comes nearer the mean: flow reading of port skew at SS, 1 register over 50 ps, u_clkrst.u_core_rst_stage2 +72.7 ps, which the 60 ps bound at the hung buffer's input left on its leaf (the tree's upper nets run at 45 to 75 ps)"
+55,2026-12-21,release 1.4,route,105020,51.60,6.48,37.2,0.0,200.1,5.2,,0,15850.4,"the bound at a hung buffer's input 80 ps at SS: flow reading of port skew within 50 ps at SS, TT and FF (largest +37.7 ps at SS); 5,227 hold buffers (3,390 at the tree, 1,837 at global route and ECO)"

@@ -60,6 +60,7 @@ step eco2-function signoff run signoff/recon_eco2.toml --only lock,design --out 
 step lowpower-source make lowpower-source
 step lowpower-faults make check-lowpower-faults
 step lowpower-function signoff run signoff/recon_lowpower.toml --only lock,design,bench --out build/signoff-lowpower-ci
+step lowpower-mutant-kills make lowpower-mutant-kills
 
 # Lay out to placement and check it
 step place make place

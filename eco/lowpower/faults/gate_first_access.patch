@@ -1,4 +1,5 @@
-Fault of release 1.4: the line stores' clock gate misses the first access after an idle cycle (its enable is the access of the cycle before only).
+deliberate test bug: the line stores' clock gate misses the first access after an idle cycle
+Its enable is the access of the cycle before alone, so the gate opens one cycle late (release 1.4).
 --- a/build/recon_lowpower/rtl/recon_sram_256x128.sv
 +++ b/build/recon_lowpower/rtl/recon_sram_256x128.sv
 @@ -26,7 +26,7 @@
