@@ -37,16 +37,28 @@ proc clock_source {net} {
   return $found
 }
 
-# Sort every flop into its group
+# Sort every flop, and every SRAM macro, into its group
+# From release 1.4 each SRAM macro's clock pin hangs behind a gate of its own,
+# so a macro behind a gate is a sink of that gate's group, named by its clock
+# pin.
 set unclocked {}
 foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
   # Spare flops (release 1.2) have their clock tied low for metal-only changes
-  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
-  set net [[$inst findITerm CLK] getNet]
+  if {[regexp {^(DFF|SDF)} $master] && ![string match spare_* [$inst getName]]} {
+    set pin CLK
+  } elseif {[string match fakeram* $master]} {
+    set pin clk
+  } else {
+    continue
+  }
+  set net [[$inst findITerm $pin] getNet]
   set group [expr {$net eq "NULL" ? "" : [clock_source $net]}]
   if {$group eq ""} { lappend unclocked [$inst getName]; continue }
+  # A macro on the trunk (releases 1.0 to 1.3) is left out, as it always was
+  if {$pin eq "clk" && ![string match "gate *" $group]} continue
   if {$group eq "clk"} { set group "clk trunk" }
-  lappend members($group) [$inst getName]
+  lappend members($group) "[$inst getName]/$pin"
 }
 set gates {}
 foreach inst [$block getInsts] {
@@ -58,7 +70,7 @@ set report [open $out w]
 puts $report "def $def_path"
 puts $report "corner $corner"
 puts $report "parasitics $parasitics"
-puts $report [format "%-40s %6s %9s %9s %9s %9s" group flops min_ps mean_ps max_ps skew_ps]
+puts $report [format "%-40s %6s %9s %9s %9s %9s" group sinks min_ps mean_ps max_ps skew_ps]
 set faults 0
 set worst_skew 0.0
 set worst_insertion 0.0
@@ -68,10 +80,10 @@ foreach group [lsort [array names members]] {
   set sum 0.0
   set count 0
   foreach name $members($group) {
-    set pin [get_pins -quiet "[string map {[ \[ ] \]} $name]/CLK"]
+    set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
     set arrival [expr {$pin eq "" ? "" : [get_property $pin arrival_max_rise]}]
     if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
-      puts "FAIL clock_groups: no clock arrival at $name/CLK"
+      puts "FAIL clock_groups: no clock arrival at $name"
       incr faults
       continue
     }
@@ -92,10 +104,11 @@ close $report
 
 # Check the structure
 # No limit stands for the figures, so the check fails only on a flop whose
-# clock reaches no clock port, a gate that drives no flop, or a missing arrival.
+# clock reaches no clock port, a gate that drives no flop or macro, or a
+# missing arrival.
 foreach name [lrange $unclocked 0 9] { puts "FAIL clock_groups: clock of $name reaches no clock port" }
 foreach gate $gates {
-  if {![info exists members($gate)]} { puts "FAIL clock_groups: $gate drives no flop"; incr faults }
+  if {![info exists members($gate)]} { puts "FAIL clock_groups: $gate drives no flop or macro"; incr faults }
 }
 foreach port {"clk trunk" hclk} {
   if {![info exists members($port)]} { puts "FAIL clock_groups: no flop on $port"; incr faults }

@@ -526,25 +526,25 @@ the kit's views at SS.
      - The latency monitor's probes count the rising edges of each macro's clock pin. In release 1.4 that pin is the gate's output, whose edges stop between accesses, so a B_PRED MB's row writes to ``u_mbb_r`` look 3 edges apart and the monitor fails the intra, workload and idle runs (``BENCH FAIL: ... writes luma words 0 and 2 3 cycles apart``). The RTL's own latencies are unchanged: line-store read 2 cycles, intra 4x4 turnaround 3 cycles.
      - high
      - ``tests/latency/latency_harness.sv`` binds the probes to the bench's free ``clk`` (``latency_harness.tb.clk``), which up to release 1.3 is the macro's clock pin itself. The probes still sample ``ce``, ``we`` and the address at the macro's pins.
-     - ``make lowpower-latency`` on release 1.4's RTL and both netlists (LATENCY_RUN)
+     - ``make lowpower-latency`` on release 1.4's RTL and run 55's netlists: line-store read 2 cycles, turnaround 3 cycles
      - closed
    * - U2
      - The plan said the enable path to a gate is ``ce``'s path less the gate's delay, timed with the 45% derate. The gate's ``ENA`` check is the cell's own and takes no derate; with the OR of ``ce`` and ``ce_q`` and the gate's setup, the ``ENA`` slack is the ``ce_in`` slack less about 69 ps at SS, not 46.5 ps. The plan's score does not include ``ENA``.
      - medium
      - The specification (Release 1.4 power and area, SRAM clock gating) states the ``ENA`` budget as it is. Sign-off's setup check times every gate's ``ENA`` at SS, TT and FF; the plan's score still leaves it out (Known weaknesses).
-     - sign-off ``slack`` of the release layout (SLACK_RUN)
+     - sign-off ``slack`` of run 55: 42 of 42 items, setup +30.3 ps at SS
      - closed
    * - U3
      - The plan's budget asks 20 ps of hold on both sides of each macro, but the nets up a branch move a macro's clock in steps of 21 to 71 ps. On run 46 ``u_mbb_f`` (-7.6 ps), ``u_cb1`` (9.4 ps) and ``u_cb0`` (9.9 ps) keep less, and no net gives ``u_mbb_f`` both hold guards.
      - medium
      - The specification calls the guard a goal, and the layout's record lists each macro below it with the hold buffers that remain at its inputs. Finer steps (a smaller own buffer or a delay cell) were not tried.
-     - run record "Release 1.4 layout", clock plan table (GUARD_RUN)
+     - run 55's plan table (specification, section Release 1.4 layout): eight macros below 20 ps on some side; Known weaknesses, item 34
      - open
    * - U4
      - The plan gave the block's idle ratio with the macros' leakage (about 9%) where the requirements' limit is the standard cells' own ratio; the gates, ``ce_q`` flops and own buffers add about 0.30 mW at idle to the standard cells.
      - low
      - The specification gives the requirements' ratio (expected about 4.9%) and keeps the block's ratio, macros and the IR allowance included, beside it.
-     - project check ``idle_power`` (IDLE_RUN)
+     - project check ``idle_power`` on run 55: 3.69%
      - closed
    * - U5
      - The plan held a placeholder in place of the tree's traced cause, and cited a workload power target of 123 mW with no source.

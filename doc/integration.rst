@@ -737,3 +737,107 @@ Clusters 85, 94 and 72, the nearest to ``u_ahb.u_core``, keep 5, 7 and 8 of thei
 10 spares. A used spare keeps ``dont_touch``, the flops included; its unused
 inputs stay on ``spare_N_tie_lo``. ``make check-eco2-spares`` holds the
 committed list equal to the layout.
+
+Changes from release 1.3 to 1.4
+-------------------------------
+
+Release 1.4 is release 1.3's design on a new layout (run 55), for power and
+area. Each SRAM macro's clock passes through a clock gate of its own, open in
+each cycle with an access and in the cycle after it. It changes no port,
+register offset, field or reset value, and no behaviour at the ports or
+registers, cycle for cycle: the bench runs unchanged and its cycles per MB are
+release 1.3's (148). ``ID`` reads 0x56503852, as in every release. Take the
+release from the hand-off.
+
+Power for the chip's budget (run 55, TT, sign-off's power check and the
+project check ``idle_power``; the macros' figures rest on the kit's SRAM
+views and are estimates):
+
+=====================================================  ============  ============
+figure                                                 release 1.3   release 1.4
+=====================================================  ============  ============
+workload, sign-off's figure                            154.0 mW      110.8 mW
+  of it: macros, Liberty view                          51.4 mW       9.0 mW
+  of it: the allowance for IR analysis (4 mW and 2     68.0 mW       68.0 mW
+  mW a macro, whatever its activity)
+  of it: standard cells                                34.6 mW       33.8 mW
+idle, standard cells                                   1.15 mW       1.04 mW
+idle, macros (Liberty: leakage once their clocks       50.74 mW      2.32 mW
+stop)
+idle to workload, standard cells (limit 15%)           3.99%         3.69%
+idle to workload, block with the macros' Liberty       65.25%        9.09%
+power
+=====================================================  ============  ============
+
+The idle rows compare the bench's idle run with a 2 us slice of its workload
+run on the final netlist. For your budget, take the macros at their Liberty
+power when idle (2.32 mW of leakage); the 68.0 mW allowance is the figure for
+IR analysis, which sign-off adds to its power total at every activity.
+
+The macros' clocks are gated: each SRAM wrapper holds an ``ICGx8DC`` gate
+beside its macro (instance ``u_<wrapper>.u_icg.u_cell``), enabled by the access
+and the cycle after it, and open in scan shift (``scan_en``). Your scan test
+clocks the macros in shift as before. A top that times the block flat sees the
+18 gates on ``clk`` and each macro's clock behind its gate; the block's Liberty
+models carry no macro pin.
+
+What stays equal, and what holds it (run 55 against run 39):
+
+1. The outline, 448.416 x 179.28 um, and the LEF's 854 pins:
+   ``views/lowpower/recon_pins.def`` equals ``views/eco2/recon_pins.def`` byte
+   for byte, and the first 6,926 lines of ``views/lowpower/recon.lef`` (header,
+   ``SIZE`` and every ``PIN`` block) equal those of ``views/eco2/recon.lef``
+   (``cmp`` of the two heads). Sign-off's ``frozen`` check holds ports, pins,
+   pin order and outline to release 1.3's view.
+2. The ports, clocks, resets, port budgets, register map and the IR feed points
+   (``signoff/recon.power.toml``, ``make lowpower-check-power-sources``).
+
+What changes for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - view
+     - release 1.4 against 1.3
+     - why
+   * - masks
+     - all new
+     - a new placement, clock tree and routing: every base layer and every
+       metal and via mask changes
+   * - ``recon.gds``, ``recon.v``, ``recon_*.spef``
+     - change
+     - 105,020 cells (run 55) against 105,402, spare and tie cells included;
+       18 clock gates and 18 flops more in the SRAM wrappers, 834 hold buffers
+       fewer
+   * - ``recon.lef``, obstructions
+     - change
+     - the ``OBS`` rectangles follow the new shapes (M3 7,774 to 8,751, M4
+       5,454 to 5,151, M5 9,504 to 10,501, M7 5,168 to 5,063); pins and size
+       are equal
+   * - ``recon_ss.lib``, ``recon_tt.lib``, ``recon_ff.lib``
+     - change in values
+     - written from run 55's database with the 45% SRAM derate
+   * - ``recon_func_*.sdc``, ``recon_shift_*.sdc``
+     - change
+     - each also carries an early ``-cell_check`` derate of 1.45 on the three
+       SRAM cells, so their hold checks are 72.5 ps for the views' 50 ps. A top
+       that reads the block's SDC times the SRAMs as the block did.
+   * - clock latency
+     - shorter
+     - the mean clock arrival at the registers is 334.8 ps at SS, 244.4 ps at
+       TT and 194.6 ps at FF, against 363.8, 271.2 and 219.9 ps; balance your
+       tree to the new models
+   * - scan chains
+     - change in order
+     - 16 chains of 1,264 to 1,265 flops; each chain's first and last flops are
+       taken near the mean clock arrival. The 100 spare flops are on no chain.
+   * - ``recon_spares.csv``
+     - new list
+     - 1,000 spare cells in 100 clusters and their 100 tie cells, as in
+       release 1.2, on the new placement (``views/lowpower/recon_spares.csv``)
+
+The views of release 1.4 are built by ``make lowpower-views`` into
+``build/recon_lowpower/views`` and committed in ``views/lowpower/``; sign-off's
+``rebuilt`` check holds them equal. ``views/lowpower/recon_pins.def`` is release
+1.4's own outline-and-pins view.

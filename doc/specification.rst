@@ -1397,18 +1397,17 @@ not take it (Known weaknesses).
 Expected savings
 ~~~~~~~~~~~~~~~~
 
-=====================================  ======================================  ==============
-item                                   basis                                   expected
-=====================================  ======================================  ==============
-SRAM clock gating, workload            macros' internal power 48.45 mW scaled  -42 mW
-                                       by the clock duty 0.123, if the clock
-                                       pin's energy dominates it
-SRAM clock gating, idle                the macros' clocks stop; leakage 2.32   -48 mW
-                                       mW stays
-hold buffers                           6,061 to 3,030 or fewer                 -0.3 mW,
-                                                                               -250 um2
-gates, ``ce_q`` flops, own buffers     18 gates, 18 flops, up to 18 BUFx8     +0.3 mW
-=====================================  ======================================  ==============
+======================================  ======================================  ==================
+item                                    basis                                   expected
+======================================  ======================================  ==================
+SRAM clock gating, workload             macros' internal power 48.45 mW scaled  -42 mW
+                                        by the clock duty 0.123, if the clock
+                                        pin's energy dominates it
+SRAM clock gating, idle                 the macros' clocks stop; leakage 2.32   -48 mW
+                                        mW stays
+hold buffers                            6,061 to 3,030 or fewer                 -0.3 mW, -250 um2
+gates, ``ce_q`` flops, own buffers      18 gates, 18 flops, up to 18 BUFx8      +0.3 mW
+======================================  ======================================  ==================
 
 Release 1.4's targets, against release 1.3's run 39, are a workload power at TT
 of at most 123 mW (20% below 154.0 mW, sign-off's figure), a block idle power
@@ -1423,14 +1422,144 @@ allowance for IR analysis to every macro whatever its activity: about 64% of
 the workload power. No design change moves the allowance. Without it, the
 block's idle power is about 4 mW against about 44 mW.
 
+Release 1.4 layout
+~~~~~~~~~~~~~~~~~~
+
+Run 55 is release 1.4's layout (``make lowpower``). It keeps release 1.2's
+floorplan, regions, spare cells, grid and pins; only the clock tree stage has a
+script of its own (``flow/cts_lowpower.tcl``), and global route keeps no extra
+hold margin at the SRAM inputs. Its whole sign-off passes (SIGNOFF PASS, 31
+checks, ``runs/signoff_run55.rst``). Runs 41 to 54 found what the plan did not
+foresee (run record "Release 1.4 layout"):
+
+1. The gates stand just above or below their macros at the clock pin's x. Beside
+   the pin's own edge, the legaliser moved ``u_ls_yf0``'s gate 30 um, since the
+   15 um channel between ``u_ls_yf0`` and ``u_ls_yf1`` has no free row (run 42).
+2. Each gate drives its macro's 25 fF clock pin alone. The tree builder had put a
+   BUFx12f 46 um away on ``u_cb0``'s gated net (112.8 ps of slew, run 41); such
+   buffers are removed. The tree builder sizes the gates itself: all 18 are
+   ``ICGx8DC_ASAP7_75t_SL`` on run 55.
+3. The plan times every candidate net. A forecast from the hold need did not
+   hold: a net far up the branch comes with a long wire, whose delay is as large
+   at FF as at SS (run 44). Without the read paths' hold in the score, most
+   macros went to the root and cost 8,900 hold buffers at the readers (run 45).
+4. Placement's setup repair also mends hold with ideal clocks. Against the 72.5
+   ps SRAM hold checks it put 610 buffers at SRAM inputs (run 47), which the
+   plan makes needless; the tree stage removes them before it plans.
+5. Sign-off's ``clocks`` check holds each register on a port path within 50 ps
+   of the mean clock arrival over every register of ``clk``, not of the port
+   flops alone. On release 1.4's tree 355 of 750 port registers were more than
+   50 ps after that mean at SS (run 48). The tree stage now hangs each late port
+   register, or the gate of a late port group, on a buffer of its own, and the
+   chains' first and last ``clk`` flops (port registers, since ``scan_in`` and
+   ``scan_out`` are timed in functional mode) are taken near the mean
+   (``flow/scan_restitch.tcl``). A hung buffer's input keeps its slew within 80
+   ps at SS: run 49 hung 11 loads on one net, whose slew rose to 165 ps.
+
+The plan as laid out (run 55, ``5_cts.clock_plan.txt``; late arrivals at SS,
+hold the worst of SS and FF, setup at SS; all ps):
+
+================  ============  ==========  ========  ========  ========  ========
+macro             clock before  clock now   hold in   writes    reads     read hold
+================  ============  ==========  ========  ========  ========  ========
+``u_cb0``         427.2         281.9       37.8      101.3     63.9      32.5
+``u_cb1``         436.3         283.5       39.5      133.5     67.7      30.6
+``u_ls_cf0``      389.7         306.2       15.5      349.8     420.6     111.8
+``u_ls_cf1``      414.1         228.6       51.4      257.4     528.5     26.9
+``u_ls_cf2``      411.7         204.8       40.0      314.4     560.9     -5.8
+``u_ls_cf3``      440.2         395.7       -55.9     473.6     400.8     110.1
+``u_ls_ci``       430.6         189.8       46.7      54.1      494.0     -11.1
+``u_ls_yf0``      443.5         203.5       62.5      181.1     394.5     28.3
+``u_ls_yf1``      403.0         254.3       51.5      228.9     325.5     59.4
+``u_ls_yf2``      403.1         196.8       60.5      188.1     440.5     5.3
+``u_ls_yf3``      392.1         257.9       31.4      244.7     404.9     56.4
+``u_ls_yi``       407.3         200.8       91.2      133.7     456.8     58.4
+``u_mbb_f``       449.7         442.5       -42.7     200.8     376.2     120.8
+``u_mbb_r``       418.0         314.1       20.1      114.2     314.5     70.4
+``u_rw_c0``       404.2         322.9       25.7      101.3     351.2     114.2
+``u_rw_c1``       410.8         353.0       11.8      160.9     301.9     135.2
+``u_rw_y0``       418.0         328.0       34.1      129.9     431.5     97.5
+``u_rw_y1``       426.9         367.1       17.3      153.0     324.1     123.0
+================  ============  ==========  ========  ========  ========  ========
+
+Ten macros keep every goal of the budget. Eight keep less than 20 ps on some
+side: ``u_ls_cf3`` (-55.9 ps) and ``u_mbb_f`` (-42.7 ps) of input hold, where no
+net up the branch within the slew bound does better; ``u_ls_ci`` (-11.1 ps),
+``u_ls_cf2`` (-5.8 ps) and ``u_ls_yf2`` (5.3 ps) of read hold; and ``u_rw_c1``,
+``u_rw_y1`` and ``u_ls_cf0`` (11.8 to 17.3 ps) of input hold. Hold repair mends
+them. Setup at the SRAMs on run 55's own extraction at SS: the coefficient reads
++93.4 ps (``u_cb0``) and +96.8 ps (``u_cb1``), against +28.4 ps on run 36
+(``make lowpower-sram-slack``).
+
+Release 1.4 against release 1.3 (run 55 against run 39; sign-off's figures
+unless named otherwise):
+
+=========================================  ================  ================
+figure                                     run 39            run 55
+=========================================  ================  ================
+workload power at TT                       154.0 mW          110.8 mW
+macros, Liberty view                       51.41 mW          8.98 mW
+macros, allowance for IR analysis          68.00 mW          68.00 mW
+registers and latches                      17.67 mW          17.83 mW
+clock buffers                              8.97 mW           8.05 mW
+combinational cells                        7.20 mW           7.29 mW
+hold buffers                               0.62 mW           0.47 mW
+clock gates                                0.11 mW (29)      0.19 mW (47)
+clock network (sign-off ``clock_power``)   9.08 mW           8.23 mW
+clock buffers, count                       2,129             2,031
+mean insertion delay at SS                 363.8 ps          334.8 ps
+port skew (SS, TT, FF, worst)              37.0 ps           45.3 ps
+clock slew at the registers, TT            40.9 ps           41.7 ps
+hold buffers (census)                      6,061             5,227
+cells as placed, taps apart                105,402           105,020
+=========================================  ================  ================
+
+The groups are summed from sign-off's ``power/instances.tsv`` by
+``tools/power_groups.py``. The mean insertion delay is 29.0 ps shorter at SS:
+the 18 SRAM clock pins, the tree builder's latest sinks on run 36's placement
+(438 to 440 ps), now sit behind their gates and are set by the plan, so the
+builder pads the other branches to a shallower latest sink. The tree's own
+spread grew: sign-off's clock skew is 130.8 ps against 94.7 ps.
+
+Hold buffers by class (census, ``runs/hold_census_run55.rst`` against
+``runs/hold_census_run36.rst``): SRAM inputs 1,796 against 3,783, flop D pins
+2,799 against 1,550, scan inputs 609 against 678, ports 1 against 18, other 22
+against 32. The SRAM class fell by 1,987; the flop class rose by 1,249. The rise
+is not traced further than the tree's larger spread (run 48's tree 320 to 409 ps
+against run 36's 359 to 419 ps at the builder's own report): the builder no
+longer pads every branch to the SRAM clock pins. The target of 3,030 buffers is
+not met (Known weaknesses).
+
+Idle power on run 55 (project check ``idle_power``, TT, the bench's idle run
+against a 2 us slice of its workload run; ``make lowpower-checks``):
+
+==============================================  ============  ============
+figure                                          run 39        run 55
+==============================================  ============  ============
+standard cells, idle                            1.146 mW      1.038 mW
+standard cells, workload slice                  28.743 mW     28.099 mW
+standard-cell idle ratio (requirements' limit)  3.99%         3.69%
+macros (Liberty), idle                          50.740 mW     2.320 mW
+macros (Liberty), workload slice                50.770 mW     8.825 mW
+block idle ratio, macros' Liberty power         65.25%        9.09%
+block idle ratio, the 68.0 mW allowance added   81.27%        68.01%
+==============================================  ============  ============
+
+At idle the macros draw their leakage alone (2.32 mW): their clocks stop. The
+block's idle ratio with the macros' Liberty power is 9.09%, within release 1.4's
+target of 15%. With sign-off's allowance for IR analysis added to both, it is
+68.01%: the allowance is 68.0 mW whatever the activity, and no design change
+moves it (Known weaknesses). The standard-cell ratio fell, not rose as the
+plan expected, since the tree has 98 fewer buffers.
+
 Known weaknesses
 ----------------
 
 These weaknesses are known. Items 3 to 6 are faults of release 1.0 that release
 1.1 mends. Items 14 to 16 are faults of releases 1.0 to 1.2 that release 1.3
 mends. Items 22 to 25 concern release 1.2's layout, which release 1.3 keeps.
-Items 26 to 29 concern release 1.3 alone. The others are open in every release
-unless they say otherwise.
+Items 26 to 29 concern release 1.3 alone, and items 31 to 37 release 1.4. The
+others are open in every release unless they say otherwise.
 
 1. The model has not been compared with an independent VP8 decoder. The model and
    the RTL agree in every bench run, but both come from this project's reading of
@@ -1482,7 +1611,8 @@ unless they say otherwise.
    the requests it has taken, and no run tests a slave that breaks that rule (run
    record "Surviving mutants of run 14").
 9. The block holds 103,407 placed cells on run 19, 2.07 times the estimate of
-   about 50,000. The loop filter alone takes about 27,000 cells (run 14).
+   about 50,000, and 105,020 on run 55 (release 1.4). The loop filter alone
+   takes about 27,000 cells (run 14).
 10. The SRAMs have a typical timing view only. Every path through an SRAM is an
     estimate at SS and FF. Releases 1.0 and 1.1 derate the view 10%, less than
     the cells' own spread: run 19's ``clk`` insertion delay is 329.2 ps at SS and
@@ -1537,8 +1667,9 @@ unless they say otherwise.
 22. Release 1.2 needs 6,061 hold buffers against release 1.0's 5,085; 3,783 of
     them stand at SRAM inputs (run record "Release 1.2 layout", section Hold at
     its cause). Its clock tree reaches the port flops at a mean of 363.8 ps at
-    SS against about 303 ps on run 34, and the cause of the deeper tree was not
-    traced.
+    SS against about 303 ps on run 34. The cause is traced in section Release
+    1.4 power and area (The tree's deeper delay since run 34); releases 1.2 and
+    1.3 keep it.
 23. The coefficient buffers and two port flops are clocked by buffers of their
     own, chosen at the tree with placed wires (section Release 1.2 layout). A
     later change of the tree must keep their advance within its window; the
@@ -1583,3 +1714,38 @@ unless they say otherwise.
     ``clk`` cycles later found it at ``hclk`` 2.0 ns and 9.7 ns; the interface now
     states it ("Eidsvoll-RECON interface", section Resets, soft reset, item 4).
     The bench case error_soft_reset keeps its beat before the write completes.
+31. Release 1.4 needs 5,227 hold buffers (run 55), against the target of 3,030
+    and run 36's 6,061. The SRAM inputs take 1,796 (3,783 on run 36); flop D
+    pins take 2,799 (1,550). Three layouts with different fixes (runs 47, 48 and
+    55) gave 5,648, 4,798 and 5,227; run 48, the fewest, failed sign-off's port
+    skew and hold at the AXI4 read data. The rise at the flops follows the
+    tree's larger spread (sign-off clock skew 130.8 ps against 94.7 ps) and is
+    not traced to single branches (section Release 1.4 layout).
+32. The macro power figures rest on the kit's SRAM view, which charges the clock
+    pin's energy at every edge whatever ``ce_in`` is. A macro that gates its
+    clock inside on the chip enable would save less from release 1.4's gates.
+    Sign-off adds the requirements' 68.0 mW allowance for IR analysis to the
+    macros at every activity, so the block's idle power, counted with it, is
+    68.01% of the workload's (run 55), not within 15%; with the macros' Liberty
+    power it is 9.09%.
+33. Each gate's enable path (``ce`` through the OR with ``ce_q`` into ``ENA``)
+    is timed by sign-off, but the clock plan does not score it: a macro clock
+    advanced further could fail ``ENA`` setup before it fails ``ce_in`` setup.
+    Run 55 meets setup everywhere (sign-off ``slack``).
+34. The clock plan moves a macro's clock in steps of 21 to 71 ps (the nets up
+    its branch), so eight macros keep less than the budget's 20 ps on some side
+    on run 55, ``u_ls_cf3`` -55.9 ps and ``u_mbb_f`` -42.7 ps of input hold.
+    Finer steps (a smaller own buffer, a delay cell) were not tried.
+35. The gate passes one edge after each access, so that the macro's read data go
+    unknown as with a free clock. This costs the difference between the mean
+    access duty (0.083) and clock duty (0.124) in the macros' clock energy, about
+    2 mW of the workload's, and keeps the bench's check of stale read data.
+36. Port registers are held to the mean of every register by buffers of their
+    own and by the gates of whole groups (``u_port_r``, ``u_port_ent``,
+    ``u_port_ar``, the ``u_seq`` stage). Run 55's port skew is 45.3 ps against
+    sign-off's 50 ps. A later change to the tree must keep it; the flow's own
+    reading is taken at the tree on placed wires, 20 to 40 ps from the routed
+    figure.
+37. A trial that let the tree's buffers stand in ``ingress_region`` and
+    ``itx_region`` took 54 ps from the latest sink at the tree stage; it was not
+    legalised, routed or signed off, and release 1.4 does not use it.

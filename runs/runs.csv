@@ -71,3 +71,4 @@ run,date,rtl,stage,cells,utilisation_pct,slvt_pct,wns_clk_ps,tns_clk_ps,wns_hclk
 53,2026-12-21,release 1.4,route,105796,51.66,5.96,27.3,0.0,209.0,5.9,,0,15890.8,"port step timed on placed wires ahead of the SRAM plan, slew at hung buffers' inputs 60 ps: about 6,000 hold buffers; flow reading of port skew at SS: 4 registers over 50 ps, three of them chain heads (u_rw_y0.ce_q, u_ls_cf2.ce_q, u_itx.transpose2[144]) and u_clkrst.u_core_rst_stage2, which its hang made later"
 54,2026-12-21,release 1.4,route,106058,51.66,4.15,10.4,0.0,225.3,6.1,,0,15894.9,"each chain's first and last clk flops taken near the mean (flow/scan_restitch.tcl), a hang kept only where it comes nearer the mean: flow reading of port skew at SS, 1 register over 50 ps, u_clkrst.u_core_rst_stage2 +72.7 ps, which the 60 ps bound at the hung buffer's input left on its leaf (the tree's upper nets run at 45 to 75 ps)"
 55,2026-12-21,release 1.4,route,105020,51.60,6.48,37.2,0.0,200.1,5.2,,0,15850.4,"the bound at a hung buffer's input 80 ps at SS: flow reading of port skew within 50 ps at SS, TT and FF (largest +37.7 ps at SS); 5,227 hold buffers (3,390 at the tree, 1,837 at global route and ECO)"
+55,2026-12-21,release 1.4,signoff,105020,51.60,6.48,30.3,0.0,,4.9,,0,15850.4,"whole sign-off of release 1.4 (--record, flow and layout of 9f2c015): SIGNOFF PASS, 31 checks; setup +30.3 ps SS and hold +4.9 ps FF with the SRAMs derated 45% and their hold checks 72.5 ps; port skew 45.3 ps; power 110.8 mW (macros 9.0 mW Liberty, 68.0 mW allowance); IR 0.99%; faults 8 of 8; gatesim 24 of 24; frozen ports, pins, pin order, outline 0 changes; own checks all pass: idle 3.69%, 5,227 hold buffers, bus plan 20 held buses as planned"

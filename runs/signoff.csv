@@ -62,6 +62,27 @@ recon_eco2,setup_slack_ns,0.027544
 recon_eco2,synth_cells,87209
 recon_eco2,timed_endpoints,87194
 recon_eco2,wire_length_um,1.34748e+06
+recon_lowpower,bench_cycles,116959
+recon_lowpower,bench_idle_from_ns,2055
+recon_lowpower,bench_idle_to_ns,7054
+recon_lowpower,bench_mb_cycles,148
+recon_lowpower,bench_mb_cycles_inter,157
+recon_lowpower,bench_workload_end_ns,116989
+recon_lowpower,bench_workload_start_ns,29
+recon_lowpower,cell_area_um2,15850.4
+recon_lowpower,core_area_um2,77699
+recon_lowpower,die_area_um2,80392
+recon_lowpower,die_aspect,2.5012
+recon_lowpower,excepted_endpoints,378
+recon_lowpower,exceptions,20
+recon_lowpower,hold_slack_ns,0.004927
+recon_lowpower,max_delays_ns,1
+recon_lowpower,period_ns,1
+recon_lowpower,power_mw,110.804
+recon_lowpower,setup_slack_ns,0.030308
+recon_lowpower,synth_cells,87710
+recon_lowpower,timed_endpoints,87300
+recon_lowpower,wire_length_um,1.34698e+06
 recon_margin,bench_cycles,116959
 recon_margin,bench_idle_from_ns,2055
 recon_margin,bench_idle_to_ns,7054
