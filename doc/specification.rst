@@ -1741,8 +1741,8 @@ others are open in every release unless they say otherwise.
     access duty (0.083) and clock duty (0.124) in the macros' clock energy, about
     2 mW of the workload's, and keeps the bench's check of stale read data.
 36. Port registers are held to the mean of every register by buffers of their
-    own and by the gates of whole groups (``u_port_r``, ``u_port_ent``,
-    ``u_port_ar``, the ``u_seq`` stage). Run 55's port skew is 45.3 ps against
+    own (eight flops on run 55) and by the gates of whole groups (run 55:
+    ``u_port_ar.u_icg_bank`` and ``u_seq.u_icg_stage``). Run 55's port skew is 45.3 ps against
     sign-off's 50 ps. A later change to the tree must keep it; the flow's own
     reading is taken at the tree on placed wires, 20 to 40 ps from the routed
     figure.
