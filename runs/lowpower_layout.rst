@@ -61,7 +61,12 @@ The allowance for IR analysis is the requirements' 4 mW and 2 mW a macro, which
 sign-off adds whatever the activity. The hold census is
 ``runs/hold_census_run55.rst`` (``make lowpower-hold-census``).
 
-The tree's mean insertion delay fell 29.0 ps at SS: the 18 SRAM clock pins, the
+The mean insertion delay is sign-off's ``clock_latency_ns``: the mean, over
+every register of ``clk``, of the midway between early and late arrival at SS.
+Earlier records (``runs/signoff_run36.rst``, ``runs/signoff_run39.rst``) called
+the same 363.8 ps the mean at the port flops; sign-off's port skew holds each
+port register within 50 ps of it, and run 55's lie within 45.3 ps. The tree's
+mean insertion delay fell 29.0 ps at SS: the 18 SRAM clock pins, the
 tree builder's latest sinks on run 36's placement, now stand behind their gates
 (specification, section Release 1.4 power and area, The tree's deeper delay
 since run 34).

@@ -72,3 +72,4 @@ run,date,rtl,stage,cells,utilisation_pct,slvt_pct,wns_clk_ps,tns_clk_ps,wns_hclk
 54,2026-12-21,release 1.4,route,106058,51.66,4.15,10.4,0.0,225.3,6.1,,0,15894.9,"each chain's first and last clk flops taken near the mean (flow/scan_restitch.tcl), a hang kept only where it comes nearer the mean: flow reading of port skew at SS, 1 register over 50 ps, u_clkrst.u_core_rst_stage2 +72.7 ps, which the 60 ps bound at the hung buffer's input left on its leaf (the tree's upper nets run at 45 to 75 ps)"
 55,2026-12-21,release 1.4,route,105020,51.60,6.48,37.2,0.0,200.1,5.2,,0,15850.4,"the bound at a hung buffer's input 80 ps at SS: flow reading of port skew within 50 ps at SS, TT and FF (largest +37.7 ps at SS); 5,227 hold buffers (3,390 at the tree, 1,837 at global route and ECO)"
 55,2026-12-21,release 1.4,signoff,105020,51.60,6.48,30.3,0.0,,4.9,,0,15850.4,"whole sign-off of release 1.4 (--record, flow and layout of 9f2c015): SIGNOFF PASS, 31 checks; setup +30.3 ps SS and hold +4.9 ps FF with the SRAMs derated 45% and their hold checks 72.5 ps; port skew 45.3 ps; power 110.8 mW (macros 9.0 mW Liberty, 68.0 mW allowance); IR 0.99%; faults 8 of 8; gatesim 24 of 24; frozen ports, pins, pin order, outline 0 changes; own checks all pass: idle 3.69%, 5,227 hold buffers, bus plan 20 held buses as planned"
+56,2026-12-21,release 1.4,release,105020,51.60,6.48,30.3,0.0,,4.9,,0,15850.4,"release run of release 1.4: make signoff SIGNOFF_ARGS=--release as one command from a fresh clone of 1b8ec5d with build/ linked to an empty folder, 56 min; DEF and final netlist equal to run 55 byte for byte, GDS apart from its time stamps; own checks all pass; SIGNOFF PASS, 32 checks, record 23 of 23 compared; a CI dry run of the same commit passed 21 of 21 steps in 12 min 26 s; run 36 rebuilt byte for byte after the shared-script changes"
