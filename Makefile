@@ -8,7 +8,9 @@ include eco/eco1.mk
 include eco/margin.mk
 include eco/eco2.mk
 include eco/lowpower.mk
+include eco/fast.mk
 include tests/mutants/lowpower_mutants.mk
+include tests/mutants/fast_mutants.mk
 include tests/mutants/eco1_mutants.mk
 
 BUILD     ?= build/recon
@@ -42,7 +44,7 @@ SDC_FUNC  := $(SDC_FIRST) flow/recon.func.sdc flow/recon.crossings.sdc
 SDC_SHIFT := $(SDC_FIRST) flow/recon.shift.sdc flow/recon.crossings.sdc
 SETUP     := flow/setup.tcl flow/report.tcl $(SDC_FUNC)
 
-.PHONY: all synth floorplan scan pdn place cts route finish eco gds power-sources check-power-sources views equivalence early flow-check flow-check-bad restitch-bad test unit-tests picture signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 clean
+.PHONY: all synth floorplan scan pdn place cts route finish eco gds power-sources check-power-sources views equivalence early flow-check flow-check-bad restitch-bad test unit-tests picture signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 clean
 
 all: gds
 
@@ -156,21 +158,36 @@ picture: gds
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/recon.def doc/layout.png "$(PICTURE_RUN)"
 
 
-# Full sign-off of the current release, 1.4, from clean build folders: the
-# new layout of release 1.3's design with the SRAM clocks gated, its views,
-# the project's own checks on it, the netlist latencies, the feed points, the
-# hold census, the SRAM slack table, the spare list, the copied faults and
-# the sign-off command. Release 1.4 needs release 1.3's patched copy (make
-# eco2-source, from release 1.1's), not any earlier layout.
-# SIGNOFF_ARGS=--release applies the release bars.
+# Full sign-off of the current release, 1.5, from clean build folders: the
+# new layout of release 1.4's design at the faster clock (clk at 900 ps), its
+# views, the project's own checks on it, the netlist latencies, the feed
+# points, the hold census, the SRAM slack table, the spare list, the copied
+# faults and the sign-off command. Release 1.5 needs release 1.4's patched
+# copy (make lowpower-source, from releases 1.1 and 1.3), not any earlier
+# layout. SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
 signoff:
+	rm -rf $(FAST_BUILD) $(LP_BUILD) $(ECO1_BUILD) $(ECO2_BUILD)
+	$(MAKE) fast fast-views
+	$(MAKE) fast-checks fast-latency fast-check-power-sources
+	$(MAKE) fast-hold-census CENSUS_RUN='$(CENSUS_RUN)'
+	$(MAKE) fast-sram-slack check-fast-spares check-fast-faults
+	$(SIGNOFF) run signoff/recon_fast.toml $(SIGNOFF_ARGS)
+
+# Release 1.4 from clean build folders: the new layout of release 1.3's
+# design with the SRAM clocks gated, its views, the project's own checks on
+# it, the netlist latencies, the feed points, the hold census, the SRAM slack
+# table, the spare list, the copied faults and the sign-off command. Release
+# 1.4 needs release 1.3's patched copy (make eco2-source, from release
+# 1.1's), not any earlier layout.
+SIGNOFF_ARGS_1_4 ?= $(SIGNOFF_ARGS)
+signoff-1.4:
 	rm -rf $(LP_BUILD) $(ECO1_BUILD) $(ECO2_BUILD)
 	$(MAKE) lowpower lowpower-views
 	$(MAKE) lowpower-checks lowpower-latency lowpower-check-power-sources
 	$(MAKE) lowpower-hold-census CENSUS_RUN='$(CENSUS_RUN)'
 	$(MAKE) lowpower-sram-slack check-lowpower-spares check-lowpower-faults
-	$(SIGNOFF) run signoff/recon_lowpower.toml $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/recon_lowpower.toml $(SIGNOFF_ARGS_1_4)
 
 # Release 1.3 from clean build folders: run 36's layout (release 1.2's, the
 # ECO's start), the metal-only ECO on its spare cells and its views, the

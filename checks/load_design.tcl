@@ -52,7 +52,14 @@ proc load_parasitics {spef} {
   }
   source $platform/setRC.tcl
   if {[is_routed]} {
+    # The timer sees an extraction only once it is written and read back
+    # (LPN-0014); before this, the checks timed a routed DEF without wires.
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set channel [file tempfile spef_path recon_extract.spef]
+    close $channel
+    write_spef $spef_path
+    read_spef $spef_path
+    file delete $spef_path
     return "extracted from the routed DEF"
   }
   estimate_parasitics -placement

@@ -44,3 +44,33 @@ hold-census-takenback-bad:
 	@grep "counts differ from the logs: global route" $(CENSUS_BAD)/takenback.log \
 	  || { tail -5 $(CENSUS_BAD)/takenback.log; echo "hold-census-takenback-bad: failed, but not on the counts"; exit 1; }
 	@echo "hold-census-takenback-bad: stopped as it should"
+
+# Hold buffers on flop D pins by clock branch (flow/hold_branches.tcl)
+# Reads $(BUILD)/8_eco.odb at FF with CHECK_SDC and CHECK_SPEF when given,
+# compares its count with the census record BRANCH_CENSUS
+# ($(BUILD)/hold_census.rst unless given) and writes
+# $(BUILD)/hold_branches.rst. BRANCH_RUN="run 55" names the run in it.
+BRANCHES_BAD = $(BUILD)/hold_branches_bad
+
+.PHONY: hold-branches hold-branches-bad
+
+hold-branches: THREADS = 4
+hold-branches:
+	BUILD=$(BUILD) $(if $(CHECK_SDC),CHECK_SDC='$(CHECK_SDC)') $(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) \
+	  $(if $(BRANCH_CENSUS),BRANCH_CENSUS=$(BRANCH_CENSUS)) $(if $(BRANCH_RUN),BRANCH_RUN='$(BRANCH_RUN)') \
+	  $(PNR_RUN) flow/hold_branches.tcl
+
+# The trace must stop, with exit 2, on a folder whose database is missing,
+# then on one whose database is damaged; each run must fail for that reason.
+hold-branches-bad: THREADS = 4
+hold-branches-bad:
+	@rm -rf $(BRANCHES_BAD) && mkdir -p $(BRANCHES_BAD)/missing $(BRANCHES_BAD)/damaged
+	@echo "not a database" > $(BRANCHES_BAD)/damaged/8_eco.odb
+	@for case in missing damaged; do touch $(BRANCHES_BAD)/$$case/hold_census.rst; done
+	@for case in missing damaged; do \
+	  BUILD=$(BRANCHES_BAD)/$$case CHECK_SPEF= CHECK_SDC= BRANCH_CENSUS= $(PNR_RUN) flow/hold_branches.tcl > $(BRANCHES_BAD)/$$case.log 2>&1; rc=$$?; \
+	  if [ $$rc -ne 2 ]; then tail -5 $(BRANCHES_BAD)/$$case.log; echo "hold-branches-bad: $$case database gave exit $$rc, not 2"; exit 1; fi; \
+	  grep -E "hold_branches: (database .* is missing|cannot read database)" $(BRANCHES_BAD)/$$case.log \
+	    || { tail -5 $(BRANCHES_BAD)/$$case.log; echo "hold-branches-bad: $$case failed, but not for the expected reason"; exit 1; }; \
+	done
+	@echo "hold-branches-bad: stopped as it should"

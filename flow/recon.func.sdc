@@ -1,8 +1,10 @@
 # Recon functional mode
 source /opt/signoff/sdc.tcl
 
-# Core clock, 1.000 ns
-create_clock -name clk -period 1000 [get_ports clk]
+# Core clock, 1.000 ns; release 1.5's file read ahead of this one sets
+# clk_period_ps to 900 for the faster speed grade
+if {![info exists ::clk_period_ps]} { set ::clk_period_ps 1000 }
+create_clock -name clk -period $::clk_period_ps [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -88,6 +90,16 @@ set_input_delay {*}$hclk_ref 0 [get_ports hresetn]
 # The chains are idle in this mode; the delays only keep their ends constrained.
 set_input_delay {*}$clk_ref -max 500 [get_ports {scan_in[*]}]
 set_input_delay {*}$clk_ref -min 0 [get_ports {scan_in[*]}]
+# Release 1.5 (flow/recon.fast.sdc sets scan_in_setup_hclk_off): no setup
+# check from a scan input into an hclk flop, the head of an hclk chain.
+# Exception: such a path ends only at the flop's SI pin, which the flop takes
+# only while scan_en is 1, and scan_en is 0 in this mode; the timer cannot
+# carry that case inside the scan flop. Shift mode times the path on its 10 ns
+# tester clock, and its hold check stays here. With clk at 900 ps the nearest
+# clk edge lies 100 ps before an hclk edge, a budget that no mode uses.
+if {[info exists ::scan_in_setup_hclk_off] && $::scan_in_setup_hclk_off} {
+  set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_clocks hclk]
+}
 set_output_delay {*}$clk_ref -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_ref -min 0 [get_ports {scan_out[*]}]
 
@@ -96,6 +108,7 @@ set_output_delay {*}$clk_ref -min 0 [get_ports {scan_out[*]}]
 # that carries nothing while scan_en is 0. It exists once the chains are stitched.
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} {
-  set_max_delay 1000 -ignore_clock_latency -from $lockups
+  if {![info exists ::crossing_max_ps]} { set ::crossing_max_ps 1000 }
+  set_max_delay $::crossing_max_ps -ignore_clock_latency -from $lockups
   set_false_path -hold -from $lockups
 }

@@ -62,6 +62,14 @@ step lowpower-faults make check-lowpower-faults
 step lowpower-function signoff run signoff/recon_lowpower.toml --only lock,design,bench --out build/signoff-lowpower-ci
 step lowpower-mutant-kills make lowpower-mutant-kills
 
+# Check release 1.5's patched copy of the sources: the lock, its design and
+# its bench at clk 0.9 ns, the faults that it copies from release 1.4, and
+# the unit-bench kill of its survivor
+step fast-source make fast-source
+step fast-faults make check-fast-faults
+step fast-function signoff run signoff/recon_fast.toml --only lock,design,bench --out build/signoff-fast-ci
+step fast-mutant-kills make fast-mutant-kills
+
 # Lay out to placement and check it
 step place make place
 step equivalence make equivalence

@@ -19,9 +19,9 @@ SPANS = re.compile(r"^latency monitor: (\d+) B_PRED MBs measured of (\d+) on the
 TIMEOUT_S = 3600
 
 
-def simulate(simulator, file_list, plusargs, log):
+def simulate(simulator, file_list, plusargs, log, period_ns="1"):
     """Run one bench run; None when it ran, else why it could not."""
-    command = [*simulator, "-f", file_list, "--top", "latency_harness", *plusargs.split(), "+period_ns=1"]
+    command = [*simulator, "-f", file_list, "--top", "latency_harness", *plusargs.split(), f"+period_ns={period_ns}"]
     try:
         with open(log, "w") as handle:
             subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=TIMEOUT_S, cwd=ROOT)
@@ -52,6 +52,8 @@ def judge(log):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design-file", default="design.json", help="the design description: RTL, bench and runs")
+    parser.add_argument("--period-ns", default="",
+                        help="clk's period for every run; by default the design file's first clock")
     parser.add_argument("--rtl", action="store_true", help="simulate the RTL of the design file")
     parser.add_argument("--synth", default="", help="the synthesized netlist")
     parser.add_argument("--final", default="", help="the final netlist")
@@ -92,6 +94,7 @@ def main():
         print("FAIL cannot run: no design to simulate")
         return 2
     runs = arguments.runs or design["bench"]["plusargs"]
+    period_ns = arguments.period_ns or "%g" % design["clocks"][0]["period_ns"]
 
     # Write the kit cell models and one file list a design
     cells = os.path.join(work, "kit_cells.v")
@@ -113,10 +116,10 @@ def main():
             jobs.append((name, label, plusargs, file_list, os.path.join(work, name, f"run.{label}.log")))
 
     # Run the bench with the monitor, a few runs at a time
-    print(f"latency: {len(jobs)} runs on {', '.join(designs)}, {arguments.jobs} at a time", flush=True)
+    print(f"latency: {len(jobs)} runs on {', '.join(designs)}, clk at {period_ns} ns, {arguments.jobs} at a time", flush=True)
     trouble = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
-        running = {pool.submit(simulate, simulator, job[3], job[2], job[4]): job for job in jobs}
+        running = {pool.submit(simulate, simulator, job[3], job[2], job[4], period_ns): job for job in jobs}
         for done in concurrent.futures.as_completed(running):
             job = running[done]
             reason = done.result()
