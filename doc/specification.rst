@@ -1552,6 +1552,181 @@ target of 15%. With sign-off's allowance for IR analysis added to both, it is
 moves it (Known weaknesses). The standard-cell ratio fell, not rose as the
 plan expected, since the tree has 98 fewer buffers.
 
+Release 1.5 speed grade
+-----------------------
+
+Release 1.5 is release 1.4's design made to close with ``clk`` at 0.900 ns
+(1.11 GHz) at SS, on release 1.3's outline, ports, pins and pin order. The port
+delays stay in picoseconds, ``hclk`` stays at 2.0 ns, scan shift at 10 ns, the
+uncertainty at 30 ps setup and 10 ps hold, the SRAM derate at 45% and the SRAM
+hold checks at 72.5 ps. This section is the plan, written before any change to
+the RTL or the flow; section Release 1.5 layout gives what the layout reached.
+``make fast`` builds it in ``build/recon_fast``.
+
+Constraints at 0.900 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+1. ``flow/recon.fast.sdc`` is read ahead of each mode's file. It sets
+   ``clk_period_ps`` to 900, which ``flow/recon.func.sdc`` gives to
+   ``create_clock``, and ``crossing_max_ps`` to 900, which
+   ``flow/recon.crossings.sdc`` gives to its six crossing bounds and
+   ``flow/recon.func.sdc`` to the lockup latches' bound. It sets the 45% SRAM
+   derate and the 72.5 ps SRAM hold checks as ``flow/recon.lowpower.sdc`` does.
+   Without the file both mode files give release 1.4's constraints.
+2. With ``clk`` at 900 ps and ``hclk`` at 2,000 ps, the nearest ``clk`` edge
+   lies 100 ps before an ``hclk`` edge (18,000 ps apart, they meet once). A path
+   from a ``clk``-timed input into an ``hclk`` flop then has 100 ps. One such
+   path exists: ``scan_in[6]`` into ``u_ahb.wdata_q[5]``'s ``SI`` pin, the head
+   of the one chain that starts on ``hclk`` flops. It missed by 322.1 ps on run
+   55's tree-stage database timed at 900 ps. ``flow/recon.fast.sdc`` sets
+   ``scan_in_setup_hclk_off``, and ``flow/recon.func.sdc`` then drops the setup
+   check from ``scan_in`` into ``hclk`` flops. Proof: the path ends only at
+   ``SI`` pins; an ``SDFH`` flop takes ``SI`` only while its ``SE`` pin is 1,
+   and every ``SE`` pin is ``scan_en``, which the functional mode holds at 0 by
+   case analysis; the timer does not carry that case inside the flop. The hold
+   check stays, and shift mode times the path on its 10 ns clock. No other
+   path between ``clk`` and ``hclk`` lacks a bound: run 57's sign-off timing
+   gives the crossings' worst setup slack as +271.9 ps at SS.
+3. The locked bench runs ``hclk`` at twice the period it is given for ``clk``
+   unless a run sets ``hclk_ns``. At 0.9 ns that is 1.8 ns, and sign-off's
+   bench check fails, since no run then applies ``hclk``'s 2.0 ns.
+   ``eco/fast/design.json`` adds ``+hclk_ns=2.0`` to each run that sets no
+   ``hclk_ns``; the bench itself does not change. The runs' names carry it
+   (``test=workload,hclk_ns=2.0``).
+4. Synthesis reads each SDC file on its own, so a variable set in one file does
+   not reach the next: the netlist of release 1.4 was built for 1,000 ps
+   whatever file came first. ``make fast-synth`` joins
+   ``flow/recon.fast.sdc``, ``flow/recon.func.sdc`` and
+   ``flow/recon.crossings.sdc`` into one file in the build folder.
+
+The trial at 0.900 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+Two readings were taken before any change.
+
+1. Run 55 as laid out, timed at 900 ps on its own SS parasitics
+   (``views/lowpower``'s build, ``recon_ss.spef``) by ``flow/setup_classes.tcl``.
+2. Run 57: release 1.4's netlist placed, its tree built and routed by release
+   1.4's flow with only the constraints above (``make fast-trial
+   FAST_TRIAL_STAGE=gds``, ``build/recon_fast_trial``). At the tree stage it is
+   timed on the stage's own estimate; routed, sign-off's ``slack``,
+   ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` checks time it.
+
+Failing setup endpoints at SS by class (endpoints, worst slack, total negative
+slack; ps):
+
+===========================  =========================  =====================  ======================
+class                        run 55 at 900 ps           run 57, tree stage     run 57, sign-off
+===========================  =========================  =====================  ======================
+input-port budgets           6, -69.7, -275.6           0                      0
+output-port budgets          0                          0                      0
+SRAM reads                   3, -6.6, -13.0             0                      0
+SRAM writes                  0                          0                      0
+``u_itx``                    38, -34.7, -449.0          0                      0
+``u_lf``                     1, -4.8, -4.8              0                      0
+``u_mc``                     98, -48.4, -1,940.6        0                      0
+``u_rec``                    12, -59.1, -249.8          0                      0
+``u_refetch``                3, -6.4, -17.4             0                      0
+other units                  0                          0                      0
+crossings                    0                          0                      0
+clock gates' enables         0                          0                      0
+all                          161, -69.7, -2,950.2       0 (stage: +0.5)        0 (+28.5 worst)
+===========================  =========================  =====================  ======================
+
+The tree stage's own report gives a worst slack of +0.5 ps at SS; routed, the
+flow's extraction gives +6.5 ps and sign-off +28.5 ps (func, SS). Run 57 fails
+sign-off on hold alone: 21, 40 and 48 endpoints at SS, TT and FF in each mode,
+all from ``axi_rdata`` into ``u_port_r.data_q``, the worst -10.8 ps at SS.
+
+The cause of each class's worst path on run 55 at 900 ps (cells on the data
+path, their delay, wire delay, largest fanout, cells by threshold voltage,
+launch and capture clock latency at SS):
+
+1. Input ports: ``axi_arready`` to ``u_refetch.queue_count[0]``: 10 cells,
+   336.2 ps, of which four hold buffers (``hold29715``, ``hold29756``,
+   ``hold31326``, ``hold31327``) take 123.6 ps; wire 6.5 ps. The hold repair
+   of 1,000 ps put them on a path that had 130 ps to spare; at 900 ps it has 30.
+   Cause: hold buffers.
+2. ``u_mc``: ``u_mc.g_horizontal[0].u_filter.coef3[1]`` to ``right_q[15]``:
+   23 cells, 816.5 ps (1 RVT, 14 LVT, 8 SLVT), wire 2.9 ps, fanout 7; launch
+   350.4 ps, capture 303.7 ps. Cause: logic depth of the six-tap filter's sum,
+   and 46.7 ps of skew against it.
+3. ``u_rec``: ``u_seq.s1_mb[579]`` to ``u_rec.u_intra.part_low[10]``: 22 cells,
+   810.9 ps (5 RVT, 12 LVT, 5 SLVT), wire 12.9 ps, fanout 35; launch 338.2 ps,
+   capture 326.5 ps. Cause: logic depth and a fanout of 35 from the stage
+   register.
+4. ``u_itx``: ``u_itx.transpose1[181]`` to ``u_itx.u_column.s3[11]``: 28 cells,
+   748.8 ps (1 RVT, 12 LVT, 15 SLVT), wire 4.3 ps, fanout 10; launch 401.2 ps,
+   capture 339.5 ps. Cause: 61.7 ps of skew and logic depth.
+5. ``u_lf`` and ``u_refetch``: 20 and 22 cells, 702.8 and 694.7 ps, launch
+   46.1 and 58.1 ps after capture. Cause: skew.
+6. SRAM reads: ``u_cb0.u_macro/rd_out[17]`` to ``u_itx.low_b[31]``: 19 cells,
+   546.5 ps with the macro's read derated 45%, 18 of them SLVT, wire 14.2 ps;
+   capture 317.4 ps. Cause: the derated read.
+
+Wire delay is under 15 ps on every worst path; the fanout of 35 in ``u_rec`` is
+the only large one. The failing paths hold 1 to 18 SLVT cells, and run 55's
+SLVT share is 6.48% against the 25% allowed.
+
+The plan
+~~~~~~~~
+
+Implementation first. Run 57 shows release 1.4's flow closing setup at 900 ps
+by placement and repair alone: the tree stage mends the 161 endpoints by
+sizing and threshold voltage (SLVT 12.22% on run 57), with wires and clocks as
+they were. No class needs a change of logic, so release 1.5 plans no RTL
+change. The plan for each class:
+
+1. Register to register (``u_itx``, ``u_lf``, ``u_mc``, ``u_rec``,
+   ``u_refetch``) and SRAM reads: placement and repair at 900 ps, as run 57.
+   Synthesis for 900 ps with the SRAM derate, at effort high: its estimate
+   misses 900 ps by 11 ps with 86,736 cells, against 19 ps and 90,306 cells at
+   release 1.4's effort medium (gatesyn's own estimate, FLOW-040). The SLVT
+   share stays under 25%.
+2. Input ports: hold at the input ports, not setup, is what run 57 misses. The
+   port data registers behind ``u_port_r.u_icg_pin`` and
+   ``u_port_ent.u_icg_pin`` take the inputs through one buffer. Their clocks
+   arrive 72 ps after the input delays' reference register at SS on run 57
+   (``axi_rdata[175]`` into ``u_port_r.data_q[178]``: 286.9 ps against 358.9
+   ps, early and late), so each input needs hold buffers: 1,959 of run 55's
+   2,799 hold buffers at flop D pins are on these 387 paths, 1,396 of run 57's
+   1,614 (hold trace, below). The tree stage clocks these two groups 25 ps
+   before the mean arrival of every register instead of at it. Their setup
+   has 122.8 ps (``u_port_r``) and 221.5 ps (``u_port_ent``) to spare on run
+   57 with the hold buffers in (flow extraction, SS), and sign-off's port skew
+   allows 50 ps on either side of the mean.
+3. Output ports: none fail. The hold at four AXI4 read-address outputs at FF
+   (-4.1 ps on run 57 by the flow's extraction) is left to the ECO's hold
+   repair.
+4. Crossings and the clock gates' enables: none fail at 900 ps; no change.
+5. SRAM writes: none fail; the macros' clock plan (``flow/clock_plan.tcl``) is
+   kept. It times each candidate with the constraints read, so it plans for
+   900 ps itself.
+6. The tree's insertion delay: the region trial of Known weaknesses, item 37,
+   which took 54 ps from the latest sink, is tried at the tree stage; it is
+   kept if it lowers the mean insertion delay and the hold buffers without
+   losing port skew.
+7. Hold buffers at flop D pins: ``flow/hold_branches.tcl`` traces each to its
+   launch and capture branches. On run 55, 1,959 of 2,799 sit on input-port
+   paths into ``u_port_r`` and ``u_port_ent`` (item 2); 264 on SRAM reads of
+   ``u_ls_ci`` into ``u_icg_rec``'s flops, whose macro clock the plan set 112.7
+   ps early at FF; 683 meet hold at FF without their buffers, of which 434 at
+   SS too: the tree stage put them in on placed wires. The flow fixes item 2
+   at its cause; the others are listed with their figures.
+
+RTL changes and their cost in cycles: none are planned. Both fixed latencies
+(a line-store read in 4 cycles, the intra 4x4 turnaround in 3), the
+throughput (148 cycles per macroblock on the workload run, sign-off's bench on
+release 1.5's copy) and every port's behaviour cycle for cycle stay release
+1.4's. A path that a sign-off report shows cannot close by the means above
+would get an RTL change, with its cost in cycles stated here first.
+
+Expected figures: workload power about 115 mW at 1.11 GHz (run 55's 110.8 mW,
+of which the 68.0 mW IR allowance does not follow the clock; the rest scaled
+by 1.11 and about 1 mW more SLVT leakage); hold buffers under release 1.4's
+5,227 (run 57: 4,986 by the census); cells and utilisation as run 57 (105,404
+cells, 51.73%).
+
 Known weaknesses
 ----------------
 
