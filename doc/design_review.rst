@@ -1,7 +1,7 @@
 Eidsvoll-RECON design review
 ============================
 
-The plan was reviewed six times by reading, against the requirements. Each finding below
+The plan was reviewed seven times by reading, against the requirements. Each finding below
 gives the failing case, its severity, the fix in the plan or the design, and the test
 or run that covers it. The state is ``closed`` when that test has run and passed on the
 design as it stands, and ``open`` with its reason otherwise. The bench runs were made
@@ -572,3 +572,229 @@ short pulse in either order); ``rst_n``, ``hresetn`` and ``CTRL.soft_reset``
 the early ``-cell_check`` derate of 1.45 (it lengthens the SRAM hold check to
 72.5 ps and leaves setup at 72.5 ps); and the idle case (0 macro clock edges and
 0 accesses in the idle window, against 4,999 edges in release 1.3).
+
+Seventh review: release 1.5 speed grade
+---------------------------------------
+
+A reviewer who took no part in the plan read the plan of release 1.5 before
+any change to the RTL or the flow (commit 9137870): the requirements, the
+architecture plan, the specification (sections Memories, Fixed latencies, Clocks
+and resets, Scan, Constraints, Release 1.4 power and area, Release 1.4 layout,
+Release 1.5 speed grade and Known weaknesses) and the interface, release 1.4's
+RTL and bench as release 1.5's copy builds them, ``eco/fast/design.json``, the
+constraint files with ``flow/recon.fast.sdc``, the stage scripts, release 1.5's
+limits, and run 57 (the trial layout: its DEF, its extraction, its stage logs,
+the draft hold census and the hold trace) with sign-off's timing of it in both
+modes at SS, TT and FF. The reviewer ran laypnr on run 57's DEF, one corner a
+session, with sign-off's extraction and with the flow's own (``8_eco.spef``),
+reading the constraints before and after the parasitics. The reviewer also
+summed the kit's TT leakage over run 55's and run 57's netlists, and ran
+Verilator on release 1.5's copy with each of the eight copied faults, ``clk``
+at 0.9 ns. Figures are of run 57 and of sign-off's timing unless they say
+otherwise, setup at SS and hold at FF. A clock arrival is the mean of the early
+and late arrival, as sign-off's ``clocks`` check takes it. Figures marked
+"estimate" are the reviewer's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - V1
+     - The flow times the ports against another register than sign-off does.
+       ``flow/route.tcl``, ``flow/eco.tcl`` and ``flow/finish.tcl`` read the
+       constraints right after the database, so ``at_mean_arrival`` ranks the
+       registers on clock arrivals without wires. On run 57 it takes
+       ``u_dq.factors[108]`` at SS and ``u_dq.factors[135]`` at FF. With the
+       extracted wires these arrive 53.5 ps after the mean at SS (360.5 against
+       307.0 ps) and 37.1 ps after it at FF (216.7 against 179.6 ps). Sign-off
+       reads its constraints after its extraction and takes a register at the
+       mean (``u_refetch.sum_row[5]``, 310.7 ps at SS). The flow's figures
+       against sign-off's: ``axi_rdata[3]`` into ``u_port_r.data_q[6]``, hold
+       at FF +29.6 against -5.7 ps; ``axi_arready`` into
+       ``u_port_ar.u_icg_bank.u_cell/ENA``, setup at SS +6.5 ps (-26.4 ps at
+       global route) against +63.1 ps; ``pix_data[200]``, output hold at FF
+       +12.4 against +75.7 ps. So the ECO's hold repair cannot see run 57's 48
+       misses at FF. Global route's setup repair, whose worst endpoint was this
+       gate enable, made 7,201 threshold-voltage swaps: SLVT is 7.18% after the
+       tree stage and 12.26% after global route, not the tree stage's work as
+       the plan says.
+       Its hold repair put 377 buffers on output ports, 330 of them on
+       ``pix_data`` (run 55: 1). The plan's output item (-4.1 ps at four AXI4
+       outputs at FF) is the flow's figure; sign-off gives +46.4 ps
+       (``axi_araddr[2]``). ``flow/hold_branches.tcl`` also reads the
+       constraints first, so the hold trace's input-port skew (-1.9 ps, plan
+       item 7) is taken against ``u_dq.factors[135]``.
+     - high
+     - Read the constraints again once the parasitics are in, before any repair
+       or report, in every stage after the tree, in ``flow/hold_branches.tcl``
+       and in ``checks/bus_plan_bits.tcl``, as ``flow/setup_classes.tcl``
+       already does. Each stage's report names its reference register.
+     - Run 57 in laypnr at SS and FF with the flow's extraction, constraints
+       read before it (the flow's +6.5 ps) and after it (sign-off's +63.1 ps).
+       Release 1.5's layout: the flow's worst port slacks at SS and FF within
+       5 ps of sign-off's.
+     - open
+   * - V2
+     - Sign-off's ``clocks`` check holds each port register within 5% of the
+       period of the mean arrival: 45 ps at 900 ps, not the 50 ps of plan item
+       2 and of ``flow/cts_lowpower.tcl``. Run 57 misses it at SS: chain 4's
+       last flop ``u_itx.ac_factor_a[6]`` (``scan_out[4]``) arrives at 363.9 ps
+       against a mean of 310.6 ps, +53.3 ps. At TT it is +43.1 ps. The plan says
+       that run 57 fails sign-off on hold alone. The tree stage leaves a gated
+       port register up to 40 ps late and reads on placed wires, 20 to 40 ps
+       from the routed figure (Known weaknesses, item 36). Run 55's port skew,
+       45.3 ps, is over the 45 ps too.
+     - high
+     - The plan states 45 ps. The tree stage hangs gated port registers and
+       chain ends from 20 ps after the mean, as it hangs ungated ones, and aims
+       the advanced input groups of plan item 2 so that they stay within 45 ps
+       at every corner with the routed spread.
+     - Sign-off ``clocks`` on release 1.5's layout (``port_skew/func/SS/clk``
+       at most 0.045 ns).
+     - open
+   * - V3
+     - Clocking the input groups 25 ps before the mean does not remove their
+       hold buffers. ``axi_rdata[3]`` into ``u_port_r.data_q[6]`` at FF: the
+       reference arrives at 169.1 ps (early), the pin and its buffer take
+       13.9 ps, the capture clock arrives at 202.8 ps (late), and uncertainty
+       and hold time take 10.0 and 5.1 ps. Its two hold buffers give 29.1 ps and it
+       still misses by 5.7 ps: without them it lacks 34.8 ps. The group sits
+       21.0 ps after the mean at SS and 4.8 ps at FF. 25 ps before the mean
+       moves it 46 ps at SS, about 27 ps at FF (the tree's FF-to-SS ratio,
+       0.59; estimate). About 8 ps stay short, one buffer on each of the 387
+       input paths. The clock alone closes the 34.8 ps only about 50 ps before
+       the mean at SS (estimate), past the 45 ps of V2.
+     - medium
+     - Keep hold repair on these inputs, timed as sign-off times them (V1),
+       and count about one buffer a path in the expected figures, or choose the
+       advance within V2's limit and state what remains.
+     - Sign-off hold at FF and the hold census (flop D pins on input paths) of
+       release 1.5's layout.
+     - open
+   * - V4
+     - The advance moves hold need onto the skid buffers. In both receiving
+       ports ``data_q`` feeds ``entry0_q`` and ``entry1_q`` behind
+       ``u_icg_entry0`` and ``u_icg_entry1``, which the plan leaves at the mean.
+       At FF the three banks of a port share their clock within 8 ps, and the
+       774 entry D pins keep +20.3 ps (``u_port_r.entry1_q``), +27.1 ps
+       (``u_port_r.entry0_q``), +24.7 and +25.7 ps (``u_port_ent``); the links
+       from ``data_q`` into the entries' ``SI`` keep +16.7 ps. An advance of
+       about 27 ps at FF for ``u_port_r`` and 30 ps for ``u_port_ent``
+       (estimate) leaves about 515 entry D pins short by up to 7 ps, and hold
+       repair puts buffers there.
+     - medium
+     - Move the entry gates with the pin gates: the entries' readers keep
+       +36.8 ps (``u_refetch.u_align.coarse_q``) and +39.8 ps
+       (``u_ingress.coef_position``) at FF. Otherwise count the entry paths in
+       the plan.
+     - Hold census of release 1.5's layout (flop D pins of ``u_port_r.entry*``
+       and ``u_port_ent.entry*``); sign-off hold at FF.
+     - open
+   * - V5
+     - Run 57's port hold misses are not all at ``axi_rdata``. ``pix_ready``
+       into ``pix_ready_q`` misses by 1.5 ps at SS, and into
+       ``u_egress.tile_done_q`` by 1.3 ps at FF, in both modes. Neither
+       register is behind the two gates that the plan moves, so both misses
+       stay.
+     - medium
+     - List them with the input ports' hold. Hold repair timed with sign-off's
+       reference (V1) mends them.
+     - Sign-off hold at SS and FF, both modes, on release 1.5's layout.
+     - open
+   * - V6
+     - The proof of the ``scan_in`` exception names one path, ``scan_in[6]``
+       into ``u_ahb.wdata_q[5]``. On run 57 chains 6 and 7 both start on
+       ``hclk`` flops (90 and 8 of them, before ``scan_lockup_6`` and
+       ``scan_lockup_7``), so ``scan_in[7]`` into ``u_ahb.rdata_q[24]`` is a
+       second path. The exception's ``scan_in[*]`` covers both, and shift mode
+       times both (+7,709 ps at SS). The exception also leaves a path between
+       ``clk`` and ``hclk`` with no bound, where the crossing rule (DR10) bounds
+       every such path.
+     - low
+     - The proof names every chain that starts on ``hclk`` flops in any layout.
+       A ``set_max_delay`` of ``crossing_max_ps`` with
+       ``-ignore_clock_latency`` from ``scan_in`` into ``hclk`` flops would
+       keep a bound.
+     - Sign-off ``exceptions`` and ``constrained`` on release 1.5's layout;
+       document.
+     - open
+   * - V7
+     - The interface's port table gives ``clk`` at 1.000 ns. The integration
+       notes (Clocks) give ``clk`` at 1.000 ns and bound every crossing at
+       1.000 ns, and say that "the 1.000 ns bounds do not depend on the
+       period". Release 1.5's constraints bound them at 900 ps, and its limits
+       take 0.9 ns. The plan names no change to either document. The interface's limits in ``clk``
+       cycles still hold: the frame toggle's 38 cycles allow ``hclk`` up to
+       34.2 ns, and ``ent_ready`` rises at the 18th to 20th ``clk`` edge after
+       ``rst_n`` rises (the 21st where edges meet), within 15 ``clk`` and 3
+       ``hclk`` cycles.
+     - low
+     - The interface and the integration notes give release 1.5's ``clk``
+       period, its crossing bound and the longest ``hclk`` period.
+     - document
+     - open
+   * - V8
+     - Run 57, on which the plan rests, and run 55 timed at 900 ps have no row
+       in ``runs/runs.csv`` and no run record. Their figures stand only in the
+       plan and in the build folder.
+     - low
+     - Add their rows and a record with sign-off's failing lines (hold at
+       ``axi_rdata`` and ``pix_ready``, port skew of V2) and the cause.
+     - document
+     - open
+
+The reviewer also worked these cases through without a fault:
+
+1. Both fixed latencies at 0.9 ns. The RTL is release 1.4's, and sign-off's
+   bench on release 1.5's copy passes 12 of 12 runs with ``clk`` at 0.9 ns and
+   the assertions ``ls_read_latency`` and ``intra4_turnaround`` (148 and 157
+   cycles an MB). On run 57 the intra loop's worst endpoint keeps +81.0 ps at SS
+   (``u_rec.issue_block[2]`` into ``u_rec.u_intra.dc_value[6]``), the
+   line-store reads +199.6 ps (``u_ls_yi`` into ``u_rec.u_intra.above[29]``) and
+   the line-store writes +183.6 ps (``u_ls_ci``, ``ce_in``).
+2. The SRAMs with the 45% derate: the worst read keeps +49.5 ps at SS (``u_cb0``
+   into ``u_itx.low_b[15]``); input hold against 72.5 ps keeps +4.0 ps at FF
+   (``u_ls_yf1``, ``wd_in[108]``); read hold keeps +64.4 ps at FF.
+3. The crossings at 900 ps: ``u_ahb.addr_q`` into ``u_ahb.u_core.read_data_q``
+   +271.9 ps; ``rst_n`` into its synchroniser +363.4 ps of recovery, ``hresetn``
+   +525.6 ps, and ``hresetn`` into the bus state flops +378.5 ps; the lockup
+   latches into ``clk`` flops +799.5 ps, their D +825.5 ps. The held words are
+   taken at least two ``clk`` cycles after their request, a cycle more than the
+   bound.
+4. The link handshakes at their budgets, at SS: ``axi_arready`` into the
+   request bank's gate enable +63.1 ps (the gate's clock 119 ps before the
+   mean, its setup 55.9 ps); ``pix_ready`` +137.6 ps; ``axi_rvalid`` and
+   ``ent_valid`` into their gates +130.4 and +232.4 ps, about +84 and +182 ps
+   once their groups are advanced (estimate); ``axi_rready`` from
+   ``u_clkrst.u_core_rst_stage2`` +47.2 ps, ``axi_arvalid`` +87.2 ps,
+   ``pix_valid`` +108.2 ps, ``ent_ready`` +144.7 ps and ``axi_araddr[24]``
+   +82.7 ps.
+5. The clock gates' enables at SS: the unit gates from the synchronised reset
+   +170.2 ps (``u_clkrst.u_icg_mc``), the SRAM gates +128.6 ps and more
+   (``u_cb0.u_icg``).
+6. Scan shift at 10 ns: worst setup +271.9 ps, the crossing bound, which shift
+   mode keeps at 900 ps. Shift mode misses hold only where the functional mode
+   does. The ``hclk`` chain heads keep +62.4 and +70.8 ps of hold at FF in the
+   functional mode. The kit's ``SDFH`` view gives ``SI`` a setup arc without a
+   condition, so the timer keeps that check with ``scan_en`` at 0, as the
+   exception's reason says.
+7. The bench with ``hclk`` set to 2.0 ns: sign-off's bench check on release
+   1.5's copy applies 0.9 ns to ``clk`` and 2.0, 3.1 and 9.7 ns to ``hclk``.
+   Each of the eight copied faults fails its named run at 0.9 ns in Verilator:
+   ``irq_fabric_reset`` and ``attr_idle`` the ``ahb`` run at 3.1 ns,
+   ``attr_core_reset`` the ``reset`` run at 9.7 ns, ``bmode_malformed``,
+   ``error_flow`` and ``error_pend_lost`` the ``errors`` run, ``frame_load_pulse``
+   the ``stalls`` run and ``gate_first_access`` the ``workload`` run. The
+   fault-free ``errors`` run passes.
+8. Power at 1.11 GHz: of run 55's 110.8 mW, the 40.3 mW of dynamic power in
+   the cells and macros scales by 1.11 to 44.8 mW, and the 68.0 mW allowance
+   and 2.6 mW of leakage do not: 115.4 mW against 123 mW (estimate). The kit's TT leakage
+   summed over the netlists is 0.134 mW on run 55 (SLVT 6.48%) and 0.242 mW on
+   run 57 (SLVT 12.22%), so the plan's 1 mW for SLVT leakage is on the safe
+   side. SLVT stays within 25%.
