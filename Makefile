@@ -38,6 +38,9 @@ CTS_INPUTS       ?=
 # keeps no extra hold margin at the SRAM inputs at global route (flow/route.tcl)
 CTS_SCRIPT       ?= flow/cts.tcl
 ROUTE_SRAM_HOLD_MARGIN ?= 20
+# Release 1.5 (eco/fast.mk) reads the SDC again on the wires at global route
+# and in the ECO (flow/route.tcl)
+SDC_AFTER_WIRES  ?=
 SPARES           ?=
 export FLOW_HOME BUILD THREADS RTL_FILES SDC_FIRST FLOORPLAN_PLAN SPARES
 SDC_FUNC  := $(SDC_FIRST) flow/recon.func.sdc flow/recon.crossings.sdc
@@ -53,7 +56,7 @@ synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no design.json files"; exit 1; }
 	@mkdir -p $(BUILD)/synth
 	@SYNTH_DIR=$(BUILD)/synth SYNTH_TOP=recon SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC="$(SDC_FUNC)" \
-	  $(STAGE) synth $(BUILD)/synth/recon.v "$(RTL_FILES) tools/synth.tcl $(SDC_FUNC)" $(SYNTH_RUN)
+	  $(STAGE) synth $(BUILD)/synth/recon.v "$(RTL_FILES) tools/synth.tcl $(SDC_FUNC)" $(if $(SYNTH_EFFORT),env SYNTH_EFFORT=$(SYNTH_EFFORT)) $(SYNTH_RUN)
 
 # Layout stages, each from the one before
 floorplan: $(SYNTH_TARGET)
@@ -73,14 +76,14 @@ cts: place
 	@$(STAGE) cts $(BUILD)/5_cts.odb "$(STAMPS)/place $(CTS_SCRIPT) flow/scan_restitch.tcl $(CTS_INPUTS) $(SETUP)" $(PNR_RUN) $(CTS_SCRIPT)
 
 route: cts
-	@$(STAGE) route $(BUILD)/6_route.odb "$(STAMPS)/cts flow/route.tcl $(SETUP)" env ROUTE_SRAM_HOLD_MARGIN=$(ROUTE_SRAM_HOLD_MARGIN) $(PNR_RUN) flow/route.tcl
+	@$(STAGE) route $(BUILD)/6_route.odb "$(STAMPS)/cts flow/route.tcl $(SETUP)" env ROUTE_SRAM_HOLD_MARGIN=$(ROUTE_SRAM_HOLD_MARGIN) $(if $(SDC_AFTER_WIRES),SDC_AFTER_WIRES=$(SDC_AFTER_WIRES)) $(PNR_RUN) flow/route.tcl
 
 finish: route
 	@$(STAGE) finish $(BUILD)/7_final.odb "$(STAMPS)/route flow/finish.tcl $(SETUP)" $(PNR_RUN) flow/finish.tcl
 
 # Hold and setup repaired on extracted wires, routed incrementally
 eco: finish
-	@$(STAGE) eco $(BUILD)/recon.def "$(STAMPS)/finish flow/eco.tcl $(SETUP)" $(PNR_RUN) flow/eco.tcl
+	@$(STAGE) eco $(BUILD)/recon.def "$(STAMPS)/finish flow/eco.tcl $(SETUP)" $(if $(SDC_AFTER_WIRES),env SDC_AFTER_WIRES=$(SDC_AFTER_WIRES)) $(PNR_RUN) flow/eco.tcl
 
 # GDS by KLayout, with the platform's layer map
 gds: eco

@@ -9,6 +9,22 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+# Release 1.5 may take regions off before the tree (drop_tree_regions), so
+# that the tree's buffers may stand in them; their cells stay where placement
+# put them.
+if {[info exists ::drop_tree_regions]} {
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region ne "NULL" && [$region getName] in $::drop_tree_regions} {
+      foreach inst [$group getInsts] { $group removeInst $inst }
+      odb::dbGroup_destroy $group
+    }
+  }
+  foreach region [$block getRegions] {
+    if {[$region getName] in $::drop_tree_regions} { odb::dbRegion_destroy $region }
+  }
+  puts "cts_lowpower: regions left [lmap region [$block getRegions] { $region getName }]"
+}
 source flow/clock_hang.tcl
 
 # Each SRAM's clock gate and its flop of the access before stand just above
@@ -105,6 +121,69 @@ set mean [mean_clock_arrival clk ss]
 puts [format "cts_lowpower: %d registers on port paths of clk; mean late arrival of every register at SS %.1f ps" [dict size $arrivals] $mean]
 set moved 0
 set gates_done {}
+# Release 1.5 (flow/cts_fast.tcl sets port_input_early_ps and the units): the
+# input ports' data groups are clocked before the mean, so that the inputs
+# need less hold delay. Each unit is a list of gates: the first gate's port
+# registers set the move, which brings their mean arrival to the all-register
+# mean less port_input_early_ps, and every gate of the unit moves by as much,
+# so that the short paths from the first group into the others (the FIFO
+# writes of u_port_r and u_port_ent) keep their skew (run 60 moved the first
+# alone by 70 ps and put 1,830 hold buffers on those paths). A gate's clock
+# pin is hung; the register nearest its group's mean is the one measured.
+proc gate_registers {gate} {
+  upvar #0 block block
+  set gclk_net [[$gate findITerm GCLK] getNet]
+  set group {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    while {$net ne $gclk_net && [set driver [clock_driver $net]] ne ""} { set net [[$driver findITerm A] getNet] }
+    if {$net eq $gclk_net} {
+      # The database escapes brackets in names; the timer's names do not
+      set pin [string map {\\ {}} [$inst getName]]/CLK
+      dict set group $pin [late_arrival $pin]
+    }
+  }
+  return $group
+}
+proc group_mean {group} {
+  set sum 0.0
+  dict for {pin arrival} $group { set sum [expr {$sum + $arrival}] }
+  return [expr {$sum / [dict size $group]}]
+}
+if {[info exists ::port_input_early_ps] && $::port_input_early_ps > 0} {
+  foreach unit $::port_input_early_units {
+    set delta ""
+    foreach gate_name $unit {
+      set gate [$block findInst $gate_name]
+      if {$gate eq "NULL"} { error "cts_lowpower: no clock gate $gate_name" }
+      set group [gate_registers $gate]
+      if {![dict size $group]} { error "cts_lowpower: no register behind $gate_name" }
+      if {$delta eq ""} {
+        # The first gate: its port registers set the move
+        set ports {}
+        dict for {pin arrival} $group { if {[dict exists $arrivals $pin]} { dict set ports $pin $arrival } }
+        if {![dict size $ports]} { error "cts_lowpower: no port register behind $gate_name" }
+        set delta [expr {$mean - $::port_input_early_ps - [group_mean $ports]}]
+        set group $ports
+      }
+      set before [group_mean $group]
+      set measured ""
+      dict for {pin arrival} $group {
+        if {$measured eq "" || abs($arrival - $before) < abs([dict get $group $measured] - $before)} { set measured $pin }
+      }
+      set target [expr {[dict get $group $measured] + $delta}]
+      lappend gates_done $gate_name
+      set box [$gate getBBox]
+      set reached [hang_on_buffer [$gate findITerm CLK] $measured $target port[incr moved] [$box xMin] [$box yMin]]
+      puts [format "cts_lowpower: input unit gate %s, %d registers, mean late arrival %.1f ps, move %.1f ps: %s" \
+        $gate_name [dict size $group] $before $delta \
+        [expr {$reached eq "" ? "left as it is" : [format "moved %.1f ps" [expr {$reached - [dict get $group $measured]}]]}]]
+    }
+  }
+  set arrivals [port_register_arrivals clk 1]
+}
 dict for {pin arrival} $arrivals {
   if {$arrival <= $mean + 20.0} continue
   set inst [$block findInst [file dirname $pin]]

@@ -19,10 +19,17 @@ set tech  [ord::get_db_tech]
 foreach {via kohm} {V1 1.72e-2 V2 1.72e-2 V3 1.72e-2 V4 1.18e-2 V5 1.18e-2 V6 8.2e-3 V7 8.2e-3 V8 6.3e-3} {
   [$tech findLayer $via] setResistance [expr {$kohm * 1000.0}]
 }
+# Release 1.5 (SDC_AFTER_WIRES=1) reads the SDC again on the extracted wires,
+# so that the port budgets count from the register that sign-off picks
+# (flow/route.tcl)
+proc read_constraints_on_wires {} {
+  if {[info exists ::env(SDC_AFTER_WIRES)] && $::env(SDC_AFTER_WIRES)} { read_constraints $::sdc_func }
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/8_eco.spef
 foreach corner {ss ff} { read_spef -corner $corner $build/8_eco.spef }
+read_constraints_on_wires
 
 # Report timing before the change
 set stage 8_eco_before
@@ -99,6 +106,7 @@ check_placement -verbose
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/8_eco.spef
 foreach corner {ss ff} { read_spef -corner $corner $build/8_eco.spef }
+read_constraints_on_wires
 set stage 8_eco
 source flow/report.tcl
 report_checks -path_delay max -group_path_count 3 -corner ss -fields {slew cap fanout} > $build/8_eco.setup.rpt

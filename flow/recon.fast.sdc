@@ -5,8 +5,8 @@
 # picoseconds, hclk at 2 ns, scan shift at 10 ns.
 set ::clk_period_ps 900
 set ::crossing_max_ps 900
-# No setup check from a scan input into an hclk flop's SI pin (flow/recon.func.sdc)
-set ::scan_in_setup_hclk_off 1
+# A scan input whose chain starts on an hclk flop is timed on hclk (flow/recon.func.sdc)
+set ::scan_in_on_head_clock 1
 # Release 1.4's SRAM derate, as flow/recon.lowpower.sdc sets it: 45% on the
 # SRAMs' arcs and setup checks, and their hold checks 45% longer (72.5 ps for
 # the view's 50 ps) by an early derate of 1.45 on the check.

@@ -88,17 +88,50 @@ set_input_delay {*}$hclk_ref 0 [get_ports hresetn]
 
 # Scan ports on clk
 # The chains are idle in this mode; the delays only keep their ends constrained.
-set_input_delay {*}$clk_ref -max 500 [get_ports {scan_in[*]}]
-set_input_delay {*}$clk_ref -min 0 [get_ports {scan_in[*]}]
-# Release 1.5 (flow/recon.fast.sdc sets scan_in_setup_hclk_off): no setup
-# check from a scan input into an hclk flop, the head of an hclk chain.
-# Exception: such a path ends only at the flop's SI pin, which the flop takes
-# only while scan_en is 1, and scan_en is 0 in this mode; the timer cannot
-# carry that case inside the scan flop. Shift mode times the path on its 10 ns
-# tester clock, and its hold check stays here. With clk at 900 ps the nearest
-# clk edge lies 100 ps before an hclk edge, a budget that no mode uses.
-if {[info exists ::scan_in_setup_hclk_off] && $::scan_in_setup_hclk_off} {
-  set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_clocks hclk]
+# Release 1.5 (flow/recon.fast.sdc sets scan_in_on_head_clock): a scan input
+# whose chain starts on an hclk flop is timed on hclk, the clock of the flop
+# that takes it. With clk at 900 ps the nearest clk edge lies 100 ps before an
+# hclk edge, a budget that no mode uses. The walk follows the input through
+# buffers to the chain's first flop; chains exist once the layout stitches
+# them, and so do their lockup latches. Each port gets its delays once: the
+# timer cannot replace a delay given with a reference pin.
+set scan_in_clk [get_ports {scan_in[*]}]
+set scan_in_hclk {}
+if {[info exists ::scan_in_on_head_clock] && $::scan_in_on_head_clock && [llength [get_cells -quiet scan_lockup_*]]} {
+  set hclk_regs {}
+  foreach cell [all_registers -clock hclk -cells] { lappend hclk_regs [get_full_name $cell] }
+  set clk_names {}
+  # A port's net bears the port's name
+  foreach net [get_nets -quiet {scan_in[*]}] {
+    set pins [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set head ""
+    for {set depth 0} {$depth < 8 && $head eq "" && [llength $pins]} {incr depth} {
+      set next {}
+      foreach pin $pins {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+          set out [get_pins -of_objects $cell -filter "direction == output"]
+          lappend next {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $out] -filter "direction == input"]
+        } else {
+          set head [get_full_name $cell]
+        }
+      }
+      set pins $next
+    }
+    if {$head ne "" && $head in $hclk_regs} {
+      lappend scan_in_hclk [get_full_name $net]
+    }
+  }
+  foreach port $scan_in_clk {
+    if {[get_full_name $port] ni $scan_in_hclk} { lappend clk_names [get_full_name $port] }
+  }
+  set scan_in_clk [get_ports $clk_names]
+}
+set_input_delay {*}$clk_ref -max 500 $scan_in_clk
+set_input_delay {*}$clk_ref -min 0 $scan_in_clk
+if {[llength $scan_in_hclk]} {
+  set_input_delay {*}$hclk_ref -max 500 [get_ports $scan_in_hclk]
+  set_input_delay {*}$hclk_ref -min 0 [get_ports $scan_in_hclk]
 }
 set_output_delay {*}$clk_ref -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_ref -min 0 [get_ports {scan_out[*]}]

@@ -18,6 +18,15 @@ global_route -congestion_iterations 50 -congestion_report_file $build/6_route.co
 # their trees by; sign-off still judges their slew (run 10: 0.366 ns on the
 # scan_en tree against 0.320 at SS).
 estimate_parasitics -global_routing
+# Release 1.5 (SDC_AFTER_WIRES=1): the port budgets count from the register
+# nearest the mean clock arrival, which the SDC picks as it is read. Read
+# before the wires, it picked a register 53.5 ps after the mean at SS on run
+# 57, and the flow's port timing parted from sign-off's, which reads the SDC
+# on extracted wires (seventh design review, V1). Read it again here.
+proc read_constraints_on_wires {} {
+  if {[info exists ::env(SDC_AFTER_WIRES)] && $::env(SDC_AFTER_WIRES)} { read_constraints $::sdc_func }
+}
+read_constraints_on_wires
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
@@ -57,6 +66,7 @@ global_route -end_incremental -congestion_report_file $build/6_route.congestion_
 
 # Report timing on global routes
 estimate_parasitics -global_routing
+read_constraints_on_wires
 set stage 6_groute
 source flow/report.tcl
 write_db $build/6_groute.odb

@@ -34,8 +34,11 @@ read_rtl -top $top {*}$::env(SYNTH_FILES)
 # Read the functional constraints and the crossings
 foreach sdc $::env(SYNTH_SDC) { read_sdc -read_dir /opt/signoff $sdc }
 
-# Build for the 1.000 ns clock
-synthesize -effort medium -stages $out/stages
+# Build for the clock of the SDC: effort medium, or SYNTH_EFFORT (release 1.5
+# takes high: at 900 ps its estimate misses by 11 ps with 86,736 cells, against
+# medium's 19 ps with 90,306)
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "medium"}]
+synthesize -effort $effort -stages $out/stages
 report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
 report_checks -path_count 20 -group_path_count 5 > $out/paths.rpt
