@@ -41,6 +41,8 @@ ROUTE_SRAM_HOLD_MARGIN ?= 20
 # Release 1.5 (eco/fast.mk) reads the SDC again on the wires at global route
 # and in the ECO (flow/route.tcl)
 SDC_AFTER_WIRES  ?=
+# and keeps 6 ps of hold in hand in the ECO (flow/eco.tcl)
+ECO_HOLD_MARGIN  ?=
 SPARES           ?=
 export FLOW_HOME BUILD THREADS RTL_FILES SDC_FIRST FLOORPLAN_PLAN SPARES
 SDC_FUNC  := $(SDC_FIRST) flow/recon.func.sdc flow/recon.crossings.sdc
@@ -83,7 +85,7 @@ finish: route
 
 # Hold and setup repaired on extracted wires, routed incrementally
 eco: finish
-	@$(STAGE) eco $(BUILD)/recon.def "$(STAMPS)/finish flow/eco.tcl $(SETUP)" $(if $(SDC_AFTER_WIRES),env SDC_AFTER_WIRES=$(SDC_AFTER_WIRES)) $(PNR_RUN) flow/eco.tcl
+	@$(STAGE) eco $(BUILD)/recon.def "$(STAMPS)/finish flow/eco.tcl $(SETUP)" $(if $(SDC_AFTER_WIRES)$(ECO_HOLD_MARGIN),env) $(if $(SDC_AFTER_WIRES),SDC_AFTER_WIRES=$(SDC_AFTER_WIRES)) $(if $(ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)) $(PNR_RUN) flow/eco.tcl
 
 # GDS by KLayout, with the platform's layer map
 gds: eco

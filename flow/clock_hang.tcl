@@ -15,7 +15,10 @@ set hang_slew 50.0
 # a bound of 50 or 60 ps left most pins on their leaves; 80 ps at SS is about
 # 59 ps at TT. It stops the overload of run 49, where 11 hung loads took
 # clknet_2_0__f_clk to 165 ps.
-set hang_up_slew 80.0
+# Release 1.5 sets hang_up_slew_ps: at 900 ps the tree's upper nets ran at 95
+# to 110 ps at SS (run 62), so 80 ps left four macros and their 1,200 hold
+# buffers on their leaves; the bound at the register pins stays hang_slew.
+set hang_up_slew [expr {[info exists ::hang_up_slew_ps] ? $::hang_up_slew_ps : 80.0}]
 
 # Late arrival and slew at a pin, in ps
 proc late_arrival {pin_name} { return [get_property [get_pins $pin_name] arrival_max_rise] }

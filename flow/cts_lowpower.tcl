@@ -9,22 +9,6 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-# Release 1.5 may take regions off before the tree (drop_tree_regions), so
-# that the tree's buffers may stand in them; their cells stay where placement
-# put them.
-if {[info exists ::drop_tree_regions]} {
-  foreach group [$block getGroups] {
-    set region [$group getRegion]
-    if {$region ne "NULL" && [$region getName] in $::drop_tree_regions} {
-      foreach inst [$group getInsts] { $group removeInst $inst }
-      odb::dbGroup_destroy $group
-    }
-  }
-  foreach region [$block getRegions] {
-    if {[$region getName] in $::drop_tree_regions} { odb::dbRegion_destroy $region }
-  }
-  puts "cts_lowpower: regions left [lmap region [$block getRegions] { $region getName }]"
-}
 source flow/clock_hang.tcl
 
 # Each SRAM's clock gate and its flop of the access before stand just above
@@ -121,66 +105,67 @@ set mean [mean_clock_arrival clk ss]
 puts [format "cts_lowpower: %d registers on port paths of clk; mean late arrival of every register at SS %.1f ps" [dict size $arrivals] $mean]
 set moved 0
 set gates_done {}
-# Release 1.5 (flow/cts_fast.tcl sets port_input_early_ps and the units): the
-# input ports' data groups are clocked before the mean, so that the inputs
-# need less hold delay. Each unit is a list of gates: the first gate's port
-# registers set the move, which brings their mean arrival to the all-register
-# mean less port_input_early_ps, and every gate of the unit moves by as much,
-# so that the short paths from the first group into the others (the FIFO
-# writes of u_port_r and u_port_ent) keep their skew (run 60 moved the first
-# alone by 70 ps and put 1,830 hold buffers on those paths). A gate's clock
-# pin is hung; the register nearest its group's mean is the one measured.
-proc gate_registers {gate} {
-  upvar #0 block block
-  set gclk_net [[$gate findITerm GCLK] getNet]
-  set group {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL"} continue
-    while {$net ne $gclk_net && [set driver [clock_driver $net]] ne ""} { set net [[$driver findITerm A] getNet] }
-    if {$net eq $gclk_net} {
-      # The database escapes brackets in names; the timer's names do not
-      set pin [string map {\\ {}} [$inst getName]]/CLK
-      dict set group $pin [late_arrival $pin]
-    }
+# A gate's group is hung when a port register behind it is this late, in ps
+# (release 1.5 sets port_gate_late_ps: sign-off's bound is 5% of the period)
+if {![info exists ::port_gate_late_ps]} { set ::port_gate_late_ps 40.0 }
+set port_gate_late_ps $::port_gate_late_ps
+# Release 1.5 (flow/cts_fast.tcl sets port_units and port_input_early_ps):
+# each unit is a list of clock gates whose groups trade data on short paths,
+# the first the input registers' gate, the others the FIFO entries that these
+# write. The first gate is hung so that its port registers' mean arrival comes
+# port_input_early_ps before the mean of every register, and the others are
+# put on the same new clock net, so that the short paths between the groups
+# keep their skew (runs 60 and 63 moved the first gate alone and put 1,830 and
+# 1,035 hold buffers on the paths into the entries).
+proc move_to_net {iterm net} {
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  # Drop the leaf buffers left with no load, as hang_on_buffer does
+  while {[llength [$old getITerms]] == 1 && [set driver [clock_driver $old]] ne ""} {
+    set up [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    set old $up
   }
-  return $group
 }
-proc group_mean {group} {
-  set sum 0.0
-  dict for {pin arrival} $group { set sum [expr {$sum + $arrival}] }
-  return [expr {$sum / [dict size $group]}]
-}
-if {[info exists ::port_input_early_ps] && $::port_input_early_ps > 0} {
-  foreach unit $::port_input_early_units {
-    set delta ""
-    foreach gate_name $unit {
-      set gate [$block findInst $gate_name]
-      if {$gate eq "NULL"} { error "cts_lowpower: no clock gate $gate_name" }
-      set group [gate_registers $gate]
-      if {![dict size $group]} { error "cts_lowpower: no register behind $gate_name" }
-      if {$delta eq ""} {
-        # The first gate: its port registers set the move
-        set ports {}
-        dict for {pin arrival} $group { if {[dict exists $arrivals $pin]} { dict set ports $pin $arrival } }
-        if {![dict size $ports]} { error "cts_lowpower: no port register behind $gate_name" }
-        set delta [expr {$mean - $::port_input_early_ps - [group_mean $ports]}]
-        set group $ports
-      }
-      set before [group_mean $group]
-      set measured ""
-      dict for {pin arrival} $group {
-        if {$measured eq "" || abs($arrival - $before) < abs([dict get $group $measured] - $before)} { set measured $pin }
-      }
-      set target [expr {[dict get $group $measured] + $delta}]
-      lappend gates_done $gate_name
-      set box [$gate getBBox]
-      set reached [hang_on_buffer [$gate findITerm CLK] $measured $target port[incr moved] [$box xMin] [$box yMin]]
-      puts [format "cts_lowpower: input unit gate %s, %d registers, mean late arrival %.1f ps, move %.1f ps: %s" \
-        $gate_name [dict size $group] $before $delta \
-        [expr {$reached eq "" ? "left as it is" : [format "moved %.1f ps" [expr {$reached - [dict get $group $measured]}]]}]]
+if {[info exists ::port_units]} {
+  foreach unit $::port_units {
+    set lead [$block findInst [lindex $unit 0]]
+    if {$lead eq "NULL"} { error "cts_lowpower: no clock gate [lindex $unit 0]" }
+    set gclk_net [[$lead findITerm GCLK] getNet]
+    set group {}
+    dict for {pin arrival} $arrivals {
+      set net [[[$block findInst [file dirname $pin]] findITerm CLK] getNet]
+      while {$net ne $gclk_net && [set driver [clock_driver $net]] ne ""} { set net [[$driver findITerm A] getNet] }
+      if {$net eq $gclk_net} { dict set group $pin $arrival }
     }
+    if {![dict size $group]} { error "cts_lowpower: no port register behind [lindex $unit 0]" }
+    set sum 0.0
+    dict for {pin arrival} $group { set sum [expr {$sum + $arrival}] }
+    set group_mean [expr {$sum / [dict size $group]}]
+    set measured ""
+    dict for {pin arrival} $group {
+      if {$measured eq "" || abs($arrival - $group_mean) < abs([dict get $group $measured] - $group_mean)} { set measured $pin }
+    }
+    set target [expr {$mean - $::port_input_early_ps + [dict get $group $measured] - $group_mean}]
+    set box [$lead getBBox]
+    set reached [hang_on_buffer [$lead findITerm CLK] $measured $target port[incr moved] [$box xMin] [$box yMin]]
+    lappend gates_done {*}$unit
+    if {$reached eq ""} {
+      puts [format "cts_lowpower: unit %s: no net brings its %d port registers nearer %.1f ps; left as it is" [lindex $unit 0] [dict size $group] [expr {$mean - $::port_input_early_ps}]]
+      continue
+    }
+    set net [[$lead findITerm CLK] getNet]
+    foreach name [lrange $unit 1 end] {
+      set gate [$block findInst $name]
+      if {$gate eq "NULL"} { error "cts_lowpower: no clock gate $name" }
+      move_to_net [$gate findITerm CLK] $net
+    }
+    estimate_parasitics -placement
+    puts [format "cts_lowpower: unit %s on %s with %d gates: its %d port registers' mean late arrival %.1f ps to %.1f ps (mean of every register %.1f ps)" \
+      [lindex $unit 0] [$net getName] [llength $unit] [dict size $group] $group_mean \
+      [expr {[late_arrival $measured] - [dict get $group $measured] + $group_mean}] $mean]
   }
   set arrivals [port_register_arrivals clk 1]
 }
@@ -189,7 +174,7 @@ dict for {pin arrival} $arrivals {
   set inst [$block findInst [file dirname $pin]]
   set iterm [$inst findITerm CLK]
   if {![llength [branch_nets $iterm]]} {
-    if {$arrival <= $mean + 40.0} continue
+    if {$arrival <= $mean + $port_gate_late_ps} continue
     # Behind a clock gate: hang the gate's clock pin, once
     set gate ""
     foreach other [[$iterm getNet] getITerms] {

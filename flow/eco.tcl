@@ -57,10 +57,14 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
 # Repair hold in both modes, then setup, on the extracted wires
 # 3 ps stays in hand for the new buffers' own wires, which the repair
 # estimates. Shift paths are repaired with scan_en at 1, as at the tree.
-repair_timing -hold -hold_margin 3
+# Release 1.5 keeps 6 ps (ECO_HOLD_MARGIN): on run 64 this stage's extraction
+# left u_port_ent.entry0_q[110] into u_ingress.mb[566] at +3.1 ps at FF, and
+# sign-off's at -0.5 ps.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3}]
+repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0

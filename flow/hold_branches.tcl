@@ -178,6 +178,12 @@ if {[string match "*LPN-0014*" $text]} {
 set wired [worst_hold]
 if {$wired == $bare} { cannot_run "hold_branches: the worst hold slack is $bare ps with and without the parasitics: they do not reach the timer" }
 puts "hold_branches: worst hold slack $bare ps without wires, $wired ps with them"
+# Read the constraints again on the wires: the input ports' budgets count from
+# the register nearest the mean clock arrival, which the SDC picks as it is
+# read, and sign-off picks it on extracted wires (seventh design review, V1)
+foreach sdc $sdcs {
+  if {[catch {sta::with_output_to_variable text { read_sdc $sdc }} message]} { cannot_run "hold_branches: cannot read $sdc again: $message" }
+}
 puts "hold_branches: parasitics $parasitics"
 
 # 5. Worst hold path through each buffer into its capture D pins

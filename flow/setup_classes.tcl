@@ -106,26 +106,30 @@ proc cause_of {end} {
   return [list $cells [format %.1f $cell_ps] [format %.1f $wire_ps] $fanout "R[dict get $vt R]/L[dict get $vt L]/SL[dict get $vt SL]" $launch $capture]
 }
 
-set ends [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1 -slack_max 0]
-puts "setup_classes: [llength $ends] failing endpoints"
+# CHECK_SLACK_MAX above 0 takes in the endpoints up to that slack, so that a
+# class's worst slack is given where it passes too
+set slack_max [setting CHECK_SLACK_MAX 0]
+set ends [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1 -slack_max $slack_max]
+puts "setup_classes: [llength $ends] endpoints with slack up to $slack_max ps"
 set classes [dict create]
 foreach end $ends {
   dict lappend classes [class_of $end] $end
 }
 set out [open $out_path w]
 set rpt [open $out_path.paths.rpt w]
-puts $out "# failing setup endpoints at SS by class, [file tail [setting CHECK_DEF {}]]; slack and TNS in ps"
-puts $out "class\tcount\twns_ps\ttns_ps\tcells\tcell_ps\twire_ps\tfanout\tvt\tlaunch_ps\tcapture_ps\tfrom\tto"
+puts $out "# setup endpoints at SS with slack up to $slack_max ps by class, [file tail [setting CHECK_DEF {}]]; slack and TNS in ps"
+puts $out "class\tcount\tfailing\twns_ps\ttns_ps\tcells\tcell_ps\twire_ps\tfanout\tvt\tlaunch_ps\tcapture_ps\tfrom\tto"
 foreach class [lsort [dict keys $classes]] {
   set list [dict get $classes $class]
   set worst [lindex $list 0]
   set total 0.0
+  set failing 0
   foreach end $list {
     set slack [get_property $end slack]
-    set total [expr {$total + $slack}]
+    if {$slack < 0} { set total [expr {$total + $slack}]; incr failing }
     if {$slack < [get_property $worst slack]} { set worst $end }
   }
-  puts $out [join [concat $class [llength $list] [format %.1f [get_property $worst slack]] [format %.1f $total] \
+  puts $out [join [concat $class [llength $list] $failing [format %.1f [get_property $worst slack]] [format %.1f $total] \
     [cause_of $worst] [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]] \t]
   puts $rpt "=== class $class: [llength $list] endpoints"
   sta::with_output_to_variable text { report_checks -path_delay max -to [get_property $worst endpoint] -format full_clock_expanded -fields {slew cap fanout} -digits 1 }
