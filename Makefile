@@ -41,8 +41,13 @@ ROUTE_SRAM_HOLD_MARGIN ?= 20
 # Release 1.5 (eco/fast.mk) reads the SDC again on the wires at global route
 # and in the ECO (flow/route.tcl)
 SDC_AFTER_WIRES  ?=
-# and keeps 6 ps of hold in hand in the ECO (flow/eco.tcl)
+# and keeps 6 ps of hold in hand in the ECO (flow/eco.tcl), whose hand edits
+# (ECO_EDITS) hang port registers more than ECO_PORT_LATE_PS late
 ECO_HOLD_MARGIN  ?=
+ECO_EDITS        ?=
+ECO_PORT_LATE_PS ?=
+ECO_ENV = $(strip $(if $(SDC_AFTER_WIRES),SDC_AFTER_WIRES=$(SDC_AFTER_WIRES)) $(if $(ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)) \
+  $(if $(ECO_EDITS),ECO_EDITS=$(ECO_EDITS)) $(if $(ECO_PORT_LATE_PS),ECO_PORT_LATE_PS=$(ECO_PORT_LATE_PS)))
 SPARES           ?=
 export FLOW_HOME BUILD THREADS RTL_FILES SDC_FIRST FLOORPLAN_PLAN SPARES
 SDC_FUNC  := $(SDC_FIRST) flow/recon.func.sdc flow/recon.crossings.sdc
@@ -85,7 +90,7 @@ finish: route
 
 # Hold and setup repaired on extracted wires, routed incrementally
 eco: finish
-	@$(STAGE) eco $(BUILD)/recon.def "$(STAMPS)/finish flow/eco.tcl $(SETUP)" $(if $(SDC_AFTER_WIRES)$(ECO_HOLD_MARGIN),env) $(if $(SDC_AFTER_WIRES),SDC_AFTER_WIRES=$(SDC_AFTER_WIRES)) $(if $(ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)) $(PNR_RUN) flow/eco.tcl
+	@$(STAGE) eco $(BUILD)/recon.def "$(STAMPS)/finish flow/eco.tcl $(ECO_EDITS) $(SETUP)" $(if $(ECO_ENV),env $(ECO_ENV)) $(PNR_RUN) flow/eco.tcl
 
 # GDS by KLayout, with the platform's layer map
 gds: eco

@@ -95,12 +95,12 @@ set_input_delay {*}$hclk_ref 0 [get_ports hresetn]
 # buffers to the chain's first flop; chains exist once the layout stitches
 # them, and so do their lockup latches. Each port gets its delays once: the
 # timer cannot replace a delay given with a reference pin.
-set scan_in_clk [get_ports {scan_in[*]}]
-set scan_in_hclk {}
-if {[info exists ::scan_in_on_head_clock] && $::scan_in_on_head_clock && [llength [get_cells -quiet scan_lockup_*]]} {
+# The walk runs in a procedure, so that its names stay out of the scripts
+# that read this file.
+proc scan_in_heads_on_hclk {} {
   set hclk_regs {}
   foreach cell [all_registers -clock hclk -cells] { lappend hclk_regs [get_full_name $cell] }
-  set clk_names {}
+  set found {}
   # A port's net bears the port's name
   foreach net [get_nets -quiet {scan_in[*]}] {
     set pins [get_pins -quiet -of_objects $net -filter "direction == input"]
@@ -118,14 +118,18 @@ if {[info exists ::scan_in_on_head_clock] && $::scan_in_on_head_clock && [llengt
       }
       set pins $next
     }
-    if {$head ne "" && $head in $hclk_regs} {
-      lappend scan_in_hclk [get_full_name $net]
-    }
+    if {$head ne "" && $head in $hclk_regs} { lappend found [get_full_name $net] }
   }
-  foreach port $scan_in_clk {
-    if {[get_full_name $port] ni $scan_in_hclk} { lappend clk_names [get_full_name $port] }
-  }
-  set scan_in_clk [get_ports $clk_names]
+  return $found
+}
+set scan_in_clk [get_ports {scan_in[*]}]
+set scan_in_hclk {}
+if {[info exists ::scan_in_on_head_clock] && $::scan_in_on_head_clock && [llength [get_cells -quiet scan_lockup_*]]} {
+  set scan_in_hclk [scan_in_heads_on_hclk]
+  set scan_in_clk [get_ports [lmap scan_in_port $scan_in_clk {
+    if {[get_full_name $scan_in_port] in $scan_in_hclk} continue
+    get_full_name $scan_in_port
+  }]]
 }
 set_input_delay {*}$clk_ref -max 500 $scan_in_clk
 set_input_delay {*}$clk_ref -min 0 $scan_in_clk

@@ -31,7 +31,9 @@ puts "views: wrote $views/recon_$corner.lib"
 # Report the compared ports' paths for flow/views_compare.py
 # The model's setup and hold arcs carry the SDC's derates, its clock-to-output
 # arcs none; those paths are reported with the derates unset and no load
-# beyond the port's own wire, the model's first load index.
+# beyond the port's own wire, the model's first load index. An output gets
+# its ten worst paths, since the model's arc is the earliest or latest arrival
+# and the timer ranks paths by slack, which the reconvergence credit moves.
 set inputs {ent_valid ent_data[0] axi_rvalid axi_rdata[0] pix_ready ahb_hsel ahb_hwdata[0]}
 set outputs {ent_ready axi_arvalid axi_araddr[5] pix_valid pix_data[0] ahb_hreadyout ahb_hrdata[0]}
 set report $check/ports_$corner.rpt
@@ -54,7 +56,7 @@ foreach port $outputs {
       set out [open $report a]
       puts $out "## output $port $edge $side"
       close $out
-      report_checks -${edge}_to [get_ports $port] -path_delay $side -format full -digits 4 >> $report
+      report_checks -${edge}_to [get_ports $port] -path_delay $side -endpoint_path_count 10 -group_path_count 10 -format full -digits 4 >> $report
     }
   }
 }

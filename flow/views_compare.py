@@ -147,6 +147,16 @@ def read_port_reports(path):
     return blocks
 
 
+def split_paths(lines):
+    """The paths of one block, each from its Startpoint line; one or more."""
+    chunks = []
+    for line in lines:
+        if line.startswith("Startpoint:") or not chunks:
+            chunks.append([])
+        chunks[-1].append(line)
+    return [chunk for chunk in chunks if any(line.startswith("Startpoint:") for line in chunk)] or [lines]
+
+
 LINE = re.compile(r"^\s*(-?\d+\.\d+)?\s+(-?\d+\.\d+)\s+([v^] )?(.*\S)\s*$")
 
 
@@ -194,11 +204,20 @@ def compare_liberty(report, build, corner):
     largest_share = 0.0
     for (kind, port, edge, side), lines in sorted(blocks.items()):
         name = f"liberty {corner}: {port} {edge}"
+        # An output's block holds several paths: the model's clock-to-output
+        # arc is the earliest (or latest) arrival over them, while
+        # report_checks ranks paths by slack, which the clock reconvergence
+        # credit moves (run 65: pix_valid rise early, 2.0 ps apart at SS)
         try:
-            figures = path_figures(lines)
+            paths = [path_figures(chunk) for chunk in split_paths(lines)]
         except CannotRun as problem:
             report.judge(False, f"{name} {side}: cannot compare: {problem}")
             continue
+        if kind == "input" or len(paths) == 1:
+            figures = paths[0]
+        else:
+            pick = min if side == "min" else max
+            figures = pick(paths, key=lambda each: each["arrival"] - each["edges"][0])
         if figures["mark"] != ("^" if edge == "rise" else "v"):
             report.judge(False, f"{name} {side}: the reported path does not {edge} at the port")
             continue

@@ -73,3 +73,12 @@ run,date,rtl,stage,cells,utilisation_pct,slvt_pct,wns_clk_ps,tns_clk_ps,wns_hclk
 55,2026-12-21,release 1.4,route,105020,51.60,6.48,37.2,0.0,200.1,5.2,,0,15850.4,"the bound at a hung buffer's input 80 ps at SS: flow reading of port skew within 50 ps at SS, TT and FF (largest +37.7 ps at SS); 5,227 hold buffers (3,390 at the tree, 1,837 at global route and ECO)"
 55,2026-12-21,release 1.4,signoff,105020,51.60,6.48,30.3,0.0,,4.9,,0,15850.4,"whole sign-off of release 1.4 (--record, flow and layout of 9f2c015): SIGNOFF PASS, 31 checks; setup +30.3 ps SS and hold +4.9 ps FF with the SRAMs derated 45% and their hold checks 72.5 ps; port skew 45.3 ps; power 110.8 mW (macros 9.0 mW Liberty, 68.0 mW allowance); IR 0.99%; faults 8 of 8; gatesim 24 of 24; frozen ports, pins, pin order, outline 0 changes; own checks all pass: idle 3.69%, 5,227 hold buffers, bus plan 20 held buses as planned"
 56,2026-12-21,release 1.4,release,105020,51.60,6.48,30.3,0.0,,4.9,,0,15850.4,"release run of release 1.4: make signoff SIGNOFF_ARGS=--release as one command from a fresh clone of 1b8ec5d with build/ linked to an empty folder, 56 min; DEF and final netlist equal to run 55 byte for byte, GDS apart from its time stamps; own checks all pass; SIGNOFF PASS, 32 checks, record 23 of 23 compared; a CI dry run of the same commit passed 21 of 21 steps in 12 min 26 s; run 36 rebuilt byte for byte after the shared-script changes"
+57,2026-12-22,release 1.5 trial,route,105404,51.73,12.22,6.5,0.0,375.2,4.3,,0,15949.3,"trial at clk 900 ps: release 1.4's netlist and flow with only the period, the crossing bounds and a scan-input exception changed (make fast-trial FAST_TRIAL_STAGE=gds); tree stage +0.5 ps at SS; sign-off slack: setup +28.5 ps SS, hold missed at 21/40/48 endpoints at SS/TT/FF from axi_rdata (-10.8 ps SS); constrained failed on scan_in into hclk SI (a false path gives no bound); clocks: port skew 53.3 ps against 45 ps (5% of the period), slew 61.7 ps at TT; 4,986 hold buffers (census stopped: 6 tree-stage buffers taken out by a later repair)"
+58,2026-12-22,release 1.5,route,103187,51.46,6.84,20.0,0.0,446.6,5.4,,0,15734.2,"netlist synthesised for 900 ps at effort high (86,736 cells); input data groups of u_port_r and u_port_ent hung 25 ps before the mean (moved 30.1 and 20.9 ps); sign-off slack met, +25.2 ps setup SS, +5.4 ps hold FF; 4,176 hold buffers (flop D 1,688: 1,203 on input paths, 354 from u_port_r's inputs into its FIFO entries); its clocks check read an SDC changed during the run and stopped"
+59,2026-12-22,release 1.5,route,103925,51.49,8.21,13.2,0.0,494.3,6.0,,0,15762.0,"trial: run 58 with ingress_region and itx_region taken off for the tree (Known weaknesses, item 37): mean arrival of every register 318.8 ps at SS against 321.0 ps, 5,071 hold buffers; not taken"
+60,2026-12-22,release 1.5,route,105590,51.68,8.01,22.2,0.0,451.0,5.0,,0,15907.1,"scan inputs into hclk chain heads timed on hclk; the new placement left u_port_r's inputs 40 ps late and the early step moved them 70 ps: 6,751 hold buffers, 1,830 of them from u_port_r's inputs into its FIFO entries"
+61,2026-12-22,release 1.5,route,106551,51.80,8.43,16.1,0.0,451.8,5.5,,0,15998.4,"each unit's entry gates hung to follow its input gate: the nets up their branches gave -18.5 ps or nothing against the -65.1 ps asked; not kept"
+62,2026-12-22,release 1.5,route,105743,51.66,7.57,6.6,0.0,335.0,5.1,,0,15896.3,"no early step; gated port groups hung from 25 ps late; SDC read again on the wires at global route and ECO (review V1): sign-off slack met (+14.0 ps setup SS, +5.4 ps hold FF); 6,608 hold buffers: the clock plan left u_rw_c0, u_rw_y0 and u_rw_y1 on their leaves (54.6 ps short of input hold), since every net up their branches ran over 80 ps of slew at a hung buffer's input"
+63,2026-12-22,release 1.5,route,106165,51.77,8.89,17.3,0.0,401.1,5.7,,0,,"bound at a hung buffer's input 110 ps: the plan moved every macro, but u_port_r's input gate was hung 43 ps early alone: 7,135 hold buffers (1,355 on axi_rdata inputs, 1,035 into the FIFO entries); cell area not kept"
+64,2026-12-22,release 1.5,route,103820,51.48,9.17,9.9,0.0,361.5,3.1,,0,15752.6,"the receiving ports' units moved as one: input gate hung 25 ps before the mean and both entry gates put on its new clock net (u_port_r 365.1 to 309.3 ps, u_port_ent 360.5 to 334.7 ps at SS against a mean of 325.0 ps); 4,797 hold buffers; sign-off slack: hold -0.5 ps at FF at u_port_ent.entry0_q[110] into u_ingress.mb[566]"
+65,2026-12-22,release 1.5,route,103941,51.49,9.16,9.9,0.0,361.5,6.2,,0,15762.4,"run 64's database to global route, the ECO keeping 6 ps of hold (4,918 hold buffers)"

@@ -1,0 +1,115 @@
+# Port registers held near the mean clock arrival on the routed wires
+# Hand edits for the ECO stage (ECO_EDITS, flow/eco.tcl), release 1.5.
+# Sign-off's clocks check holds each register on a port path within 5% of the
+# period of the mean clock arrival over every register of clk, the arrivals
+# midway between early and late, at SS, TT and FF: 45 ps at 900 ps. The tree
+# stage sets the port registers on placed wires, and the repairs after it move
+# them: on run 64 four were 48.1 to 72.2 ps late at SS. Here, on the extracted
+# wires, each port register more than ECO_PORT_LATE_PS late at SS gets a BUFx8
+# of its own beside it, fed from the net up its branch (up to its gate's
+# output net when a gate stands on it) whose arrival brings it nearest the
+# mean. The wires of the nets it leaves and joins are dropped, so that the
+# stage routes them again.
+source flow/port_regs.tcl
+set late_limit $::env(ECO_PORT_LATE_PS)
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+
+# The stage loads SS and FF together, and a pin's early arrival is then FF's:
+# the edits go by late arrivals at SS, against the mean late arrival of every
+# flop of clk (sign-off leaves clock gates and macros out of its mean too).
+# With 5% early and late derates the late gap is 5% over the midway one.
+proc late_arrival {pin_name} { return [get_property [get_pins $pin_name] arrival_max_rise] }
+proc mean_late_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {![regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {!$count} { error "eco_port_skew: no flop of clk" }
+  return [expr {$sum / $count}]
+}
+
+# The nets up a register's clock branch, leaf first: each net whose driver is
+# a clock buffer, then the net that a clock gate drives, where the climb stops
+proc branch_up {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver ""
+    foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+    if {$driver eq "" || [llength [$net getBTerms]]} { return $nets }
+    set inst [$driver getInst]
+    if {[string match clkbuf_* [$inst getName]]} {
+      lappend nets [list $net $driver]
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend nets [list $net $driver]
+      return $nets
+    } else {
+      return $nets
+    }
+  }
+}
+
+set mean [mean_late_arrival]
+set arrivals [port_register_arrivals clk 1]
+set hung 0
+# Each candidate is timed: the new nets are estimated from placement, and the
+# stage's extraction ($build/8_eco.spef) is read again for every other net.
+# An estimate of the buffer and its wire alone missed by up to 46 ps (run 66's
+# first pass, pix_ready_q).
+dict for {pin late} $arrivals {
+  set arrival [late_arrival $pin]
+  if {$arrival - $mean <= $late_limit} continue
+  set inst [$block findInst [file dirname $pin]]
+  set iterm [$inst findITerm CLK]
+  set candidates [lrange [branch_up $iterm] 1 end]
+  if {![llength $candidates]} {
+    puts [format "eco_port_skew: %s is %.1f ps late and its branch has no net to climb; left as it is" $pin [expr {$arrival - $mean}]]
+    continue
+  }
+  set old [$iterm getNet]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_eco_port[incr hung]]
+  set box [$inst getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block clknet_eco_port$hung]
+  $leaf setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $leaf
+  [$buffer findITerm Y] connect $leaf
+  set input [$buffer findITerm A]
+  set best ""
+  set best_gap [expr {abs($arrival - $mean)}]
+  foreach candidate $candidates {
+    set net [lindex $candidate 0]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $net
+    estimate_parasitics -placement
+    foreach corner {ss ff} { read_spef -corner $corner $build/8_eco.spef }
+    set at [late_arrival $pin]
+    puts [format "eco_port_skew: %s from %s late at %.1f ps" $pin [$net getName] $at]
+    if {abs($at - $mean) < $best_gap} { set best $net; set best_gap [expr {abs($at - $mean)}] }
+  }
+  $input disconnect
+  if {$best eq ""} {
+    $iterm disconnect
+    $iterm connect $old
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $leaf
+    incr hung -1
+    puts [format "eco_port_skew: %s is %.1f ps late and no net up its branch comes nearer the mean; left as it is" $pin [expr {$arrival - $mean}]]
+    continue
+  }
+  $input connect $best
+  if {[$old getWire] ne "NULL"} { odb::dbWire_destroy [$old getWire] }
+  if {[$best getWire] ne "NULL"} { odb::dbWire_destroy [$best getWire] }
+  puts [format "eco_port_skew: %s late at %.1f ps, %.1f ps after the mean %.1f ps: on clkbuf_eco_port%d from %s, %.1f ps from the mean" \
+    $pin $arrival [expr {$arrival - $mean}] $mean $hung [$best getName] $best_gap]
+}
+estimate_parasitics -placement
+foreach corner {ss ff} { read_spef -corner $corner $build/8_eco.spef }
+global_connect
+puts "eco_port_skew: $hung port registers hung on buffers of their own"
