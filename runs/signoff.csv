@@ -62,6 +62,27 @@ recon_eco2,setup_slack_ns,0.027544
 recon_eco2,synth_cells,87209
 recon_eco2,timed_endpoints,87194
 recon_eco2,wire_length_um,1.34748e+06
+recon_fast,bench_cycles,116957
+recon_fast,bench_idle_from_ns,1853
+recon_fast,bench_idle_to_ns,6352
+recon_fast,bench_mb_cycles,148
+recon_fast,bench_mb_cycles_inter,157
+recon_fast,bench_workload_end_ns,105292
+recon_fast,bench_workload_start_ns,30
+recon_fast,cell_area_um2,15772.7
+recon_fast,core_area_um2,77699
+recon_fast,die_area_um2,80392
+recon_fast,die_aspect,2.5012
+recon_fast,excepted_endpoints,380
+recon_fast,exceptions,20
+recon_fast,hold_slack_ns,0.001717
+recon_fast,max_delays_ns,0.9
+recon_fast,period_ns,0.9
+recon_fast,power_mw,115.319
+recon_fast,setup_slack_ns,0.015636
+recon_fast,synth_cells,86718
+recon_fast,timed_endpoints,87302
+recon_fast,wire_length_um,1.37356e+06
 recon_lowpower,bench_cycles,116959
 recon_lowpower,bench_idle_from_ns,2055
 recon_lowpower,bench_idle_to_ns,7054

@@ -4,7 +4,8 @@
 Usage: tools/bus_plan_rows.py [--provisional] [--release R] TABLE.csv RUN [BUS ...] > checks/bus_plan_margin.csv
 
 --release names the release in the plan's comment line (default 1.2; release
-1.4 writes checks/bus_plan_lowpower.csv by the same rules).
+1.4 writes checks/bus_plan_lowpower.csv and release 1.5 checks/bus_plan_fast.csv
+by the same rules).
 
 The check measures a bus's wire delay only when the plan has a row for it. With
 --provisional, a bus without that figure gets a budget of the whole cycle, so
@@ -25,7 +26,7 @@ section Release 1.2: the plan by every bit) are:
 3. Repeaters: the most on one bit as routed, plus a quarter, rounded up to 5,
    so that a rebuild or a small change may add a few.
 4. Stations: none; the budget shows that every held bus meets its cycle.
-5. Budget: the share of the 1,000 ps cycle that the launch, logic, setup and
+5. Budget: the share of the cycle (1,000 ps; 900 ps in release 1.5) that the launch, logic, setup and
    uncertainty leave to the longest bit's wire and repeaters at SS: its wire
    delay plus its stage slack, rounded down to 10 ps.
 """
