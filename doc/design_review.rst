@@ -639,7 +639,7 @@ and late arrival, as sign-off's ``clocks`` check takes it. Figures marked
        read before it (the flow's +6.5 ps) and after it (sign-off's +63.1 ps).
        Release 1.5's layout: the flow's worst port slacks at SS and FF within
        5 ps of sign-off's.
-     - open
+     - closed
    * - V2
      - Sign-off's ``clocks`` check holds each port register within 5% of the
        period of the mean arrival: 45 ps at 900 ps, not the 50 ps of plan item
@@ -657,7 +657,7 @@ and late arrival, as sign-off's ``clocks`` check takes it. Figures marked
        at every corner with the routed spread.
      - Sign-off ``clocks`` on release 1.5's layout (``port_skew/func/SS/clk``
        at most 0.045 ns).
-     - open
+     - closed
    * - V3
      - Clocking the input groups 25 ps before the mean does not remove their
        hold buffers. ``axi_rdata[3]`` into ``u_port_r.data_q[6]`` at FF: the
@@ -676,7 +676,7 @@ and late arrival, as sign-off's ``clocks`` check takes it. Figures marked
        advance within V2's limit and state what remains.
      - Sign-off hold at FF and the hold census (flop D pins on input paths) of
        release 1.5's layout.
-     - open
+     - closed
    * - V4
      - The advance moves hold need onto the skid buffers. In both receiving
        ports ``data_q`` feeds ``entry0_q`` and ``entry1_q`` behind
@@ -695,7 +695,7 @@ and late arrival, as sign-off's ``clocks`` check takes it. Figures marked
        the plan.
      - Hold census of release 1.5's layout (flop D pins of ``u_port_r.entry*``
        and ``u_port_ent.entry*``); sign-off hold at FF.
-     - open
+     - closed
    * - V5
      - Run 57's port hold misses are not all at ``axi_rdata``. ``pix_ready``
        into ``pix_ready_q`` misses by 1.5 ps at SS, and into
@@ -706,7 +706,7 @@ and late arrival, as sign-off's ``clocks`` check takes it. Figures marked
      - List them with the input ports' hold. Hold repair timed with sign-off's
        reference (V1) mends them.
      - Sign-off hold at SS and FF, both modes, on release 1.5's layout.
-     - open
+     - closed
    * - V6
      - The proof of the ``scan_in`` exception names one path, ``scan_in[6]``
        into ``u_ahb.wdata_q[5]``. On run 57 chains 6 and 7 both start on
@@ -723,7 +723,7 @@ and late arrival, as sign-off's ``clocks`` check takes it. Figures marked
        keep a bound.
      - Sign-off ``exceptions`` and ``constrained`` on release 1.5's layout;
        document.
-     - open
+     - closed
    * - V7
      - The interface's port table gives ``clk`` at 1.000 ns. The integration
        notes (Clocks) give ``clk`` at 1.000 ns and bound every crossing at
@@ -738,7 +738,7 @@ and late arrival, as sign-off's ``clocks`` check takes it. Figures marked
      - The interface and the integration notes give release 1.5's ``clk``
        period, its crossing bound and the longest ``hclk`` period.
      - document
-     - open
+     - closed
    * - V8
      - Run 57, on which the plan rests, and run 55 timed at 900 ps have no row
        in ``runs/runs.csv`` and no run record. Their figures stand only in the
@@ -747,7 +747,37 @@ and late arrival, as sign-off's ``clocks`` check takes it. Figures marked
      - Add their rows and a record with sign-off's failing lines (hold at
        ``axi_rdata`` and ``pix_ready``, port skew of V2) and the cause.
      - document
-     - open
+     - closed
+
+How each finding was closed on release 1.5's layout (run 66, its whole
+sign-off and the project's own checks; "Eidsvoll-RECON specification", section
+Release 1.5 layout):
+
+1. V1: global route and the ECO read the SDC again on their wires
+   (``SDC_AFTER_WIRES``), and ``flow/hold_branches.tcl`` reads it again after
+   its parasitics. On run 66 the flow's worst setup at SS is +14.5 ps against
+   sign-off's +15.6 ps, and its worst hold at FF +6.2 ps against +1.7 ps.
+   ``checks/bus_plan_bits.tcl`` and ``flow/sram_slack.tcl`` still read the SDC
+   first, so that releases 1.2 to 1.4 keep their committed tables; their held
+   paths do not start or end at ports (Known weaknesses).
+2. V2: the tree stage hangs a gated port group from 25 ps late, and the ECO
+   hangs each port register that the extracted wires leave more than 30 ps late
+   (``flow/eco_port_skew.tcl``, five registers on run 66). Sign-off's ``clocks``
+   check passes on run 66 at every corner, within 45 ps.
+3. V3 and V4: the plan's advance of the input groups alone was laid out (runs
+   58, 60 and 63) and moved the hold need onto the FIFO entries, as V4 says.
+   The tree stage now moves each receiving port's three gates as one, onto one
+   new clock net. Run 66 keeps 1,343 hold buffers on the 387 input paths and
+   343 on the paths from ``u_port_ent``'s entries into ``u_ingress``
+   (``runs/hold_branches_run66.rst``); sign-off's hold passes.
+4. V5: sign-off's hold passes at SS, TT and FF in both modes on run 66;
+   ``pix_ready_q`` is one of the five registers that the ECO hangs.
+5. V6: a scan input whose chain starts on ``hclk`` flops is timed on ``hclk``
+   instead of excepted; sign-off's ``constrained`` check passes (runs 64 and 66).
+6. V7: the interface gives ``clk`` at 0.900 ns for release 1.5, and the
+   integration notes have a section Changes from release 1.4 to 1.5.
+7. V8: ``runs/runs.csv`` rows 57 to 67 and the run record "Release 1.5 layout"
+   (``runs/fast_layout.rst``) hold run 57 and run 55 timed at 900 ps.
 
 The reviewer also worked these cases through without a fault:
 

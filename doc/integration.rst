@@ -12,8 +12,10 @@ with a functional engineering change, and section Changes from release 1.0 to
 new layout of the same outline and pins, run 36, and section Changes from
 release 1.1 to 1.2 says what it changes. Release 1.3 is a metal-only change of
 run 36 on its spare cells, run 39, and section Changes from release 1.2 to 1.3
-says what it changes. The figures below are of release 1.0 unless they name
-another release.
+says what it changes. Releases 1.4 (run 55) and 1.5 (run 66, ``clk`` at 0.900
+ns) are new layouts of the same outline and pins, and sections Changes from
+release 1.3 to 1.4 and Changes from release 1.4 to 1.5 say what they change.
+The figures below are of release 1.0 unless they name another release.
 
 Hand-off views
 --------------
@@ -841,3 +843,150 @@ The views of release 1.4 are built by ``make lowpower-views`` into
 ``build/recon_lowpower/views`` and committed in ``views/lowpower/``; sign-off's
 ``rebuilt`` check holds them equal. ``views/lowpower/recon_pins.def`` is release
 1.4's own outline-and-pins view.
+
+Changes from release 1.4 to 1.5
+-------------------------------
+
+Release 1.5 is release 1.4's design on a new layout (run 66) for the chip's
+faster speed grade: ``clk`` at 0.900 ns (1.11 GHz) at SS. It changes no port,
+register offset, field or reset value, and no behaviour at the ports or
+registers, cycle for cycle: the RTL is release 1.4's, the bench runs unchanged
+with ``clk`` at 0.9 ns, and its cycles per MB are release 1.4's (148 on the
+workload run, 157 over its inter frames). ``ID`` reads 0x56503852, as in every
+release. Take the release from the hand-off.
+
+Clocks and crossings:
+
+1. ``clk``: 0.900 ns at SS, setup uncertainty 30 ps, hold 10 ps. ``hclk`` stays
+   at 2.000 ns, or any longer period, and scan shift at 10 ns.
+2. Each crossing between ``clk`` and ``hclk``, each asynchronous reset and each
+   lockup latch is bounded at 900 ps, one core period, counted without clock
+   latency. Do not put the two clocks in asynchronous clock groups.
+3. A scan input whose chain starts on ``hclk`` flops is timed on ``hclk``
+   (``scan_in[6]`` and ``scan_in[7]`` on run 66); the others on ``clk``. In
+   scan shift every port keeps 2,000 ps of the tester's 10 ns each way.
+
+Port timing that the chip sees (run 66, sign-off's timing in the functional
+mode; budgets from the mean clock arrival, as in every release):
+
+The block's Liberty models give the chip these arcs, against the edge at the
+``clk`` or ``hclk`` pin (``views/fast/recon_ss.lib`` against
+``views/lowpower/recon_ss.lib``, SS, rising data, the values that ``make
+fast-views`` and ``make lowpower-views`` compare with the timer; a setup or hold
+arc under 0 gives the chip that much more room). The port budgets in
+picoseconds are release 1.4's: the block takes its input and output delays
+(entropy link 400 ps, AXI4 550 ps, pixel link 450 ps, AHB-Lite 900 ps on
+``hclk``) from the mean clock arrival, so inside the 900 ps cycle the block has
+500, 350 and 450 ps of ``clk`` left for them.
+
+======================  ================  ================  ================
+port and arc            release 1.4       release 1.5       the chip's side
+======================  ================  ================  ================
+``ent_valid`` setup     -111.9 ps         -34.6 ps          at 0.9 ns
+``ent_data[0]`` setup   -109.1 ps         -93.5 ps          at 0.9 ns
+``axi_rvalid`` setup    -104.6 ps         -109.8 ps         at 0.9 ns
+``axi_rdata[0]`` setup  -106.7 ps         -111.7 ps         at 0.9 ns
+``pix_ready`` setup     87.4 ps           -45.3 ps          at 0.9 ns
+``ahb_hsel`` setup      205.3 ps          247.6 ps          ``hclk``, 2 ns
+``ent_ready`` late      581.6 ps          616.6 ps          after ``clk``
+``axi_arvalid`` late    547.4 ps          542.1 ps          after ``clk``
+``axi_araddr[5]`` late  480.8 ps          447.7 ps          after ``clk``
+``pix_valid`` late      603.5 ps          597.0 ps          after ``clk``
+``pix_data[0]`` late    501.3 ps          468.2 ps          after ``clk``
+``ahb_hrdata[0]`` late  394.1 ps          343.4 ps          after ``hclk``
+======================  ================  ================  ================
+
+Sign-off times each port against its budget at 900 ps: the worst input is
+``axi_arready`` into ``u_port_ar.valid_q``, +15.6 ps at SS (run 66), and every
+input and output meets hold at SS, TT and FF in both modes.
+
+Power for the chip's budget (run 66, TT, at 1.11 GHz, sign-off's power check
+and the project check ``idle_power``; the macros' figures rest on the kit's
+SRAM views and are estimates):
+
+=====================================================  ============  ============
+figure                                                 release 1.4   release 1.5
+=====================================================  ============  ============
+``clk``                                                1.000 ns      0.900 ns
+workload, sign-off's figure                            110.8 mW      115.3 mW
+  of it: macros, Liberty view                          9.0 mW        9.7 mW
+  of it: the allowance for IR analysis (4 mW and 2     68.0 mW       68.0 mW
+  mW a macro, whatever its activity)
+  of it: standard cells                                33.8 mW       37.6 mW
+leakage, macros and cells                              2.42 mW       2.45 mW
+idle, standard cells                                   1.04 mW       1.43 mW
+idle, macros (Liberty: leakage once their clocks       2.32 mW       2.32 mW
+stop)
+idle to workload, standard cells (limit 15%)           3.69%         4.36%
+idle to workload, block with the macros' Liberty       9.09%         9.01%
+power
+=====================================================  ============  ============
+
+The workload power is 4.1% above release 1.4's for an 11% faster clock: the
+same workload takes 10% less time, so its energy falls from 13,024.1 to
+12,200.9 nJ. Release 1.4's idle rows were taken without the wires' load (Known
+weaknesses, item 42), release 1.5's with it. For your budget, take 115.3 mW at
+1.11 GHz, and the macros at their Liberty power when idle.
+
+What stays equal, and what holds it (run 66 against run 55):
+
+1. The outline, 448.416 x 179.28 um, and the LEF's 854 pins:
+   ``views/fast/recon_pins.def`` equals ``views/eco2/recon_pins.def`` and
+   ``views/lowpower/recon_pins.def`` byte for byte, and the first 6,924
+   lines of ``views/fast/recon.lef`` (header, ``SIZE`` and every ``PIN`` block)
+   equal those of ``views/lowpower/recon.lef`` (``cmp`` of the two heads).
+   Sign-off's ``frozen`` check holds ports, pins, pin order and outline to
+   release 1.3's view.
+2. The ports, resets, port budgets in picoseconds, register map, the SRAM clock
+   gates and the IR feed points (``signoff/recon.power.toml``, ``make
+   fast-check-power-sources``).
+3. The cycles at the ports: none change. The RTL is release 1.4's, and the
+   bench's twelve runs pass on it and on both netlists with ``clk`` at 0.9 ns.
+
+What changes for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - view
+     - release 1.5 against 1.4
+     - why
+   * - masks
+     - all new
+     - a new netlist (synthesised for 900 ps), placement, clock tree and
+       routing: every base layer and every metal and via mask changes
+   * - ``recon.gds``, ``recon.v``, ``recon_*.spef``
+     - change
+     - 104,060 cells (run 66) against 105,020, spare and tie cells included;
+       13.58% LVT and 9.19% SLVT cells against 11.28% and 6.48%; 250 hold
+       buffers fewer
+   * - ``recon.lef``, obstructions
+     - change
+     - the ``OBS`` rectangles follow the new shapes (M3 8,751 to 8,487, M4
+       5,151 to 4,857, M5 10,501 to 9,788, M7 5,063 to 5,289); pins and size
+       are equal
+   * - ``recon_ss.lib``, ``recon_tt.lib``, ``recon_ff.lib``
+     - change in values
+     - written from run 66's database at 900 ps with the 45% SRAM derate
+   * - ``recon_func_*.sdc``, ``recon_shift_*.sdc``
+     - change
+     - ``clk`` at 0.900 ns; each crossing and lockup latch bounded at 900 ps;
+       ``scan_in[6]`` and ``scan_in[7]`` timed on ``hclk``
+   * - clock latency
+     - equal within 2 ps
+     - the mean clock arrival at the registers is 336.6 ps at SS, 246.1 ps at
+       TT and 196.1 ps at FF, against 334.8, 244.4 and 194.6 ps
+   * - scan chains
+     - change in order
+     - 16 chains of 1,264 to 1,265 flops; chains 6 and 7 start on ``hclk``
+       flops. The 100 spare flops are on no chain.
+   * - ``recon_spares.csv``
+     - new list
+     - 1,000 spare cells in 100 clusters and their 100 tie cells, as in
+       release 1.4, on the new placement (``views/fast/recon_spares.csv``)
+
+The views of release 1.5 are built by ``make fast-views`` into
+``build/recon_fast/views`` and committed in ``views/fast/``; sign-off's
+``rebuilt`` check holds them equal. ``views/fast/recon_pins.def`` is release
+1.5's own outline-and-pins view.

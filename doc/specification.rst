@@ -1727,13 +1727,103 @@ by 1.11 and about 1 mW more SLVT leakage); hold buffers under release 1.4's
 5,227 (run 57: 4,986 by the census); cells and utilisation as run 57 (105,404
 cells, 51.73%).
 
+Release 1.5 layout
+~~~~~~~~~~~~~~~~~~
+
+Run 66 is release 1.5's layout (``make fast``). It keeps release 1.2's
+floorplan, regions, spare cells, grid and pins and release 1.4's clock gates
+and clock plan of the macros. Its netlist is synthesised for 900 ps at effort
+high (86,736 cells). Runs 57 to 66 found what the plan did not foresee (run
+record "Release 1.5 layout"):
+
+1. The flow timed the ports against another register than sign-off (seventh
+   design review, V1). The SDC picks the register nearest the mean clock
+   arrival as it is read, and the stages after the tree read it before the
+   wires. Global route and the ECO now read it again on their wires
+   (``SDC_AFTER_WIRES``).
+2. Sign-off's port skew bound is 5% of the period, 45 ps at 900 ps (V2). The
+   tree stage hangs a gated port group from 25 ps late, not 40. The repairs
+   after the tree still moved four port registers 48 to 72 ps late at SS (run
+   64). The ECO stage now times the port registers on the extracted wires and
+   hangs each one more than 30 ps late on a buffer of its own, fed from the net
+   up its branch (up to its gate's output net) that brings it nearest the mean,
+   each candidate timed (``flow/eco_port_skew.tcl``). On run 66 it hung five.
+3. Hold at the AXI4 read-data and entropy inputs is the largest class of hold
+   buffers at flop D pins. Clocking the input registers' gate earlier alone
+   moved the hold need onto the FIFO entries that these registers write (runs
+   60 and 63: 1,830 and 1,035 buffers on those paths). The tree stage now moves
+   each receiving port's three gates (``u_icg_pin``, ``u_icg_entry0``,
+   ``u_icg_entry1``) as one, onto one new clock net, so that the input group's
+   mean comes 25 ps before the mean of every register.
+4. At 900 ps the tree's upper nets ran at 95 to 110 ps of slew at SS, and the
+   clock plan, bounded at 80 ps at a hung buffer's input, left three macros on
+   their leaves 54.6 ps short of input hold (run 62). The bound is 110 ps.
+5. The region trial of Known weaknesses, item 37 (``ingress_region`` and
+   ``itx_region`` taken off for the tree) moved the mean arrival of every
+   register 2.2 ps earlier on release 1.5's placement and gave 5,071 hold
+   buffers against run 58's 4,176 (run 59). It is not taken.
+6. The ECO keeps 6 ps of hold in hand, not 3: on run 64 its own extraction gave
+   +3.1 ps at ``u_port_ent.entry0_q[110]`` into ``u_ingress.mb[566]`` at FF,
+   and sign-off's -0.5 ps.
+7. A scan input whose chain starts on ``hclk`` flops is timed on ``hclk``
+   (``flow/recon.func.sdc``). The plan's ``set_false_path -setup`` left the
+   path between ``clk`` and ``hclk`` without a bound, which sign-off's
+   ``constrained`` check refuses (run 57, chains 6 and 7; review V6).
+8. The views' check compared each output's clock-to-output arc with the path
+   that the timer ranks worst by slack. The reconvergence credit moves that
+   ranking, so on run 65 the model's earliest ``pix_valid`` rise was 2.0 ps
+   before the reported path at SS. The check now takes the earliest or latest
+   of each output's ten worst paths (``flow/views.tcl``,
+   ``flow/views_compare.py``); release 1.4's views pass it unchanged.
+9. The walk that finds the ``hclk`` chain heads ran at the SDC's top level, and
+   its names reached the scripts that read the SDC: the bus plan check wrote
+   its table to a file named after a pin. It now runs in a procedure.
+10. The project's checks timed a routed DEF without wires when no SPEF was
+    given (Known weaknesses, item 42). ``checks/load_design.tcl`` now writes the
+    extraction and reads it back.
+
+Targets of release 1.5 against release 1.4 (run 66 against run 55; sign-off's
+figures unless a row names a project check; ``runs/fast_layout.rst``):
+
+============================================  =================  =================
+target                                        run 55             run 66
+============================================  =================  =================
+setup at SS, func (0 or more)                 +30.3 ps at 1 ns   +15.6 ps at 0.9 ns
+hold at FF, both modes (0 or more)            +4.9 ps            +1.7 ps
+speed from the worst setup slack              969.7 ps           884.4 ps (est.)
+workload power at TT (123 mW at most)         110.8 mW           115.3 mW
+standard-cell idle ratio (15% at most)        3.69%              4.36%
+block idle ratio, macros' Liberty (15%)       9.09%              9.01%
+SLVT share (25% at most)                      6.48%              9.19%
+LVT share                                     11.28%             13.58%
+leakage at TT                                 2.42 mW            2.45 mW
+hold buffers (5,227 at most)                  5,227              4,977
+cells as placed, taps apart                   105,020            104,060
+utilisation (52% +- 2)                        51.6%              51.5%
+clock buffers and gates                       2,031 and 47       2,038 and 47
+clock network power                           8.23 mW            9.27 mW
+mean insertion delay, SS                      334.8 ps           336.6 ps
+port skew (5% of the period)                  45.3 ps            30.5 ps
+clock slew at TT (60 ps at most)              41.7 ps            41.7 ps
+static IR drop (1.5%, the block's share)      0.99%              1.22%
+============================================  =================  =================
+
+Every other target of release 1.4 holds on run 66: 16 scan chains 0.08% apart,
+each of which flushes; the four-state reset on the RTL and both netlists; the
+line-store read in 2 cycles and the intra 4x4 turnaround in 3 on the RTL and
+both netlists; 148 cycles per macroblock; routing on M2 to M7 with 0 router and
+0 DRC markers and LVS clean; 0 changes of ports, pins, pin order and outline;
+the 18 SRAM clocks gated; 1,000 spares in 100 clusters with their ties; 20 held
+buses as planned.
+
 Known weaknesses
 ----------------
 
 These weaknesses are known. Items 3 to 6 are faults of release 1.0 that release
 1.1 mends. Items 14 to 16 are faults of releases 1.0 to 1.2 that release 1.3
 mends. Items 22 to 25 concern release 1.2's layout, which release 1.3 keeps.
-Items 26 to 29 concern release 1.3 alone, and items 31 to 37 release 1.4. The
+Items 26 to 29 concern release 1.3 alone, items 31 to 37 release 1.4, and
+items 38 to 44 release 1.5. The
 others are open in every release unless they say otherwise.
 
 1. The model has not been compared with an independent VP8 decoder. The model and
@@ -1922,5 +2012,45 @@ others are open in every release unless they say otherwise.
     reading is taken at the tree on placed wires, 20 to 40 ps from the routed
     figure.
 37. A trial that let the tree's buffers stand in ``ingress_region`` and
-    ``itx_region`` took 54 ps from the latest sink at the tree stage; it was not
-    legalised, routed or signed off, and release 1.4 does not use it.
+    ``itx_region`` took 54 ps from the latest sink at the tree stage on run 36's
+    placement; it was not legalised, routed or signed off, and release 1.4 does
+    not use it. Laid out on release 1.5's placement (run 59), it moved the mean
+    arrival of every register 2.2 ps earlier and gave 5,071 hold buffers against
+    4,176; release 1.5 does not use it either.
+38. Release 1.5 keeps +1.7 ps of hold at FF and +15.6 ps of setup at SS (run 66,
+    sign-off). The ECO keeps 6 ps of hold on its own extraction, which gave
+    +6.2 ps where sign-off's gives +1.7 ps. A later change of the layout has
+    little hold in hand at the paths from ``u_port_ent``'s FIFO entries into
+    ``u_ingress``.
+39. The hold buffers on the input ports' paths stay: 1,343 of run 66's 2,224 at
+    flop D pins, on the 387 inputs of ``axi_rdata`` and ``ent_data``. The inputs'
+    reference register and the input registers share no clock path, so the
+    check takes no reconvergence credit (about 18 ps at FF), and the input
+    groups still sit 17.6 and 28.1 ps after the reference at FF. Moving the
+    receiving ports' units earlier moved part of the need onto the paths from
+    ``u_port_ent``'s entries into ``u_ingress`` (343 buffers, 83.7 ps of skew at
+    FF), whose gate is the latest of the units.
+40. The ECO's port registers step (``flow/eco_port_skew.tcl``) times each
+    candidate with the new nets estimated from placement and the rest
+    extracted; the routed result is read again only by sign-off. Run 66's worst
+    port register lies 27.8 ps after the mean at SS by the flow's reading.
+41. At ``clk`` 0.9 ns the locked bench runs ``hclk`` at twice ``clk``'s
+    period, 1.8 ns, unless a run sets ``hclk_ns``. Release 1.5's design file
+    sets ``+hclk_ns=2.0`` on each run that set none, and the runs' names carry
+    it; the bench itself is unchanged.
+42. Until release 1.5 the project's checks timed a routed DEF without wires
+    when no SPEF was given: the layout tool hands an extraction to the timer
+    only through a SPEF (LPN-0014). ``checks/load_design.tcl`` now writes and
+    reads one back. The clock groups' figures of earlier records were taken
+    without wires (``runs/signoff_run19.rst``: insertion 239.5 ps, where
+    sign-off gives 329.2 ps); the checks that read a SPEF (bus plan, SRAM
+    slack, idle power with its SPEF) were not affected.
+43. ``checks/bus_plan_bits.tcl`` and ``flow/sram_slack.tcl`` read the SDC before
+    the parasitics, so a port path in them is timed against a reference
+    register picked without wires (seventh design review, V1). Their held and
+    tabled paths start and end at registers and macros; they are left so that
+    releases 1.2 to 1.4 keep their committed tables.
+44. The speed that run 66 reaches is an estimate from sign-off's worst setup
+    slack at SS: 900 - 15.6 = 884.4 ps (1.131 GHz). The layout was not closed
+    at that period, and hold, port skew and the port budgets were not timed
+    there.

@@ -82,3 +82,5 @@ run,date,rtl,stage,cells,utilisation_pct,slvt_pct,wns_clk_ps,tns_clk_ps,wns_hclk
 63,2026-12-22,release 1.5,route,106165,51.77,8.89,17.3,0.0,401.1,5.7,,0,,"bound at a hung buffer's input 110 ps: the plan moved every macro, but u_port_r's input gate was hung 43 ps early alone: 7,135 hold buffers (1,355 on axi_rdata inputs, 1,035 into the FIFO entries); cell area not kept"
 64,2026-12-22,release 1.5,route,103820,51.48,9.17,9.9,0.0,361.5,3.1,,0,15752.6,"the receiving ports' units moved as one: input gate hung 25 ps before the mean and both entry gates put on its new clock net (u_port_r 365.1 to 309.3 ps, u_port_ent 360.5 to 334.7 ps at SS against a mean of 325.0 ps); 4,797 hold buffers; sign-off slack: hold -0.5 ps at FF at u_port_ent.entry0_q[110] into u_ingress.mb[566]"
 65,2026-12-22,release 1.5,route,103941,51.49,9.16,9.9,0.0,361.5,6.2,,0,15762.4,"run 64's database to global route, the ECO keeping 6 ps of hold (4,918 hold buffers)"
+66,2026-12-22,release 1.5,route,104060,51.50,9.19,14.5,0.0,361.5,6.2,,0,15772.7,"run 64's database to the finish; the ECO hangs each port register more than 30 ps late on its extracted wires before its repairs (flow/eco_port_skew.tcl): five hung; 4,977 hold buffers (SRAM inputs 2,075, flop D 2,224, SI 626, ports 5, other 47); the release layout"
+66,2026-12-22,release 1.5,signoff,104060,51.50,9.19,15.6,0.0,,1.7,,0,15772.7,"whole sign-off of release 1.5 (--record, flow and layout of 0300fd3, views of b0083fd): SIGNOFF PASS, 31 checks; setup +15.6 ps SS at 0.9 ns and hold +1.7 ps FF with the SRAMs derated 45% and their hold checks 72.5 ps; port skew 30.5 ps (limit 45); power 115.3 mW at 1.11 GHz (macros 9.7 mW Liberty, 68.0 mW allowance); IR 1.22%; faults 8 of 8; gatesim 24 of 24; frozen ports, pins, pin order, outline 0 changes; own checks all pass: idle 4.36%, 4,977 hold buffers, bus plan 20 held buses as planned"
