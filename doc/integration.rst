@@ -924,8 +924,8 @@ power
 
 The workload power is 4.1% above release 1.4's for an 11% faster clock: the
 same workload takes 10% less time, so its energy falls from 13,024.1 to
-12,200.9 nJ. Release 1.4's idle rows were taken without the wires' load (Known
-weaknesses, item 42), release 1.5's with it. For your budget, take 115.3 mW at
+12,200.9 nJ. The idle rows come from the bench's idle run, with ``clk`` at
+1.0 and 0.9 ns. For your budget, take 115.3 mW at
 1.11 GHz, and the macros at their Liberty power when idle.
 
 What stays equal, and what holds it (run 66 against run 55):

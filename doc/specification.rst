@@ -1778,9 +1778,9 @@ record "Release 1.5 layout"):
 9. The walk that finds the ``hclk`` chain heads ran at the SDC's top level, and
    its names reached the scripts that read the SDC: the bus plan check wrote
    its table to a file named after a pin. It now runs in a procedure.
-10. The project's checks timed a routed DEF without wires when no SPEF was
-    given (Known weaknesses, item 42). ``checks/load_design.tcl`` now writes the
-    extraction and reads it back.
+10. Under laypnr, ``checks/load_design.tcl``'s extraction did not reach the
+    timer (Known weaknesses, item 42). It now writes the extraction and reads
+    it back.
 
 Targets of release 1.5 against release 1.4 (run 66 against run 55; sign-off's
 figures unless a row names a project check; ``runs/fast_layout.rst``):
@@ -2038,13 +2038,14 @@ others are open in every release unless they say otherwise.
     period, 1.8 ns, unless a run sets ``hclk_ns``. Release 1.5's design file
     sets ``+hclk_ns=2.0`` on each run that set none, and the runs' names carry
     it; the bench itself is unchanged.
-42. Until release 1.5 the project's checks timed a routed DEF without wires
-    when no SPEF was given: the layout tool hands an extraction to the timer
-    only through a SPEF (LPN-0014). ``checks/load_design.tcl`` now writes and
-    reads one back. The clock groups' figures of earlier records were taken
-    without wires (``runs/signoff_run19.rst``: insertion 239.5 ps, where
-    sign-off gives 329.2 ps); the checks that read a SPEF (bus plan, SRAM
-    slack, idle power with its SPEF) were not affected.
+42. ``checks/load_design.tcl`` extracts a routed DEF when no SPEF is given.
+    Under laypnr an extraction reaches the timer only through a SPEF
+    (LPN-0014), so a script that ran this step under laypnr timed without
+    wires. The project's checks run in OpenROAD, where an extraction reaches
+    the timer, and ``flow/sram_slack.tcl`` is given the views' SPEF, so no
+    committed figure was taken without wires; the release 1.5 analysis script
+    ``flow/setup_classes.tcl`` first showed it. The step now writes the
+    extraction and reads it back in either tool.
 43. ``checks/bus_plan_bits.tcl`` and ``flow/sram_slack.tcl`` read the SDC before
     the parasitics, so a port path in them is timed against a reference
     register picked without wires (seventh design review, V1). Their held and

@@ -108,9 +108,8 @@ wire length                                       1,346,980 um     1,373,560 um
 
 Power by group is summed from sign-off's ``power/instances.tsv`` by
 ``tools/power_groups.py``; run 66's is at 1.11 GHz, run 55's at 1.0 GHz. The
-idle rows come from the project check ``idle_power``. Run 55's idle rows are
-those of its record, whose extraction the timer did not see (Known weaknesses,
-item 42); run 66's are on its extracted wires. The standard cells' leakage is
+idle rows come from the project check ``idle_power``, on each run's extracted
+wires; run 66's idle run has ``clk`` at 0.9 ns. The standard cells' leakage is
 sign-off's total less the macros' 2.32 mW. The cell counts by threshold voltage
 are taken from each DEF, taps, fill, decap and macros apart. The port skew row
 gives each release's limit, 5% of its period. The mean insertion delay is
