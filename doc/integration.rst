@@ -914,18 +914,20 @@ workload, sign-off's figure                            110.8 mW      115.3 mW
   mW a macro, whatever its activity)
   of it: standard cells                                33.8 mW       37.6 mW
 leakage, macros and cells                              2.42 mW       2.45 mW
-idle, standard cells                                   1.04 mW       1.43 mW
+idle, standard cells                                   1.30 mW       1.43 mW
 idle, macros (Liberty: leakage once their clocks       2.32 mW       2.32 mW
 stop)
-idle to workload, standard cells (limit 15%)           3.69%         4.36%
-idle to workload, block with the macros' Liberty       9.09%         9.01%
+idle to workload, standard cells (limit 15%)           3.99%         4.36%
+idle to workload, block with the macros' Liberty       8.75%         9.01%
 power
 =====================================================  ============  ============
 
 The workload power is 4.1% above release 1.4's for an 11% faster clock: the
 same workload takes 10% less time, so its energy falls from 13,024.1 to
 12,200.9 nJ. The idle rows come from the bench's idle run, with ``clk`` at
-1.0 and 0.9 ns. For your budget, take 115.3 mW at
+1.0 and 0.9 ns, both with release 1.5's scripts; release 1.4's section above
+gives 1.04 mW, 3.69% and 9.09%, taken with less wire load (Known weaknesses,
+item 42). For your budget, take 115.3 mW at
 1.11 GHz, and the macros at their Liberty power when idle.
 
 What stays equal, and what holds it (run 66 against run 55):

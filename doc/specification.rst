@@ -1778,9 +1778,9 @@ record "Release 1.5 layout"):
 9. The walk that finds the ``hclk`` chain heads ran at the SDC's top level, and
    its names reached the scripts that read the SDC: the bus plan check wrote
    its table to a file named after a pin. It now runs in a procedure.
-10. Under laypnr, ``checks/load_design.tcl``'s extraction did not reach the
-    timer (Known weaknesses, item 42). It now writes the extraction and reads
-    it back.
+10. ``checks/load_design.tcl``'s extraction did not reach laypnr's timer, and
+    reached OpenROAD's with less load than a SPEF of it (Known weaknesses, item
+    42). It now writes the extraction and reads it back.
 
 Targets of release 1.5 against release 1.4 (run 66 against run 55; sign-off's
 figures unless a row names a project check; ``runs/fast_layout.rst``):
@@ -1792,8 +1792,8 @@ setup at SS, func (0 or more)                 +30.3 ps at 1 ns   +15.6 ps at 0.9
 hold at FF, both modes (0 or more)            +4.9 ps            +1.7 ps
 speed from the worst setup slack              969.7 ps           884.4 ps (est.)
 workload power at TT (123 mW at most)         110.8 mW           115.3 mW
-standard-cell idle ratio (15% at most)        3.69%              4.36%
-block idle ratio, macros' Liberty (15%)       9.09%              9.01%
+standard-cell idle ratio (15% at most)        3.99% (item 42)    4.36%
+block idle ratio, macros' Liberty (15%)       8.75% (item 42)    9.01%
 SLVT share (25% at most)                      6.48%              9.19%
 LVT share                                     11.28%             13.58%
 leakage at TT                                 2.42 mW            2.45 mW
@@ -2039,13 +2039,16 @@ others are open in every release unless they say otherwise.
     sets ``+hclk_ns=2.0`` on each run that set none, and the runs' names carry
     it; the bench itself is unchanged.
 42. ``checks/load_design.tcl`` extracts a routed DEF when no SPEF is given.
-    Under laypnr an extraction reaches the timer only through a SPEF
-    (LPN-0014), so a script that ran this step under laypnr timed without
-    wires. The project's checks run in OpenROAD, where an extraction reaches
-    the timer, and ``flow/sram_slack.tcl`` is given the views' SPEF, so no
-    committed figure was taken without wires; the release 1.5 analysis script
-    ``flow/setup_classes.tcl`` first showed it. The step now writes the
-    extraction and reads it back in either tool.
+    Until release 1.5 it handed the extraction to the timer directly. Under
+    laypnr that reaches the timer not at all (LPN-0014); under OpenROAD, where
+    the project's checks run, it reached it with less load than the same
+    extraction written and read back as SPEF: on run 55 the ``idle_power``
+    check's workload power of the standard cells was 28.10 mW, against 32.54 mW
+    read back and sign-off's 33.8 mW. The step now writes the extraction and
+    reads it back. With release 1.5's scripts run 55's idle ratios are 3.99%
+    and 8.75% (its record: 3.69% and 9.09%), and the clock groups' figures
+    change likewise; release 1.4's records keep the figures of its commit. The
+    bus plan and SRAM slack checks read the views' SPEF and do not change.
 43. ``checks/bus_plan_bits.tcl`` and ``flow/sram_slack.tcl`` read the SDC before
     the parasitics, so a port path in them is timed against a reference
     register picked without wires (seventh design review, V1). Their held and

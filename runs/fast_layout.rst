@@ -80,9 +80,9 @@ workload power at TT                              110.8 mW         115.3 mW
   clock gates                                     0.19 mW          0.21 mW
 leakage at TT (sign-off)                          2.42 mW          2.45 mW
   of it, standard cells                           0.10 mW          0.13 mW
-standard-cell idle ratio (``idle_power``)         3.69%            4.36%
-block idle ratio, macros' Liberty power           9.09%            9.01%
-block idle ratio, allowance added                 68.01%           65.46%
+standard-cell idle ratio (``idle_power``)         3.99%            4.36%
+block idle ratio, macros' Liberty power           8.75%            9.01%
+block idle ratio, allowance added                 65.49%           65.46%
 cells as placed, taps apart                       105,020          104,060
   RVT                                             86,365 (82.24%)  80,362 (77.23%)
   LVT                                             11,849 (11.28%)  14,130 (13.58%)
@@ -108,8 +108,11 @@ wire length                                       1,346,980 um     1,373,560 um
 
 Power by group is summed from sign-off's ``power/instances.tsv`` by
 ``tools/power_groups.py``; run 66's is at 1.11 GHz, run 55's at 1.0 GHz. The
-idle rows come from the project check ``idle_power``, on each run's extracted
-wires; run 66's idle run has ``clk`` at 0.9 ns. The standard cells' leakage is
+idle rows come from the project check ``idle_power`` with release 1.5's
+scripts, on each run's extracted wires read back as SPEF; run 55's record gave
+3.69%, 9.09% and 68.01% with the extraction handed to the timer directly
+(Known weaknesses, item 42). Run 66's idle run has ``clk`` at 0.9 ns. The
+standard cells' leakage is
 sign-off's total less the macros' 2.32 mW. The cell counts by threshold voltage
 are taken from each DEF, taps, fill, decap and macros apart. The port skew row
 gives each release's limit, 5% of its period. The mean insertion delay is
