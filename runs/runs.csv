@@ -84,3 +84,4 @@ run,date,rtl,stage,cells,utilisation_pct,slvt_pct,wns_clk_ps,tns_clk_ps,wns_hclk
 65,2026-12-22,release 1.5,route,103941,51.49,9.16,9.9,0.0,361.5,6.2,,0,15762.4,"run 64's database to global route, the ECO keeping 6 ps of hold (4,918 hold buffers)"
 66,2026-12-22,release 1.5,route,104060,51.50,9.19,14.5,0.0,361.5,6.2,,0,15772.7,"run 64's database to the finish; the ECO hangs each port register more than 30 ps late on its extracted wires before its repairs (flow/eco_port_skew.tcl): five hung; 4,977 hold buffers (SRAM inputs 2,075, flop D 2,224, SI 626, ports 5, other 47); the release layout"
 66,2026-12-22,release 1.5,signoff,104060,51.50,9.19,15.6,0.0,,1.7,,0,15772.7,"whole sign-off of release 1.5 (--record, flow and layout of 0300fd3, views of b0083fd): SIGNOFF PASS, 31 checks; setup +15.6 ps SS at 0.9 ns and hold +1.7 ps FF with the SRAMs derated 45% and their hold checks 72.5 ps; port skew 30.5 ps (limit 45); power 115.3 mW at 1.11 GHz (macros 9.7 mW Liberty, 68.0 mW allowance); IR 1.22%; faults 8 of 8; gatesim 24 of 24; frozen ports, pins, pin order, outline 0 changes; own checks all pass: idle 4.36%, 4,977 hold buffers, bus plan 20 held buses as planned"
+67,2026-12-22,release 1.5,release,104060,51.50,9.19,15.6,0.0,,1.7,,0,15772.7,"release run of release 1.5: make signoff SIGNOFF_ARGS=--release as one command from a fresh clone of df64945 with build/ linked to an empty folder, 60 min; DEF and final netlist equal to run 66 byte for byte, GDS apart from its time stamps; own checks all pass; SIGNOFF PASS, 32 checks, record 23 of 23 compared; a CI dry run of the same commit passed 25 of 25 steps in 13 min 54 s; runs 55 and 36 rebuilt byte for byte after the shared-script changes"

@@ -42,7 +42,8 @@ setup slack at SS
 clock at TT                slew 41.7 ps                      41.7 ps
 clock at SS, ``clk``       mean arrival 336.6 ps,            334.8 ps, 45.3 ps
                            port skew 30.5 ps (limit 45)      (limit 50)
-clock skew, every register 145.0 ps                          130.8 ps
+clock skew over all        145.0 ps                          130.8 ps
+registers                
 placed cells               104,060 (synthesis 86,718)        105,020 (87,710)
 utilisation                51.50%                            51.60%
 static IR drop             1.22% (8.52 mV at TT)             0.99% (6.94 mV)
