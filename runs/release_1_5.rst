@@ -81,4 +81,6 @@ their 226 comparisons with the new comparison. ``checks/load_design.tcl`` now
 writes its extraction and reads it back, which moves the figures of own checks
 that extract for themselves: run 55's idle ratio reads 3.99% against its
 record's 3.69% (Known weaknesses, item 42); every such check still passes.
-Releases 1.0, 1.1 and 1.3 were not rebuilt in this session.
+A rebuild of run 39, release 1.3's metal-only change on the rebuilt run 36
+(``make eco2``), gave its DEF and final netlist byte for byte (``f22b8c01...``,
+``b5f225b1...``). Releases 1.0 and 1.1 were not rebuilt in this session.
