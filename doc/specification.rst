@@ -2254,6 +2254,310 @@ keep; ``hresetn`` now stands 46 um west with the north pins.
 No RTL change was needed: ``eco/compact/rtl`` holds no patch, and no report
 showed a path that the floorplan could not fix.
 
+Release 1.7 wide derivative
+---------------------------
+
+Release 1.7 serves frames up to 8,192 pixels wide. The chip's next product runs
+one 7680x4320 stream at 30 fps on an instance: 480 x 270 macroblocks, 3.89 M
+macroblocks a second, the macroblock rate of 3840x2160 at 120 fps. At ``clk``
+0.900 ns that leaves 285 cycles a macroblock; the ``workload`` run takes 148.
+The existing modes stay. Release 1.7 is release 1.6's RTL with the ten line
+stores on ``fakeram7_256x256`` (33.25 x 84 um, 256 words of 256 bits, no write
+mask) in place of ``fakeram_256x128`` (16.72 x 84 um). Every other memory
+stays. Clocks, port budgets and modes are release 1.6's, with ``clk`` at
+0.900 ns at SS. The block takes release 1.5's slot, 448.416 x 179.28 um, and
+its pins, so a chip floorplan built for release 1.5 takes it unchanged. The
+limits are release 1.6's with 8 mW for each ``fakeram7_256x256`` in the IR
+analysis, a throughput goal on wide frames (``bench_wide_mb_cycles`` at most
+240, from a line ``FIGURE wide_mb_cycles N``) and release 1.5's outline.
+
+This section is the plan, written before any RTL or flow change. The section
+Release 1.7 layout corrects it from the trial.
+
+What a wider row changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6's RTL holds a macroblock column or row in 8 bits and a line-store
+word per column. A row of 4,096 pixels is 256 columns, the depth of one
+``fakeram_256x128``. The list below is every item that a row of up to 512
+columns changes, read from release 1.6's RTL (release 1.5's patched copy) and
+"Eidsvoll-RECON interface":
+
+1. The frame header: ``mb_cols_minus1`` and ``mb_rows_minus1`` are 8 bits
+   (``recon_pkg`` ``frame_t``, ``recon_ingress`` beat 0 ``[102:95]`` and
+   ``[94:87]``). 7680x4320 has 480 columns and 270 rows.
+2. ``y_stride`` is 13 bits (``[86:74]``), at most 8,160 bytes as a multiple of
+   32, short of an 8,192-pixel row. ``uv_stride`` holds a 4,096-pixel chroma
+   row in its 13 bits and stays.
+3. The macroblock position: ``mb_t.mb_x`` and ``mb_y``; ``recon_seq``'s
+   ``mb_x_q``, ``mb_y_q``, ``next_x``, ``next_y`` and the last-MB compare;
+   ``s0_mb_x`` and ``s0_mb_y`` into ``recon_ingress``; the first-in-frame
+   compare.
+4. The first error's position: ``recon_seq``'s ``error_x_q`` and ``error_y_q``,
+   ``recon_ingress``'s ``error_mb_x`` and ``error_mb_y``, and the register
+   ``ERROR_POS`` (``[7:0]`` and ``[15:8]``).
+5. The tile header: ``mb_x`` in ``[15:8]`` and ``mb_y`` in ``[23:16]``, and
+   ``recon_egress``'s ``mb.mb_x - 8'd1`` for tile ``(x - 1, y)``.
+6. Edge tests against the frame's size: ``recon_rec`` ``edge_last``,
+   ``recon_lf`` ``last_col`` and ``last_row``, ``recon_egress``
+   ``has_tile_b``, ``single_row`` and ``last_row``.
+7. Reference fetch: ``recon_refetch``'s window origin ``window_bx`` and
+   ``window_by`` (``{mb_x, 4'd0}``, 12 bits), the plane limits ``plane_xmax``
+   and ``plane_ymax`` (12 bits) for the clamp at the right and bottom edges,
+   the stride in 32-byte units ``plane_stride`` (``y_stride[12:5]``, 8 bits),
+   and the address sum ``base + y * stride + x`` that they feed. Each pixel
+   coordinate grows by one bit.
+8. Line-store addressing: ``recon_rec``'s ``yi_addr`` (``mb_x`` for above,
+   ``mb_x + 1`` for above-right, ``mb_x`` for the write) and ``ci_addr``;
+   ``recon_lf``'s ``store_address`` (``mb_x`` for the read and the flush
+   write, ``mb_x - 1`` for the write of the column to the left), shared by the
+   four ``u_ls_yf*`` and the four ``u_ls_cf*``.
+9. The line-store write side: one 128-bit column a word and a write for each
+   column today. A 256-bit word holds two columns and the macro has no write
+   mask.
+10. The intra above-right read at ``mb_x + 1``, and the above-left pixel that
+    ``recon_rec`` keeps from the above word (``keep_y``, ``keep_u``,
+    ``keep_v``).
+11. The filter's reads: the read of the column above at the end of the
+    vertical pass (``store_read``), after the write of the column to its left
+    in the same pass.
+
+The header extension
+~~~~~~~~~~~~~~~~~~~~
+
+The added bits go where release 1.6 keeps reserved bits at 0. A stream for
+release 1.6 has 0 in each, so every field takes its release 1.6 value and the
+unit's tiles, registers and AXI4 reads are release 1.6's, bit for bit.
+
+=====================  ===========  ===================================================
+field                  added bit    field in release 1.7
+=====================  ===========  ===================================================
+``mb_cols_minus1``     beat 0 [28]  9 bits ``{[28], [102:95]}``, 0 to 511: up to 8,192 px
+``mb_rows_minus1``     beat 0 [27]  9 bits ``{[27], [94:87]}``, 0 to 511: up to 8,192 rows
+``y_stride``           beat 0 [26]  14 bits ``{[26], [86:74]}``, bits 4 to 0 unused: up to
+                                    16,352 bytes
+tile ``mb_x``          header [27]  9 bits ``{[27], [15:8]}``
+tile ``mb_y``          header [28]  9 bits ``{[28], [23:16]}``
+``ERROR_POS.mb_x``     [19]         9 bits ``{[19], [7:0]}``
+``ERROR_POS.mb_y``     [20]         9 bits ``{[20], [15:8]}``
+=====================  ===========  ===================================================
+
+Frame beat 0 keeps bits 25 to 0 reserved. Every counter, register and address
+of items 3 to 8 above grows from 8 to 9 bits, and each pixel coordinate and
+address term of item 7 by one bit. A frame of 512 x 512 macroblocks is the
+largest; ``mb_rows_minus1`` is widened with the columns so that the unit is
+not square-limited by its header (7680x4320 needs 270 rows).
+
+The line-store word
+~~~~~~~~~~~~~~~~~~~
+
+This holds for every frame, narrow and wide, and for all ten stores.
+
+1. Word ``w`` (address ``w``, 0 to 255) holds macroblock columns ``2w`` and
+   ``2w + 1``: bits ``[127:0]`` column ``2w``, bits ``[255:128]`` column
+   ``2w + 1``. Each half keeps release 1.6's 128-bit layout for its column.
+2. Each store has a column wrapper, ``recon_ls_wide``, beside its macro
+   wrapper ``recon_sram_256x256``. The unit gives the wrapper a 9-bit column,
+   128 bits of data and a ``last`` bit, as it gave release 1.6's macro an 8-bit
+   column and 128 bits.
+3. Write of an even column: the 128 bits wait in the wrapper's 128-bit pending
+   register. The macro is not accessed.
+4. Write of an odd column ``2w + 1``: one access writes ``{new, pending}`` to
+   word ``w``.
+5. The lone last column of an odd-width row (the last column, even, marked by
+   ``last``) is written at once and alone, with the column in both halves:
+   ``{new, new}``. No half of a word that a row wrote holds stale or unknown
+   data.
+6. Every read wants the row above, which the previous macroblock row wrote. A
+   column that waits in the pending register belongs to the current row and is
+   never read: in ``u_ls_yi`` the reads at ``x`` and ``x + 1`` come before the
+   write of ``x``; in the filter stores the write of ``x - 1`` comes before the
+   read of ``x``, and when ``x - 1`` is even it waits in the register, so word
+   ``x >> 1`` still holds the row above when it is read. A read returns both
+   halves; the column's bit 0, registered with the address, selects one.
+7. At each row's end no column waits: an even-width row ends on an odd column,
+   an odd-width row on a lone write. A frame switch or a core reset in mid-row
+   therefore leaves nothing that a later read takes: the first row of a frame
+   reads no store, and each later row reads only columns that the row above
+   wrote in the same frame.
+8. Accesses per macroblock: reads as release 1.6 (``u_ls_yi`` 2, ``u_ls_ci``
+   1, the filter stores 1 each); writes one for each pair of columns, plus one
+   for the lone column. The write of ``u_ls_yf*`` and ``u_ls_cf*`` in the last
+   column, with the flush, is at most two.
+
+The cost is 1,280 pending flops (ten 128-bit registers), ten half-select
+flops, 1,280 write multiplexers and 1,280 read multiplexers.
+
+The read path
+~~~~~~~~~~~~~
+
+The line-store latency ``ls_read_latency`` allows four edges from the address
+register of ``u_ls_yi`` or ``u_ls_ci`` to the intra predictor's input
+register. Release 1.7 keeps release 1.6's two:
+
+1. Edge n: the unit's address register launches the word address
+   (``column >> 1``) and the half bit (``column[0]``).
+2. Edge n + 1: the macro takes the address; ``rd_out`` is valid 218 ps later
+   (typical view; 316 ps with the 45% SRAM derate).
+3. The half-select (128 two-input multiplexers) stands in the column wrapper
+   beside the macro, so 128 bits, not 256, cross to the unit.
+4. Edge n + 2: the unit's input register captures, as in release 1.6.
+
+No station is added. If the trial shows the read short of setup, a station
+after the multiplexer takes edge n + 3, within the four. The filter stores
+keep release 1.6's timing in ``recon_lf`` (read at the end of the vertical
+pass, loaded two states later).
+
+The floorplan in the slot
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is release 1.5's, 448.416 x 179.28 um, with a core of 444.096 x
+174.96 um. The macros take 37,989 um2, 48.9% of the core. With run 75's
+15,628 um2 of cells and taps they fill 69.0% of the core, before the wider
+stores' own logic (about 1,300 flops and 2,560 multiplexers, about 700 um2).
+
+1. The west and north edges hold pins at the same places as release 1.5 (AXI4
+   and entropy pins at y 51.0 to 128.3 um on the west edge; AHB-Lite, clock,
+   reset and scan pins at x 144.3 to 304.2 um on the north edge; pixel pins at
+   y 103.5 to 128.3 um on the east edge). A macro 84 um high on the west edge
+   would stand in front of the west pins below y 86 um (north edge: above
+   y 93 um), and one on the east edge's north end in front of the pixel pins.
+   The west column and the north-east corner therefore keep macros 46.8 um high.
+2. West column, as release 1.5: the reference windows in facing pairs, luma
+   ``u_rw_y0``, ``u_rw_y1`` south-west and chroma ``u_rw_c0``, ``u_rw_c1``
+   north-west, each pair around a 28 um channel, x 0 to 94.5 um (core).
+   ``u_refetch`` writes them from the AXI4 pins; ``u_mc`` reads them in the band
+   between the pairs.
+3. South row: the ten line stores in five facing pairs (west store ``MY``,
+   pins east; east store ``R0``, pins west), from x 94.5 um, where
+   ``u_rw_y1``'s east edge has no pins, to the core's east edge. Five pairs of
+   33.25 um stores take 332.5 um of the 349.6 um; each pair's channel is then
+   3.4 um.
+4. Order by data flow: (``u_ls_yi``, ``u_ls_ci``) first, under ``u_rec``,
+   which reads and writes them; then (``u_ls_yf0``, ``u_ls_yf1``),
+   (``u_ls_yf2``, ``u_ls_yf3``), (``u_ls_cf0``, ``u_ls_cf1``), (``u_ls_cf2``,
+   ``u_ls_cf3``) under ``u_lf``, in the order that ``u_lf``'s edge units walk
+   them.
+5. North row, as release 1.5: ``u_cb0`` and ``u_cb1`` at x 122 um around their
+   15 um channel, between ``u_ingress`` (writer) and ``u_itx`` (reader);
+   ``u_mbb_r`` between ``u_rec`` (writer) and ``u_lf`` (reader); ``u_mbb_f`` in
+   the north-east corner, between ``u_lf`` (writer) and ``u_egress`` at the pixel
+   pins. The band between the rows is 44.2 um high under the 46.8 um macros
+   and 91.0 um high elsewhere.
+6. No 84 um store stands over another: two would leave 7.0 um between them, a
+   wall across the core. The ten stores need 332.5 um of the 349.6 um, so one
+   edge holds them only with narrow channels. With release 1.5's rule of
+   28 um a channel, five pairs take 472.5 um and two rows of stores would
+   overlap by 123 um.
+
+Channels and pin access. Each ``fakeram7_256x256`` has 523 signal pins on its
+west edge (east when flipped), on M4, 0.024 um squares at 0.144 um pitch (three
+M4 tracks of 0.048 um a pin), over 75 um of its 84 um. A pair faces 1,046 pins
+into its channel. Release 1.6's routed trial (run 68, section Release 1.6
+compact derivative, Channels) shows that 6% to 33% of a pair's nets leave
+through the channel's mouth; the rest leave over the macros on M5 to M7,
+which the macros' LEF leaves free (it obstructs M1 to M4). The plan relies on
+that for all of them:
+
+1. Each pin takes M4 into the channel and a via to M5 there: 1,046 V4 vias in
+   3.4 x 75 um.
+2. From M5 a net climbs to M6 and crosses its own macro west (the ``MY``
+   store) or east (the ``R0`` store): 523 nets over 75 um, 7.0 a um, against
+   15.6 M6 tracks a um (0.064 um pitch), 45%.
+3. Over the macro the net turns north on M5 or M7 to the band: 693 M5 tracks
+   (0.048 um) and 519 M7 tracks (0.064 um) over 33.25 um, 1,212, less the
+   straps (M5 0.12 um every 5.4 um, M7 0.544 um every 10.8 um: about 15%),
+   about 1,030 for 523 nets, 51%.
+4. In the channel: 94 M3, 71 M5 and 53 M7 tracks (3.4 um), 218, for the nets
+   that stay in it.
+
+Global route judges the vertical use over the stores and the detailed router
+the access to each pin. If either fails, the trial widens the channels: taking
+the reference windows' channels from 28 to 15 um gives 26 um, 5.2 um a
+channel; beyond that the row needs an overlap, which item 6 excludes.
+
+Power grid and IR drop. The grid is release 1.5's (M1 and M2 rails, M5 and M6
+straps every 5.4 um, M7 straps every 10.8 um; the block's supply pins are its
+M7 straps, fed where the chip's M8 straps cross them). The IR analysis takes
+8 mW for each ``fakeram7_256x256``, 4 mW for each ``fakeram7_64x256`` and 2 mW
+for each ``fakeram7_128x64``: 108 mW, against 68 mW in release 1.6. 80 mW of it
+stands in the south row, 84 um deep. The stores' supply pins are M4 stripes
+across each macro, fed by the M5 and M7 straps over it. The risk is the
+stores' far south end and the cells beside it; the block's share is 1.5%.
+If the trial's IR exceeds 1.2%, the M7 straps go to 5.4 um over the south row,
+as release 1.6 did on its whole core.
+
+Pins unchanged. ``flow/pins_copy.tcl`` copies release 1.5's pins
+(``views/eco2/recon_pins.def``) without release 1.6's moves, and sign-off's
+``[frozen]`` check compares ports, pins, pin order and outline with that view.
+
+The long buses
+~~~~~~~~~~~~~~
+
+A third of the die's width is 149.5 um, release 1.5's bound. Release 1.5's
+table (run 66) holds 20 buses of 64 bits or more whose longest bit crosses it.
+Release 1.7 moves the line stores east and doubles their width, so that:
+
+1. Each store's read data (``rd_out``, 256 bits) stays inside its column
+   wrapper, which the placer keeps beside the macro; 128 bits go to the unit.
+2. The filter stores reach from x 163.4 um (``u_ls_yf0``) to x 444.1 um
+   (``u_ls_cf3``, core coordinates), 280.7 um; ``u_lf`` stands over the middle of them. Its write
+   data (``u_lf.mbbf_wdata``, 256 bits to ``u_ls_yf*``; the chroma rows to
+   ``u_ls_cf*``) and the read data back are the buses most likely to cross
+   149.5 um.
+3. ``u_rec``'s reads of ``u_ls_yi`` and ``u_ls_ci`` stand under it and stay
+   short.
+
+Every such bus gets a row in the bus plan by the committed rule
+(``tools/bus_plan_rows.py``) from release 1.7's own measured table, and the
+check holds each bit as planned.
+
+The SRAM clock plan
+~~~~~~~~~~~~~~~~~~~
+
+The 18 macros keep their access clock gates (release 1.4's scheme: enable
+``ce | ce_q``, test enable ``scan_en``) and the clock plan's relays
+(``flow/clock_plan.tcl``), with each gate placed beside its macro's clock pin.
+The ten stores' clock pins are on the macros' pin edges, in the channels. The
+plan's figures per macro (insertion, hold in, the write, read and read-hold
+slacks) are redone on the new places. The pending registers and half-select
+flops are ordinary flops on the unit's clock.
+
+The scan plan
+~~~~~~~~~~~~~
+
+Release 1.6 has 20,232 scan flops in 16 chains of 1,264 and 1,265. Release
+1.7 adds 1,290 (the pending registers and half bits) and about 30 from the
+widened positions: about 21,550, 16 chains of about 1,347, within 5% of each
+other. ``flow/scan_stitch.tcl`` builds them as before; every chain flushes.
+
+Own checks' constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every own timing check of release 1.7 (bus plan, clock groups, idle power,
+SRAM slack) reads release 1.7's constraints (``flow/recon.fast.sdc`` first),
+and fails when the clock period or the SRAM derate that it reads differs
+from release 1.7's limits. Each is seen to fail once on a bad input. This
+closes Known weaknesses item 53 for release 1.7.
+
+Targets
+~~~~~~~
+
+The targets are the specification's limits for release 1.7, given beside
+release 1.6 (run 75) and release 1.5 (run 66) in the section Release 1.7
+layout: release 1.5's slot (locked); utilisation as the project's check gives
+it, held to within 2 of the plan's figure (69%); pins against
+``views/eco2/recon_pins.def`` by ``frozen``; setup at SS at 0.900 ns in
+``func`` with the 45% derate, shift at 10 ns, hold at FF in both modes,
+``hclk`` at 2 ns; static IR drop within 1.5% with the 8 mW stores; workload
+power at TT at 1.11 GHz at most 163 mW on the narrow and the wide workload
+(release 1.4's 123 mW and the 40 mW that the ten stores add to the fixed
+allowance); idle ratios at most 15%; SLVT at most 25%; hold buffers at most
+4,977; port skew within 45 ps and clock slew at most 60 ps at TT; 16 chains
+within 5%; the four-state reset; latencies at most 4 and 3 cycles; throughput
+at most 240 cycles a macroblock on ``workload`` and on the wide workload.
+
+
 Known weaknesses
 ----------------
 
