@@ -198,11 +198,12 @@ Frame beat 0:
 +-------------+--------------------------------+-------------------------------------------+
 | [103]       | ``mode_ref_lf_delta_enabled``  |                                           |
 +-------------+--------------------------------+-------------------------------------------+
-| [102:95]    | ``mb_cols_minus1``             | frame width in MBs minus 1 (width <= 4096)|
+| [102:95]    | ``mb_cols_minus1[7:0]``        | frame width in MBs minus 1 (release 1.7:  |
+|             |                                | width <= 8192; releases 1.0 to 1.6: 4096) |
 +-------------+--------------------------------+-------------------------------------------+
-| [94:87]     | ``mb_rows_minus1``             | frame height in MBs minus 1               |
+| [94:87]     | ``mb_rows_minus1[7:0]``        | frame height in MBs minus 1               |
 +-------------+--------------------------------+-------------------------------------------+
-| [86:74]     | ``y_stride``                   | luma stride in bytes, multiple of 32      |
+| [86:74]     | ``y_stride[12:0]``             | luma stride in bytes, multiple of 32      |
 +-------------+--------------------------------+-------------------------------------------+
 | [73:61]     | ``uv_stride``                  | chroma stride in bytes, multiple of 32    |
 +-------------+--------------------------------+-------------------------------------------+
@@ -217,6 +218,12 @@ Frame beat 0:
 | [38:34]     | ``uvdc_delta``                 | signed                                    |
 +-------------+--------------------------------+-------------------------------------------+
 | [33:29]     | ``uvac_delta``                 | signed                                    |
++-------------+--------------------------------+-------------------------------------------+
+| [28]        | ``mb_cols_minus1[8]``          | release 1.7; reserved (0) in 1.0 to 1.6   |
++-------------+--------------------------------+-------------------------------------------+
+| [27]        | ``mb_rows_minus1[8]``          | release 1.7; reserved (0) in 1.0 to 1.6   |
++-------------+--------------------------------+-------------------------------------------+
+| [26]        | ``y_stride[13]``               | release 1.7; reserved (0) in 1.0 to 1.6   |
 +-------------+--------------------------------+-------------------------------------------+
 
 Frame beat 1 (segment ``s`` and index ``i`` from 0 to 3):
@@ -395,15 +402,19 @@ pixel beat.
 +===========+===================+=============================================+
 | [2:0]     | ``stream_id``     | from the frame message                      |
 +-----------+-------------------+---------------------------------------------+
-| [15:8]    | ``mb_x``          | tile column                                 |
+| [15:8]    | ``mb_x[7:0]``     | tile column                                 |
 +-----------+-------------------+---------------------------------------------+
-| [23:16]   | ``mb_y``          | tile row                                    |
+| [23:16]   | ``mb_y[7:0]``     | tile row                                    |
 +-----------+-------------------+---------------------------------------------+
 | [24]      | ``first_row``     | ``y = 0``                                   |
 +-----------+-------------------+---------------------------------------------+
 | [25]      | ``last_row``      | ``y = H - 1``                               |
 +-----------+-------------------+---------------------------------------------+
 | [26]      | ``last_tile``     | last tile of the frame                      |
++-----------+-------------------+---------------------------------------------+
+| [27]      | ``mb_x[8]``       | release 1.7; 0 in releases 1.0 to 1.6       |
++-----------+-------------------+---------------------------------------------+
+| [28]      | ``mb_y[8]``       | release 1.7; 0 in releases 1.0 to 1.6       |
 +-----------+-------------------+---------------------------------------------+
 | [39:32]   | ``luma_rows``     | 12, 16 or 20                                |
 +-----------+-------------------+---------------------------------------------+
@@ -472,8 +483,10 @@ ignored. Bits that the table does not list read 0. Every RW field resets to 0.
 +--------+------------------+--------+-------------------------------------------------+
 | 0x14   | ``ERROR``        | RO     | [0] ``malformed``; [1] ``axi``                  |
 +--------+------------------+--------+-------------------------------------------------+
-| 0x18   | ``ERROR_POS``    | RO     | [7:0] ``mb_x``; [15:8] ``mb_y``; [18:16]        |
-|        |                  |        | ``stream_id``; [31] ``valid``                   |
+| 0x18   | ``ERROR_POS``    | RO     | [7:0] ``mb_x[7:0]``; [15:8] ``mb_y[7:0]``;      |
+|        |                  |        | [18:16] ``stream_id``; [19] ``mb_x[8]`` and     |
+|        |                  |        | [20] ``mb_y[8]`` (release 1.7, 0 before);       |
+|        |                  |        | [31] ``valid``                                  |
 +--------+------------------+--------+-------------------------------------------------+
 | 0x1C   | ``AXI_ATTR``     | RW     | [3:0] ``arcache``; [6:4] ``arprot``; [11:8]     |
 |        |                  |        | ``arid``                                        |
@@ -846,6 +859,40 @@ hexadecimal text for ``$readmemh``:
 | ``NAME.cnt.hex`` | three lines: the number of entropy beats, of memory words and of  |
 |                  | pixel beats, 8 hex digits each                                    |
 +------------------+-------------------------------------------------------------------+
+
+Differences from release 1.6
+----------------------------
+
+Release 1.7 serves frames up to 8,192 x 8,192 pixels (512 x 512 macroblocks),
+with a luma stride of up to 16,352 bytes. Releases 1.0 to 1.6 serve up to
+4,096 pixels a row and 256 macroblock rows. The added bits stand where
+releases 1.0 to 1.6 keep reserved bits at 0, so a stream for release 1.6
+decodes on release 1.7 exactly as on release 1.6: the same tiles, headers,
+register values and AXI4 reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 1.7
+     - releases 1.0 to 1.6
+   * - frame beat 0, bits 28, 27 and 26
+     - ``mb_cols_minus1[8]``, ``mb_rows_minus1[8]``, ``y_stride[13]``
+     - reserved, 0; the unit does not read them
+   * - tile header, bits 27 and 28
+     - ``mb_x[8]``, ``mb_y[8]``
+     - 0
+   * - ``ERROR_POS`` bits 19 and 20
+     - ``mb_x[8]``, ``mb_y[8]``
+     - 0
+   * - largest frame
+     - 8,192 x 8,192 pixels; 7680x4320 at 30 fps on one instance
+     - 4,096 x 4,096 pixels
+
+A frame wider than 4,096 pixels sent to release 1.6 or earlier is decoded as
+a frame of ``mb_cols_minus1[7:0] + 1`` columns, since those releases do not read
+bit 28: its tiles are wrong. Software must not send such a frame to them.
 
 Differences from release 1.2
 ----------------------------
