@@ -10,6 +10,7 @@ include eco/eco2.mk
 include eco/lowpower.mk
 include eco/fast.mk
 include eco/compact.mk
+include eco/wide.mk
 include tests/mutants/lowpower_mutants.mk
 include tests/mutants/fast_mutants.mk
 include tests/mutants/compact_mutants.mk

@@ -1,0 +1,26 @@
+// Simulation model of fakeram7_256x256
+module fakeram7_256x256 (
+  output logic [255:0] rd_out,
+  input  logic [7:0] addr_in,
+  input  logic we_in,
+  input  logic [255:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [255:0] mem [256];
+
+  // Write and read one word
+  // Read data is undefined after a cycle without an access, as in the macro.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

@@ -1,0 +1,28 @@
+// Latency monitor around the bench, release 1.7 (wide line stores)
+`timescale 1ns/1ps
+
+// The wide line stores' probe, which the locked monitor files lack
+`include "recon_latency_probe_wide.sv"
+
+module latency_harness;
+
+  recon_tb tb ();
+
+  // Watch the ports that carry the stream and the soft reset
+  recon_latency_mon u_latency (
+    .clk(tb.clk), .rst_n(tb.rst_n), .ent_valid(tb.ent_valid), .ent_ready(tb.ent_ready), .ent_data(tb.ent_data),
+    .hclk(tb.hclk), .ahb_hsel(tb.ahb_hsel), .ahb_haddr(tb.ahb_haddr), .ahb_htrans(tb.ahb_htrans),
+    .ahb_hwrite(tb.ahb_hwrite), .ahb_hwdata(tb.ahb_hwdata), .ahb_hready(tb.ahb_hready)
+  );
+
+endmodule
+
+// Probe the SRAM macros at their pins, the same modules in RTL and netlists
+// The bench itself may not bind into the design, so the probes live here.
+// The probes count cycles of the free clock, the bench's clk: a macro's clock
+// pin is gated, and its edges stop between accesses.
+// Release 1.7: the ten line stores are fakeram7_256x256 macros, two MB columns
+// a word (recon_latency_probe_wide); the reconstructed MB buffer stays on
+// fakeram7_64x256.
+bind fakeram7_256x256 recon_latency_probe_wide u_latency_probe (.clk(latency_harness.tb.clk), .ce(ce_in), .we(we_in), .addr(addr_in));
+bind fakeram7_64x256 recon_latency_probe u_latency_probe (.clk(latency_harness.tb.clk), .ce(ce_in), .we(we_in), .addr({2'b00, addr_in}));
