@@ -1079,3 +1079,274 @@ Not checked by the reviewer: sign-off on runs 69 to 71 (``slack``,
 gate-level simulation and equivalence). No idle power or fixed latency was measured on run
 71. The bus plan's per-bus slacks were not read, and runs 69 and 70 were read
 only from their logs and clock plans.
+
+Ninth review: release 1.7 wide derivative
+-----------------------------------------
+
+A reviewer who took no part in the plan read the plan of release 1.7 (commit
+4e34801, specification section Release 1.7 wide derivative) and the sections
+it leans on: Rates and clock, Pipeline, Memories, Fixed latencies, Floorplan,
+Power, Scan, Long buses, Release 1.2 layout, Release 1.4 power and area,
+Release 1.6 compact derivative (with its Channels, Power grid and Long buses
+tables) and Known weaknesses 45 to 53. The reviewer also read the
+requirements, the interface at commit 4e34801 and at e2f172a, the limits
+``signoff/recon_wide.limits.toml`` and ``signoff/recon_compact.toml``, release
+1.6's RTL (``build/recon_compact/rtl``: ``recon_pkg``, ``recon``,
+``recon_seq``, ``recon_ingress``, ``recon_egress``, ``recon_rec``,
+``recon_lf``, ``recon_refetch``, ``recon_sram_256x128``), the latency monitor
+(``tb/recon_latency_mon.sv``, ``tb/recon_latency_probe.sv``,
+``tb/recon_latency_pkg.sv``), the macro LEFs ``fakeram7_256x256`` and
+``fakeram_256x128``, the tech LEF's pitches and spacing rules, and the scripts
+``flow/floorplan.tcl``, ``flow/macros_compact.tcl``, ``flow/pdn.tcl``,
+``flow/place.tcl``, ``flow/place_margin.tcl`` and ``tools/cut_tracks.py``.
+Work in progress was read as it stood: ``flow/macros_wide.tcl``
+(uncommitted, 18:33), ``eco/wide/rtl/2_wide_line_stores.patch`` and
+``1_wide_frames.patch`` (18:46, then committed as 16e0447 at 18:50, the same content), and
+``tests/latency/recon_latency_probe_wide.sv`` and
+``latency_harness_wide.sv`` (commit 16e0447). The review is of the plan; rows
+say where that work already differs from it.
+
+The reviewer ran no flow, simulation or sign-off. The reviewer ran short
+Python scripts that read the LEFs (pin places, groups and supply stripes),
+replay ``put_macro``'s 0.432 um snapping for the south row, place release
+1.6's M5 and M7 straps against the channels, sum flop areas by unit from run
+75's ``build/recon_compact/5_cts.def``, and read the kit's TT Liberty for
+``SDFHx1`` clock-pin energy. Recomputed and found as the plan gives them: the
+macro area (37,989 um2, 48.9% of the 77,698 um2 core; 69.0% with run 75's
+15,628 um2), the rate (480 x 270 MBs at 30 fps, 3.888 M MBs a second, 285
+cycles an MB at 0.900 ns), the field widths (9-bit columns and rows, 14-bit
+``y_stride`` up to 16,352 bytes, ``uv_stride`` holding a 4,096-byte chroma
+row), the header, tile and ``ERROR_POS`` bit places against release 1.6's
+RTL (beat 0 ``[28:0]``, tile ``[31:27]`` and ``ERROR_POS`` ``[30:19]`` unused
+there), the tracks over a store (693 M5 and 519 M7) and in 3.4 um (94 M3,
+71 M5, 53 M7), and the scan count (21,552 flops, 16 chains of 1,347).
+
+Cases worked without a fault: a release 1.6 stream (every added bit 0, and the
+interface requires reserved bits at 0; the ingress unit test's junk beats
+never form a frame beat 0); rows of 1, 3, 121, 257, 480 and 512 columns
+(words 0 to 255, the lone write at columns 0, 2, 120 and 256, no read of a
+column past the last); the above-right read at the last column (none) and at
+the column before it (same word for an even pair, the lone word for an odd
+width); the filter across columns 2w+1 and 2w+2 (the write of 2w+1 takes word
+w with 2w from the pending register; the read of 2w+2 takes word w+1, which the
+row has not written) and the flush in the last column (two writes, the second
+alone when the column is even); a switch between a 7680-pixel frame and a
+1920-pixel frame (the first row of a frame reads no store, every later row
+reads only words that the row above wrote whole); and a core reset, a soft
+reset or a malformed beat in mid-row (the pending register is rewritten by
+column 0's neighbour before any odd write of the next frame uses it). The
+port budgets are unchanged by the new places: the west pins and the west
+column keep release 1.5's places, and the egress region of ``flow/place.tcl``
+keeps 30 x 42.2 um of rows beside the pixel pins above ``u_ls_cf3`` for
+``u_egress``'s 275 flops (100.3 um2 on run 75). The paths that do move are in
+X7 and X9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - X1
+     - The half bit as the plan times it selects the wrong column. The plan
+       registers the column's bit 0 "with the address" at edge n (section The
+       read path, step 1). ``recon_rec`` reads ``u_ls_yi`` at column x at edge
+       n and at x + 1 at edge n + 1, from the same register. For x = 4 the
+       macro holds word 2 on ``rd_out`` from edge n + 1 to n + 2, while the
+       address register already holds column 5, so a half bit taken from it
+       selects bits [255:128]. The predictor then takes column 5's row above as
+       column 4's, and ``keep_y`` keeps column 5's byte 15. This happens at
+       every even column below the top row, including the column before an
+       even-width row's last. The RTL of commit 16e0447 loads ``half_q`` at
+       the macro's own edge (``if (ce)``), which is right.
+     - low
+     - Say in the plan that the half flop loads at edge n + 1, with the macro,
+       from bit 0 of the column that the macro takes, and holds until the next
+       access.
+     - The locked bench on release 1.7's RTL (intra MBs at even and odd
+       columns, bit-exact); the plan's text.
+     - open
+   * - X2
+     - The latency probe counts two reads of one word as one read of 3 edges.
+       ``recon_latency_probe_wide.sv`` (commit 16e0447) judges reads word by
+       word, as release 1.6's probe did. At an even column x, ``u_ls_yi``'s
+       reads of x and x + 1 both address word x/2 on consecutive edges. The
+       probe sees ``ce`` with the same address at edges n + 1 and n + 2 and
+       ends the read at n + 3: 3 cycles. Commit 16e0447 reports "RTL
+       latencies 3 and 3 edges", against release 1.6's 2 and the plan's "2 of
+       the 4 edges used". The RTL has no added station. With the station that
+       the plan allows after a failed trial, the probe would report 4 and
+       still pass, so the figure cannot tell the two designs apart. The plan
+       does not say how the monitor reads two columns a word.
+     - medium
+     - Count each sampled edge with ``ce`` high and ``we`` low as one read
+       that ends at the next edge, and judge the above-right read by the
+       edge, not the address. Add the monitor's reading of the wide stores to
+       the section Fixed latencies.
+     - ``make wide-latency`` on the RTL and both netlists gives ``FIGURE
+       ls_read_cycles 2``; a bad copy with a station after the multiplexer
+       gives 3.
+     - open
+   * - X3
+     - The channels are not 3.4 um on the flow's grid, and the pins are not
+       over 75 um. ``put_macro`` snaps each origin up to 0.432 um (die). A
+       store is 33.25 um, 76.97 steps, so a channel is 0.014 + k x 0.432 um:
+       3.038 or 3.470 um. ``u_rw_y1`` ends at 94.594 um (core) and the first
+       store starts at 94.608 um. Five channels of 3.470 um end the row at
+       444.514 um, 0.418 um past the core; the row fits with 39 free steps,
+       one channel of 3.038 um and four of 3.470 um (as
+       ``flow/macros_wide.tcl`` computes, 18:33; (YI, CI) gets 3.038 um). A
+       3.038 um channel has 84 M3, 63 M5 and 47 M7 tracks, 194 against the
+       plan's 218. The grid's M5 strap pairs (0.12 um every 5.4 um, offset
+       0.3 um) fall inside four of the five channels, for example 129.90 to
+       130.21 um in (YI, CI) at 127.86 to 130.90 um, and the M7 ``VDD`` strap
+       at 130.60 to 131.14 um enters the same channel. The LEF's 523 pins run
+       from y 0.048 to 83.736 um in four groups (``rd_out``, ``wd_in``,
+       ``addr_in``, controls) with three gaps of 2.976 um: 83.7 um, not 75 um.
+     - low
+     - Give the channels in grid steps as the script places them, take the
+       straps that fall in each channel off its tracks, and give the pin span
+       from the LEF.
+     - The trial's floorplan log (``macros_wide`` channels) and the plan's
+       channel table redone from it.
+     - open
+   * - X4
+     - The plan misreads release 1.6's channel table. The percentages in the
+       Channels table are nets over tracks (``tools/cut_tracks.py``, column
+       ``share``), not shares of a pair's nets. Run 68's mouths carried 59 to
+       323 nets of a pair's 534: 11% to 60%, not "6% to 33%". In release 1.7
+       a pair faces 1,046 pins into a mouth of 194 to 218 tracks before
+       straps. At run 68's largest share, 628 nets would seek the mouth, 2.9
+       to 3.2 times its tracks, and at least 828 to 852 of the 1,046 (79% to
+       81%) must leave over the macros, against 40% on run 68's (CF2, CF3).
+       The evidence that the router takes the route over the macros for
+       nearly all nets is not in release 1.6's record.
+     - medium
+     - Correct the figures. Judge the escape on the trial at global route
+       (overflow over the stores and at each mouth) and by
+       ``tools/cut_tracks.py`` at each mouth and across each store's north
+       edge (y 86.16 um, die), before detailed routing; keep X5's fallback
+       ready.
+     - The trial's global route (0 overflow) and the cut counts, with 0
+       router and DRC markers after detailed routing.
+     - open
+   * - X5
+     - The fallback's 26 um is 13 um. The plan widens the line-store
+       channels by taking "the reference windows' channels from 28 to 15 um".
+       Only the luma pair (``u_rw_y0``, ``u_rw_y1``) stands in the south row;
+       the chroma pair's channel is in the north row and moves no store. With
+       the luma channel at 15 um, ``u_rw_y1`` ends at 81.634 um (core), the
+       row starts at 81.648 um, and 69 free steps give channels of 5.630 and
+       6.062 um, not the 5.2 um added (8.6 um in all) that 26 um would give.
+       The luma windows' channel (15.134 um on the grid) then has about 970
+       tracks for 1,042 pins, where run 68 took 596 nets through its 28.1 um
+       mouth.
+     - medium
+     - State the fallback with 13 um and channels of 5.6 to 6.1 um on the
+       grid, and judge the luma windows' channel at 15 um as X4 judges the
+       stores'.
+     - A trial with ``rw_channel`` 15 for the luma pair, judged as in X4.
+     - open
+   * - X6
+     - The IR plan acts where release 1.6 found no drop, and its trigger lies
+       below release 1.5's own figure. Per area the stores draw as in release
+       1.5 (80 mW over 27,930 um2 against 40 mW over 14,045 um2, 2.86 and 2.85
+       uW/um2), so the south row's local density is not new. What is new is
+       40 mW more on release 1.5's grid and feed points (41 M7 straps and 328
+       feed points a net at 10.8 um). Run 66, in this slot with this grid,
+       gave 1.22% with 40 mW less, above the plan's 1.2% trigger. Scaled by
+       total power (115.3 to 155.3 mW) it gives 1.64% (estimate), over the
+       block's 1.5% share. Release 1.6 found the worst node in the clock
+       buffer rows beside the gates' fence, where halving the M7 pitch gained
+       0.05 points (runs 71 and 72; eighth review, W2), not at the stores'
+       south end, which the plan names as the risk.
+     - medium
+     - Start from M7 at 5.4 um over the whole core, as release 1.6 (about
+       656 feed points a net), and keep run 75's trunk relays that took the
+       root's buffers off the fence rows. Set the trigger against the 1.5%
+       share at the worst node that sign-off's ``ir`` reports. At 5.4 um the
+       M7 straps take about 23% of M7 over a store (519 to about 400 tracks),
+       which leaves about 1,040 vertical tracks for 523 nets, 50%.
+     - Sign-off ``ir`` on the trial with the worst node's place, within 1.5%.
+     - open
+   * - X7
+     - The east stores' clocks move further from the ``clk`` pin, and the
+       pending registers shorten the paths into their inputs. ``u_ls_cf3``'s
+       clock pin (die x 412.99, y 85.87 um by ``flow/macros_wide.tcl``) lies
+       285.1 um (Manhattan) from ``clk`` at x 221.34 um, against 247.7 um on
+       run 75 and 201.7 um on run 66. At 247.7 um run 75 already left
+       ``u_ls_cf1`` to ``u_ls_cf3`` -17.0 to -26.8 ps short of the plan's
+       20 ps input-hold guard through two or three relays (Known weaknesses,
+       item 46); at one relay each 90 um, ``u_ls_cf3`` needs one more. The
+       128 low bits of each odd write now come from ``pending_q`` beside the
+       macro, not from ``u_lf.mbbf_wdata`` 100 to 200 um away, so 1,280
+       macro inputs lose the wire delay that gave them hold. The plan only
+       says that the clock plan's figures are "redone on the new places".
+     - medium
+     - Plan the east stores' clocks: an early branch of their own, or fewer
+       and stronger relay stages, with a per-macro insertion and input-hold
+       budget. Put the pending registers on a clock leaf whose arrival at the
+       macro is set with the macro's relayed clock, or budget their hold
+       buffers in the target of 4,977.
+     - The trial's clock plan per macro at the tree stage (input hold at
+       least 20 ps) and the hold census by class, within 4,977.
+     - open
+   * - X8
+     - The pending registers' clock and load are not planned, and their area
+       is low. A 128-bit register that loads only on an even write needs a
+       hold path (1,280 more two-input multiplexers, about 168 um2 of
+       ``AO22x1``) or a gate of its own per store, which the SRAM clock plan
+       does not list. The RTL of commit 16e0447 puts ``pending_q`` and
+       ``half_q`` in ``recon_ls_wide`` on the free-running ``clk`` of
+       ``recon``, not on the owning unit's clock as the plan says. There 1,290
+       flops clock when the block is idle: about 1.5 uW a flop at 1.11 GHz
+       from the kit's TT ``SDFHx1`` clock pin (about 0.5 fJ an edge and
+       0.48 fF), about 2 mW before their clock buffers (estimate). Area:
+       1,290 ``SDFHx1`` (470 um2), 2,560 multiplexers (336 um2) and the hold
+       path (168 um2) make about 974 um2, against the plan's 700 um2:
+       70.3% against the plan's 69.0%, before the wider stores' hold buffers.
+     - low
+     - Put the wrappers' flops on ``u_rec``'s and ``u_lf``'s gated clocks, or
+       give each pending register a gate enabled by its even writes OR the
+       synchronised reset (the rule of the first review's DR6), and count the
+       area.
+     - ``idle_power`` on the trial's layout; the utilisation check at 69%
+       +- 2; the four-state reset run.
+     - open
+   * - X9
+     - The longest write bus spans more than the plan says. The plan puts
+       the filter stores from x 163.4 um; its own geometry gives 164.4 um,
+       and ``u_ls_yf0`` is ``MY`` with its pins on its east edge at 197.4 um.
+       The pins of the filter stores and ``u_mbb_f`` run from 197.4 to
+       410.8 um (core): each bit of ``u_lf.mbbf_wdata[127:0]`` reaches the
+       wrappers of ``u_ls_yf0`` and ``u_ls_yf2``, ``u_mbb_f`` and a chroma
+       store, 213 um across before the 8 to 45 um down to ``wd_in``, and now
+       passes the write multiplexer. On run 68 the bus spanned 187.1 um with
+       +93.8 ps at SS. ``u_mbb_r`` moves with the third pair to x 234.1 um,
+       about 36 um east of run 75's place, away from ``u_rec``, whose
+       256-bit ``mbbr_wdata`` leaves its block registers with no station.
+     - low
+     - Give both buses a row and a budget in the plan (route, layers, a
+       station on ``mbbf_wdata`` if the trial's SRAM-write class falls under
+       +30 ps), with the corrected figures.
+     - Setup by class on the trial (SRAM writes at SS with the 45% derate);
+       the bus plan check on release 1.7's table.
+     - open
+   * - X10
+     - The plan widens ``plane_stride`` to 9 bits but not the multiply that
+       uses it. ``recon_refetch`` multiplies two stride bits a step over four
+       steps (``plan_count`` 0 to 3, bits 7 to 0). A 9-bit stride through
+       that loop drops bit 8. For an 8,192-pixel frame with 32-pixel borders
+       (``y_stride`` 8,256 bytes, ``plane_stride`` 258), the row address
+       would be base + 2y x 32 bytes instead of 258y x 32: every inter MB of
+       the frame fetches the wrong rows. The product also needs 22 bits, not
+       20. The RTL of commit 16e0447 seeds the product with the row when bit
+       8 is set, which adds no cycle.
+     - low
+     - Name the multiply's ninth bit and the product's width in the plan.
+     - The wide workload run with a luma stride above 8,160 bytes, bit-exact.
+     - open
