@@ -1,5 +1,6 @@
 # Long buses against the bus plan
 source [file dirname [info script]]/load_design.tcl
+source [file dirname [info script]]/constraints_guard.tcl
 set def_path [setting CHECK_DEF build/recon/recon.def]
 set spef [setting CHECK_SPEF ""]
 set plan_path [setting CHECK_PLAN checks/bus_plan.csv]
@@ -21,6 +22,8 @@ load_def $def_path
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 load_constraints
+# The constraints read must be the release's (Known weaknesses item 53)
+constraints_guard bus_plan
 set parasitics [load_parasitics $spef]
 puts "bus_plan: parasitics $parasitics"
 set die [$block getDieArea]

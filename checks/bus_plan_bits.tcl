@@ -1,5 +1,6 @@
 # Long buses bit by bit against the bus plan
 source [file dirname [info script]]/load_design.tcl
+source [file dirname [info script]]/constraints_guard.tcl
 set def_path [setting CHECK_DEF build/recon_eco1/recon.def]
 set spef [setting CHECK_SPEF ""]
 set plan_path [setting CHECK_PLAN checks/bus_plan_margin.csv]
@@ -95,6 +96,8 @@ set dbu [$block getDefUnits]
 # views' SPEF on run 19, and sign-off agrees with the views.
 if {$spef eq "" && [is_routed]} { cannot_run "the DEF is routed and no SPEF is given" }
 load_constraints
+# The constraints read must be the release's (Known weaknesses item 53)
+constraints_guard bus_plan
 set parasitics [load_parasitics $spef]
 puts "bus_plan: parasitics $parasitics"
 set die [$block getDieArea]

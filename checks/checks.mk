@@ -139,3 +139,7 @@ check-clock_groups:
 	CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=FF CHECK_OUT=$(CHECKS_OUT)/clock_groups_ff.txt $(CHECK_TCL) checks/clock_groups.tcl
 check-clock_groups-bad:
 	$(call check_bad,clock_groups,CHECK_DEF=$(CHECK_CASES)/clock_groups_bad.def CHECK_SDC=$(CHECK_CASES)/checks_bad.sdc CHECK_OUT=$(CHECKS_OUT)/bad/clock_groups.txt $(CHECK_TCL) checks/clock_groups.tcl,drives no flop)
+
+# Own timing checks held to the release's limits (Known weaknesses item 53):
+# CHECK_LIMITS, empty by default, and the guard's bad runs
+include checks/constraints_guard.mk

@@ -1,5 +1,6 @@
 # Clock insertion delay and skew by clock-gate group
 source [file dirname [info script]]/load_design.tcl
+source [file dirname [info script]]/constraints_guard.tcl
 set def_path [setting CHECK_DEF build/recon/recon.def]
 set spef [setting CHECK_SPEF ""]
 set corner [setting CHECK_CORNER SS]
@@ -10,6 +11,8 @@ load_liberty $corner
 load_def $def_path
 set block [ord::get_db_block]
 load_constraints
+# The constraints read must be the release's (Known weaknesses item 53)
+constraints_guard clock_groups
 set_propagated_clock [all_clocks]
 set parasitics [load_parasitics $spef]
 puts "clock_groups: parasitics $parasitics"

@@ -1,5 +1,6 @@
 # Standard-cell power of the idle and workload runs
 source [file dirname [info script]]/load_design.tcl
+source [file dirname [info script]]/constraints_guard.tcl
 set def_path [setting CHECK_DEF build/recon/recon.def]
 set spef [setting CHECK_SPEF ""]
 set scope [setting CHECK_VCD_SCOPE power_harness/tb/dut]
@@ -12,6 +13,8 @@ set block [ord::get_db_block]
 
 # Read the functional constraints and parasitics, once for both runs
 load_constraints
+# The constraints read must be the release's (Known weaknesses item 53)
+constraints_guard idle_power
 puts "idle_power: parasitics [load_parasitics $spef]"
 
 # Report each run's power

@@ -5,12 +5,15 @@
 # release 1.2's with flow/recon.margin.sdc first). Writes CHECK_OUT, a table
 # that the release 1.2 run records quote.
 source checks/load_design.tcl
+source checks/constraints_guard.tcl
 set corner [setting CHECK_CORNER SS]
 set delay [expr {$corner eq "FF" ? "min" : "max"}]
 set out_path [setting CHECK_OUT build/checks/sram_slack.tsv]
 load_liberty $corner
 load_def [setting CHECK_DEF build/recon_margin/recon.def]
 load_constraints
+# The constraints read must be the release's (Known weaknesses item 53)
+constraints_guard sram_slack
 # A database with its clock tree but no routing (CHECK_PROPAGATED=1) is timed
 # with propagated clocks too
 if {[setting CHECK_PROPAGATED 0]} { set_propagated_clock [all_clocks] }
