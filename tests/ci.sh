@@ -1,92 +1,213 @@
 #!/bin/sh
-# CI steps with a pass and fail count
+# CI steps in groups that run side by side, with a pass and fail count
 # A step that fails is a listed miss when signoff/pending has a row whose key is
 # the step's name; CI then goes on, counts it as failed and still exits 0. Any
 # other failure fails CI.
+#
+# A group's steps run one after another. Groups run side by side, CI_JOBS at a
+# time; a group with a group after its name in GROUPS starts when that group
+# has ended. Steps that build the same folder stay in one group, or in groups
+# that wait for each other:
+# - the patched copies of releases 1.1 to 1.6 are one chain, each copied from
+#   the one before, and every later step that reads one waits for the chain;
+# - every make target on release 1.6's placement runs make fast-synth's
+#   recipe first, which writes and then moves or removes one file in
+#   build/recon_fast/synth; five such makes at once failed 4 times in 25, so
+#   those steps stay in one group.
 cd "$(dirname "$0")/.."
+
+# Groups at once, and cores for each sign-off run: pinned, since the machine
+# is shared. The layout keeps its own pinned thread count (COMPACT_THREADS).
+CI_JOBS=${CI_JOBS:-4}
+SIGNOFF_CORES=${SIGNOFF_CORES:-3}
+
+# Each step's log is build/ci/NAME.log, its verdict and seconds build/ci/NAME.result
 mkdir -p build/ci
-passed=0
-failed=0
-unlisted=0
+rm -f build/ci/*.result build/ci/*.group build/ci/*.steps
 
 step() {
   name=$1
   shift
-  echo "ci: $name: running"
+  echo "$name" >> "build/ci/$ci_group.steps"
   start=$(date +%s)
   if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ci: $name: PASS in $(( $(date +%s) - start )) s"
+    verdict=PASS
+  elif grep -q "^$name[[:space:]]" signoff/pending 2>/dev/null; then
+    verdict=LISTED
   else
-    failed=$((failed + 1))
-    tail -25 "build/ci/$name.log"
-    if grep -q "^$name[[:space:]]" signoff/pending 2>/dev/null; then
-      echo "ci: $name: FAIL, listed in signoff/pending"
-    else
-      unlisted=$((unlisted + 1))
-      echo "ci: $name: FAIL"
-    fi
+    verdict=FAIL
   fi
+  seconds=$(( $(date +%s) - start ))
+  echo "$verdict $seconds" > "build/ci/$name.result"
+  case $verdict in
+    PASS) echo "ci: $name: PASS in $seconds s" ;;
+    LISTED) echo "ci: $name: FAIL in $seconds s, listed in signoff/pending" ;;
+    FAIL) echo "ci: $name: FAIL in $seconds s" ;;
+  esac
 }
 
-# Run the model's tests and the unit benches
-step model python3 -m unittest discover -s model/tests
-step units make unit-tests
-step mutant-kills make mutant-kills
+# ---------------------------------------------------------------------------
+# The groups. Add a release's steps as a group function here and a line in
+# GROUPS below.
 
-# Run sign-off's function groups on the sources
-step signoff-function signoff run signoff/recon.toml --only lock,design,bench,coverage,mutants --out build/signoff-quick
+# The patched copies of releases 1.1 to 1.6, each from the one before
+group_sources() {
+  step eco1-source make eco1-source
+  step eco2-source make eco2-source
+  step lowpower-source make lowpower-source
+  step fast-source make fast-source
+  step compact-source make compact-source
+}
 
-# Check release 1.1's patched copy of the sources: the lock and its design
-# Its bench gives way to release 1.3's, to keep CI within 20 minutes: release
-# 1.1's patches and bench are locked and unchanged, and make signoff-1.1 and
-# make signoff-1.2 run that bench in full.
-step eco1-source make eco1-source
-step eco1-function signoff run signoff/recon_eco1.toml --only lock,design --out build/signoff-eco1-ci
-step eco1-mutant-kills make eco1-mutant-kills
+# The model's tests, the unit benches and their kills of release 1.0's mutants
+group_units() {
+  step model python3 -m unittest discover -s model/tests
+  step units make unit-tests
+  step mutant-kills make mutant-kills
+}
 
-# Check release 1.2's configuration: the lock and its design (release 1.1's patched copy)
-step margin-function signoff run signoff/recon_margin.toml --only lock,design --out build/signoff-margin-ci
+# Sign-off's function groups on the sources
+group_function() {
+  step signoff-function signoff run signoff/recon.toml --only lock,design,bench,coverage,mutants -j "$SIGNOFF_CORES" --out build/signoff-quick
+}
 
-# Check release 1.3's patched copy of the sources: the lock and its design
-# Its bench gives way to release 1.4's, to keep CI within 20 minutes: release
-# 1.4's bench is release 1.3's, unchanged, and runs below on release 1.4's
-# RTL; make signoff-1.3 runs it on release 1.3's RTL in full.
-step eco2-source make eco2-source
-step eco2-function signoff run signoff/recon_eco2.toml --only lock,design --out build/signoff-eco2-ci
+# Release 1.1's patched copy: the lock and its design, and the mutant kill.
+# Release 1.2's configuration: the lock and its design (release 1.1's copy).
+# Release 1.3's patched copy: the lock and its design.
+# The benches of releases 1.1 and 1.3 give way to release 1.4's, which is
+# release 1.3's bench, unchanged, on release 1.4's RTL: release 1.1's patches
+# and bench are locked and unchanged, and make signoff-1.1, signoff-1.2 and
+# signoff-1.3 run those benches in full.
+group_eco() {
+  step eco1-function signoff run signoff/recon_eco1.toml --only lock,design -j "$SIGNOFF_CORES" --out build/signoff-eco1-ci
+  step eco1-mutant-kills make eco1-mutant-kills
+  step margin-function signoff run signoff/recon_margin.toml --only lock,design -j "$SIGNOFF_CORES" --out build/signoff-margin-ci
+  step eco2-function signoff run signoff/recon_eco2.toml --only lock,design -j "$SIGNOFF_CORES" --out build/signoff-eco2-ci
+}
 
-# Check release 1.4's patched copy of the sources: the lock, its design and its bench,
-# and the faults that it copies from release 1.3
-step lowpower-source make lowpower-source
-step lowpower-faults make check-lowpower-faults
-step lowpower-function signoff run signoff/recon_lowpower.toml --only lock,design,bench --out build/signoff-lowpower-ci
-step lowpower-mutant-kills make lowpower-mutant-kills
+# Release 1.4's patched copy: the lock, its design and its bench, the faults
+# that it copies from release 1.3, and the unit-bench kill of its survivor
+group_lowpower() {
+  step lowpower-faults make check-lowpower-faults
+  step lowpower-function signoff run signoff/recon_lowpower.toml --only lock,design,bench -j "$SIGNOFF_CORES" --out build/signoff-lowpower-ci
+  step lowpower-mutant-kills make lowpower-mutant-kills
+}
 
-# Check release 1.5's patched copy of the sources: the lock, its design and
-# its bench at clk 0.9 ns, the faults that it copies from release 1.4, and
-# the unit-bench kill of its survivor
-step fast-source make fast-source
-step fast-faults make check-fast-faults
-step fast-function signoff run signoff/recon_fast.toml --only lock,design,bench --out build/signoff-fast-ci
-step fast-mutant-kills make fast-mutant-kills
+# Release 1.5's patched copy: the lock, its design and its bench at clk
+# 0.9 ns, the faults that it copies from release 1.4, and the unit-bench kill
+# of its survivor
+group_fast() {
+  step fast-faults make check-fast-faults
+  step fast-function signoff run signoff/recon_fast.toml --only lock,design,bench -j "$SIGNOFF_CORES" --out build/signoff-fast-ci
+  step fast-mutant-kills make fast-mutant-kills
+}
 
-# Check release 1.6's patched copy of the sources: the lock, its design and
-# its bench at clk 0.9 ns, the faults that it copies from release 1.5, and
-# the unit-bench kill of its survivor
-step compact-source make compact-source
-step compact-faults make check-compact-faults
-step compact-function signoff run signoff/recon_compact.toml --only lock,design,bench --out build/signoff-compact-ci
-step compact-mutant-kills make compact-mutant-kills
+# Release 1.6's patched copy: the lock, its design and its bench at clk
+# 0.9 ns, the faults that it copies from release 1.5, and the unit-bench kill
+# of its survivor
+group_compact() {
+  step compact-faults make check-compact-faults
+  step compact-function signoff run signoff/recon_compact.toml --only lock,design,bench -j "$SIGNOFF_CORES" --out build/signoff-compact-ci
+  step compact-mutant-kills make compact-mutant-kills
+}
 
-# Lay out release 1.6 to placement (release 1.5's netlist on the narrower
-# die) and check it
-step compact-place make compact-place
-step compact-equivalence make compact-equivalence
-step compact-early make compact-early
-step compact-flow-check make compact-flow-check
-step compact-flow-check-bad make compact-flow-check-bad
-step compact-power-sources make compact-check-power-sources
-step compact-restitch-bad make compact-restitch-bad
+# Release 1.6 laid out to placement (release 1.5's netlist on the narrower
+# die), and its checks: each make target here re-runs make fast-synth's recipe
+# and the stages to placement, so they run one after another
+group_layout() {
+  step compact-place make compact-place
+  step compact-early make compact-early
+  step compact-equivalence make compact-equivalence
+  step compact-flow-check make compact-flow-check
+  step compact-flow-check-bad make compact-flow-check-bad
+  step compact-restitch-bad make compact-restitch-bad
+  step compact-power-sources make compact-check-power-sources
+}
 
-echo "$passed passed, $failed failed"
+# Groups in the order that they take free places, the longest first: NAME,
+# then the group that must end before it starts (- for none), listed above it.
+# A new release adds its patched copy at the end of group_sources, a group
+# function above for its sign-off steps, and a line here (NAME sources).
+# Release 1.7's lock, design and bench of signoff/recon_wide.toml make such a
+# group; its placement, early check and floorplan check take the place of
+# release 1.6's in group_layout, one after another, since make wide-synth's
+# recipe writes and moves its files as make fast-synth's does.
+GROUPS='
+sources   -
+layout    sources
+function  -
+compact   sources
+fast      sources
+lowpower  sources
+eco       sources
+units     -
+'
+# ---------------------------------------------------------------------------
+
+# Every group waits for a group listed above it, or for none
+order=
+for group in $(echo "$GROUPS" | awk 'NF { print $1 }'); do
+  after=$(echo "$GROUPS" | awk -v g="$group" '$1 == g { print $2 }')
+  case " - $order " in
+    *" $after "*) order="$order $group" ;;
+    *) echo "ci: group $group waits for $after, which is not listed above it in GROUPS"; exit 1 ;;
+  esac
+done
+
+# Run one group in the background; build/ci/NAME.group marks its end
+run_group() {
+  (
+    ci_group=$1
+    group_start=$(date +%s)
+    if command -v "group_$1" > /dev/null; then
+      "group_$1"
+    else
+      step "group-$1" sh -c "echo 'tests/ci.sh has no function group_$1'; exit 1"
+    fi
+    echo "ci: group $1 ended in $(( $(date +%s) - group_start )) s"
+    : > "build/ci/$1.group"
+  ) &
+}
+
+# Start each group when its group before has ended and a place is free
+ci_start=$(date +%s)
+pending=$(echo "$GROUPS" | awk 'NF { print $1 ":" $2 }')
+started=0
+while :; do
+  ended=$(ls build/ci/*.group 2>/dev/null | wc -l)
+  left=
+  for entry in $pending; do
+    group=${entry%%:*}
+    after=${entry#*:}
+    if [ $(( started - ended )) -lt "$CI_JOBS" ] && { [ "$after" = - ] || [ -f "build/ci/$after.group" ]; }; then
+      run_group "$group"
+      started=$((started + 1))
+    else
+      left="$left $entry"
+    fi
+  done
+  pending=$left
+  [ -z "$pending" ] && break
+  sleep 1
+done
+wait
+
+# Tails of the failed steps' logs, then the count, in the groups' order
+passed=0
+failed=0
+unlisted=0
+for name in $(for group in $order; do cat "build/ci/$group.steps"; done); do
+  # A step that left no verdict counts as an unlisted failure
+  verdict=FAIL
+  read verdict seconds < "build/ci/$name.result"
+  if [ "$verdict" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    [ "$verdict" != LISTED ] && unlisted=$((unlisted + 1))
+    echo "ci: $name: FAIL$([ "$verdict" = LISTED ] && echo ', listed in signoff/pending'), the end of build/ci/$name.log:"
+    tail -25 "build/ci/$name.log"
+  fi
+done
+echo "$passed passed, $failed failed in $(( $(date +%s) - ci_start )) s, $CI_JOBS groups at once"
 test "$unlisted" -eq 0
