@@ -11,6 +11,7 @@ include eco/lowpower.mk
 include eco/fast.mk
 include eco/compact.mk
 include eco/wide.mk
+include eco/wide_faults.mk
 include tests/mutants/lowpower_mutants.mk
 include tests/mutants/fast_mutants.mk
 include tests/mutants/compact_mutants.mk

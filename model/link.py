@@ -16,6 +16,14 @@ API:
         mb_y), the MB that ERROR_POS gives; else it is None.
     tile_header(stream_id, mb_x, mb_y, first_row, last_row, last_tile,
                 luma_rows, chroma_rows) -> int
+
+Release 1.7 widens four fields into bits that releases 1.0 to 1.6 keep
+reserved at 0 ("Eidsvoll-RECON specification", section Release 1.7 wide
+derivative, The header extension): mb_cols_minus1[8] and mb_rows_minus1[8]
+at frame beat 0 bits 28 and 27, y_stride[13] at bit 26, and the tile
+header's mb_x[8] and mb_y[8] at bits 27 and 28. A frame of up to 256 x 256
+MBs with a stride below 8,192 bytes has 0 in each, so its beats and tiles
+are release 1.6's, bit for bit.
 """
 
 from dataclasses import dataclass, field
@@ -26,6 +34,13 @@ TYPE_COEFFICIENTS = 3
 B_PRED = 4
 SPLITMV = 9
 B_HU_PRED = 9
+
+# Release 1.7's field limits: 9-bit MB columns and rows, a 14-bit luma stride
+# (the unit reads no stride bit below 5)
+MAX_MB_COLS = 512
+MAX_MB_ROWS = 512
+MAX_Y_STRIDE = (1 << 14) - 1
+MAX_UV_STRIDE = (1 << 13) - 1
 
 
 class LinkError(Exception):
@@ -96,20 +111,36 @@ def _get(beat, low, width, signed=False):
     return value
 
 
+def _check(name, value, low, high):
+    # A field that does not fit would wrap into another field's bits
+    if not low <= value <= high:
+        raise ValueError("%s %d outside %d to %d" % (name, value, low, high))
+
+
+def _put_split(value, low, width, top_bit):
+    # Put value's low bits at low, and its one bit above them at top_bit
+    return _put(value, low, width) | _put(value >> width, top_bit, 1)
+
+
 def _start(kind, index):
     return _put(kind, 124, 4) | _put(index, 120, 4)
 
 
 def encode_frame(params):
     p = params
+    _check("mb_cols", p.mb_cols, 1, MAX_MB_COLS)
+    _check("mb_rows", p.mb_rows, 1, MAX_MB_ROWS)
+    _check("y_stride", p.y_stride, 0, MAX_Y_STRIDE)
+    _check("uv_stride", p.uv_stride, 0, MAX_UV_STRIDE)
 
     # Pack beat 0: flags, sizes, strides, quantiser
+    # The sizes' bit 8 and the luma stride's bit 13 go to bits 28, 27 and 26.
     beat0 = (_start(TYPE_FRAME, 0) | _put(p.stream_id, 117, 3) | _put(p.key_frame, 116, 1)
              | _put(p.filter_type, 115, 1) | _put(p.filter_level, 109, 6)
              | _put(p.sharpness, 106, 3) | _put(p.segmentation_enabled, 105, 1)
              | _put(p.segment_abs, 104, 1) | _put(p.mode_ref_lf_delta_enabled, 103, 1)
-             | _put(p.mb_cols - 1, 95, 8) | _put(p.mb_rows - 1, 87, 8)
-             | _put(p.y_stride, 74, 13) | _put(p.uv_stride, 61, 13)
+             | _put_split(p.mb_cols - 1, 95, 8, 28) | _put_split(p.mb_rows - 1, 87, 8, 27)
+             | _put_split(p.y_stride, 74, 13, 26) | _put(p.uv_stride, 61, 13)
              | _put(p.base_q_index, 54, 7) | _put(p.y1dc_delta, 49, 5)
              | _put(p.y2dc_delta, 44, 5) | _put(p.y2ac_delta, 39, 5)
              | _put(p.uvdc_delta, 34, 5) | _put(p.uvac_delta, 29, 5))
@@ -175,8 +206,9 @@ def _parse_frame(beats):
         filter_type=_get(beat0, 115, 1), filter_level=_get(beat0, 109, 6),
         sharpness=_get(beat0, 106, 3), segmentation_enabled=_get(beat0, 105, 1),
         segment_abs=_get(beat0, 104, 1), mode_ref_lf_delta_enabled=_get(beat0, 103, 1),
-        mb_cols=_get(beat0, 95, 8) + 1, mb_rows=_get(beat0, 87, 8) + 1,
-        y_stride=_get(beat0, 74, 13), uv_stride=_get(beat0, 61, 13),
+        mb_cols=(_get(beat0, 28, 1) << 8 | _get(beat0, 95, 8)) + 1,
+        mb_rows=(_get(beat0, 27, 1) << 8 | _get(beat0, 87, 8)) + 1,
+        y_stride=_get(beat0, 26, 1) << 13 | _get(beat0, 74, 13), uv_stride=_get(beat0, 61, 13),
         base_q_index=_get(beat0, 54, 7), y1dc_delta=_get(beat0, 49, 5, True),
         y2dc_delta=_get(beat0, 44, 5, True), y2ac_delta=_get(beat0, 39, 5, True),
         uvdc_delta=_get(beat0, 34, 5, True), uvac_delta=_get(beat0, 29, 5, True))
@@ -250,6 +282,8 @@ def parse(beats):
 
 
 def tile_header(stream_id, mb_x, mb_y, first_row, last_row, last_tile, luma_rows, chroma_rows):
-    return (_put(stream_id, 0, 3) | _put(mb_x, 8, 8) | _put(mb_y, 16, 8)
+    _check("mb_x", mb_x, 0, MAX_MB_COLS - 1)
+    _check("mb_y", mb_y, 0, MAX_MB_ROWS - 1)
+    return (_put(stream_id, 0, 3) | _put_split(mb_x, 8, 8, 27) | _put_split(mb_y, 16, 8, 28)
             | _put(first_row, 24, 1) | _put(last_row, 25, 1) | _put(last_tile, 26, 1)
             | _put(luma_rows, 32, 8) | _put(chroma_rows, 40, 8))

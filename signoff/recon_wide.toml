@@ -5,7 +5,7 @@
 # longer), in release 1.5's slot, 448.416 x 179.28 um
 # The design is release 1.7's patched copy (eco/wide/design.json): release
 # 1.6's RTL with the patches of eco/wide/rtl (make wide-source).
-include = ["signoff/recon_wide.limits.toml"]
+include = ["signoff/recon_wide.limits.toml", "signoff/recon_wide.faults.toml"]
 design = "eco/wide/design.json"
 
 # The layout's build folder

@@ -65,22 +65,23 @@
     "inc": [],
     "data": [
       "tb/vectors",
-      "eco/vectors"
+      "eco/vectors",
+      "tests/cases/wide"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload +hclk_ns=2.0",
-      "+test=intra +hclk_ns=2.0",
+      "+test=intra +then=filter +hclk_ns=2.0",
       "+test=inter +then=split +hclk_ns=2.0",
-      "+test=filter +hclk_ns=2.0",
-      "+test=maxwidth +hclk_ns=2.0",
-      "+test=streams +hclk_ns=2.0",
+      "+test=maxwidth +then=streams +hclk_ns=2.0",
       "+test=stalls +seed=7 +hclk_ns=2.0",
       "+test=errors +vectors=eco/vectors +hclk_ns=2.0",
       "+test=ahb +hclk_ns=3.1 +vectors=eco/vectors",
       "+test=idle +hclk_ns=2.0",
       "+test=reset +hclk_ns=2.0",
-      "+test=reset +hclk_ns=9.7"
+      "+test=reset +hclk_ns=9.7",
+      "+test=wide +then=widereset +vectors=tests/cases/wide +hclk_ns=2.0",
+      "+test=wideload +vectors=tests/cases/wide +hclk_ns=2.0"
     ]
   },
   "spec": "doc/specification.rst",
