@@ -15,6 +15,7 @@ include eco/wide_faults.mk
 include tests/mutants/lowpower_mutants.mk
 include tests/mutants/fast_mutants.mk
 include tests/mutants/compact_mutants.mk
+include tests/mutants/wide_mutants.mk
 include tests/mutants/eco1_mutants.mk
 
 BUILD     ?= build/recon
@@ -58,7 +59,7 @@ SDC_FUNC  := $(SDC_FIRST) flow/recon.func.sdc flow/recon.crossings.sdc
 SDC_SHIFT := $(SDC_FIRST) flow/recon.shift.sdc flow/recon.crossings.sdc
 SETUP     := flow/setup.tcl flow/report.tcl $(SDC_FUNC)
 
-.PHONY: all synth floorplan scan pdn place cts route finish eco gds power-sources check-power-sources views equivalence early flow-check flow-check-bad restitch-bad test unit-tests picture signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 clean
+.PHONY: all synth floorplan scan pdn place cts route finish eco gds power-sources check-power-sources views equivalence early flow-check flow-check-bad restitch-bad test unit-tests picture signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6 clean
 
 all: gds
 
@@ -172,21 +173,38 @@ picture: gds
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/recon.def doc/layout.png "$(PICTURE_RUN)"
 
 
-# Full sign-off of the current release, 1.6, from clean build folders: the
+# Full sign-off of the current release, 1.7, from clean build folders: the
+# wide derivative, its own netlist laid out in release 1.5's slot, its views,
+# the LEF's footprint against release 1.5's, the project's own checks on it
+# (held to release 1.7's limits), the latencies on the RTL and both netlists,
+# the feed points, the hold census, the SRAM slack table, the spare list, the
+# copied faults and the sign-off command. Release 1.7 needs release 1.6's
+# patched copy (make compact-source, from releases 1.1, 1.3, 1.4 and 1.5), not
+# any earlier layout. SIGNOFF_ARGS=--release applies the release bars.
+SIGNOFF_ARGS ?=
+signoff:
+	rm -rf $(WIDE_BUILD) $(COMPACT_BUILD) $(FAST_BUILD) $(LP_BUILD) $(ECO1_BUILD) $(ECO2_BUILD)
+	$(MAKE) wide wide-source wide-views
+	$(MAKE) check-wide-lef wide-checks wide-latency wide-check-power-sources
+	$(MAKE) wide-hold-census CENSUS_RUN='$(CENSUS_RUN)'
+	$(MAKE) wide-sram-slack check-wide-spares check-wide-faults
+	$(SIGNOFF) run signoff/recon_wide.toml $(SIGNOFF_ARGS)
+
+# Release 1.6 from clean build folders: the
 # compact derivative, release 1.5's netlist on the narrower die, its views,
 # the project's own checks on it, the netlist latencies, the feed points, the
 # pins that the row keeps, the hold census, the SRAM slack table, the spare
 # list, the copied faults and the sign-off command. Release 1.6 needs release
 # 1.5's patched copy and netlist (make fast-synth, from releases 1.1, 1.3 and
-# 1.4), not any earlier layout. SIGNOFF_ARGS=--release applies the release bars.
-SIGNOFF_ARGS ?=
-signoff:
+# 1.4), not any earlier layout.
+SIGNOFF_ARGS_1_6 ?= $(SIGNOFF_ARGS)
+signoff-1.6:
 	rm -rf $(COMPACT_BUILD) $(FAST_BUILD) $(LP_BUILD) $(ECO1_BUILD) $(ECO2_BUILD)
 	$(MAKE) compact compact-source compact-views
 	$(MAKE) compact-checks compact-latency compact-check-power-sources check-compact-pins
 	$(MAKE) compact-hold-census CENSUS_RUN='$(CENSUS_RUN)'
 	$(MAKE) compact-sram-slack check-compact-spares check-compact-faults
-	$(SIGNOFF) run signoff/recon_compact.toml $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/recon_compact.toml $(SIGNOFF_ARGS_1_6)
 
 # Release 1.5 from clean build folders: the new layout of release 1.4's
 # design at the faster clock (clk at 900 ps), its views, the project's own

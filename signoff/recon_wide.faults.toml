@@ -2,9 +2,12 @@
 # The patches act on build/recon_wide/rtl, which make wide-source writes.
 # The first eight are release 1.6's (copied by make wide-faults, rebased on
 # release 1.7's lines; gate_first_access breaks the line stores' clock gate,
-# now in recon_sram_256x256). The last six break the wide function: the
+# now in recon_sram_256x256). The next six break the wide function: the
 # line-store word's halves, the lone last column, the top bits of the column
 # count, the row count and the luma stride, and the tile header's mb_x[8].
+# The last two drop ERROR_POS bit 19 (mb_x[8]) and bit 20 (mb_y[8]), which
+# the test wideerrors reads after a malformed MB past column 255 and past
+# row 255.
 # The runs' names carry hclk_ns=2.0, as release 1.6's (eco/wide/design.json);
 # the wide runs read tests/cases/wide (vectors=wide). Four of those files
 # exceed 1 MB, which a fault's copy of this project (over 3 GB with its build
@@ -66,9 +69,19 @@ fails = "bench:run/test=wide,then=widereset,vectors=wide,hclk_ns=2.0"
 [[fault]]
 patch = "eco/wide/faults/stride_top_bit.patch"
 needs = ["tests/cases/wide/*.hex"]
-fails = "bench:run/test=wideload,vectors=wide,hclk_ns=2.0"
+fails = "bench:run/test=wideload,then=wideerrors,vectors=wide,hclk_ns=2.0"
 
 [[fault]]
 patch = "eco/wide/faults/tile_x_top_bit.patch"
 needs = ["tests/cases/wide/*.hex"]
 fails = "bench:run/test=wide,then=widereset,vectors=wide,hclk_ns=2.0"
+
+[[fault]]
+patch = "eco/wide/faults/error_pos_x_top_bit.patch"
+needs = ["tests/cases/wide/*.hex"]
+fails = "bench:run/test=wideload,then=wideerrors,vectors=wide,hclk_ns=2.0"
+
+[[fault]]
+patch = "eco/wide/faults/error_pos_y_top_bit.patch"
+needs = ["tests/cases/wide/*.hex"]
+fails = "bench:run/test=wideload,then=wideerrors,vectors=wide,hclk_ns=2.0"

@@ -81,7 +81,7 @@
       "+test=reset +hclk_ns=2.0",
       "+test=reset +hclk_ns=9.7",
       "+test=wide +then=widereset +vectors=tests/cases/wide +hclk_ns=2.0",
-      "+test=wideload +vectors=tests/cases/wide +hclk_ns=2.0"
+      "+test=wideload +then=wideerrors +vectors=tests/cases/wide +hclk_ns=2.0"
     ]
   },
   "spec": "doc/specification.rst",
