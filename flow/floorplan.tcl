@@ -46,8 +46,9 @@ puts [format "floorplan: cells %.1f um2, scan adds %.1f um2, macros %.1f um2" $c
 # 2.16 um give a core 174.96 um high; 2.5 times the die's 179.28 um is 448.2 um,
 # which the grid takes to a core 444.096 um wide.
 set plan [expr {[info exists ::env(FLOORPLAN_PLAN)] ? $::env(FLOORPLAN_PLAN) : ""}]
-if {$plan ni {"" margin compact_trial compact}} { error "floorplan: unknown plan '$plan'" }
+if {$plan ni {"" margin compact_trial compact wide_trial wide}} { error "floorplan: unknown plan '$plan'" }
 set compact [expr {$plan in {compact_trial compact}}]
+set wide [expr {$plan in {wide_trial wide}}]
 set margin 2.16
 set height [expr {81 * 2.16}]
 set width  [expr {1028 * 0.432}]
@@ -63,6 +64,12 @@ set aspect [expr {$die_w / $die_h}]
 if {$compact} {
   if {$die_area > 64000.0 || abs($die_h - 179.28) > 0.01} {
     error [format "floorplan: die %.3f x %.3f um (%.0f um2) is off release 1.6's outline" $die_w $die_h $die_area]
+  }
+} elseif {$wide} {
+  # Release 1.7 (plans wide_trial and wide) takes release 1.5's slot in the
+  # decoder row: the outline above, held to the limits of release 1.7
+  if {$die_w < 448.41 || $die_w > 448.42 || $die_h < 179.27 || $die_h > 179.29 || $die_area > 80400.0} {
+    error [format "floorplan: die %.3f x %.3f um (%.0f um2) is off release 1.7's slot" $die_w $die_h $die_area]
   }
 } elseif {$die_area > 80800.0 || $aspect < 2.475 || $aspect > 2.525} {
   error [format "floorplan: die %.3f x %.3f um (%.0f um2, %.4f : 1) is off the outline" $die_w $die_h $die_area $aspect]
@@ -113,6 +120,9 @@ proc put_macro {name x y orient} {
 # Release 1.6 (plan compact) has a macro plan of its own
 if {$plan eq "compact"} {
   source flow/macros_compact.tcl
+} elseif {$wide} {
+  # Release 1.7 (plans wide_trial and wide): the line stores on fakeram7_256x256
+  source flow/macros_wide.tcl
 } else {
   # Place the macros as facing pairs, pin edges toward their channel
   # The macros' pins all lie on their west edge in R0, clock and controls at the
@@ -217,6 +227,11 @@ if {$plan eq "margin"} {
   # outline-and-pins view
   source flow/pins_copy.tcl
   copy_pins views/eco1/recon_pins.def
+} elseif {$wide} {
+  # Release 1.7 takes release 1.5's slot and keeps its pins, layers, shapes
+  # and places, unmoved
+  source flow/pins_copy.tcl
+  copy_pins views/eco2/recon_pins.def
 } elseif {$compact} {
   # Release 1.6 keeps release 1.5's pins, layers, shapes and order; the east
   # and north pins move with the narrower die (flow/pins_compact.tcl)

@@ -18,8 +18,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # 20.5% smaller would otherwise meet 20.5% fewer feed points, where the chip's
 # M8 straps cross the block's M7 straps ("Eidsvoll-RECON specification",
 # section Release 1.6 compact derivative, power grid).
-set m7_pitch [expr {[info exists ::env(FLOORPLAN_PLAN)] && $::env(FLOORPLAN_PLAN) eq "compact" ? 5.4 : 10.8}]
-if {[info exists ::env(PDN_M7_PITCH)] && $::env(PDN_M7_PITCH) ne ""} { set m7_pitch $::env(PDN_M7_PITCH) }
+# Release 1.7 (plan wide) takes 5.4 um too: 108 mW of macro allowance on
+# release 1.5's grid gave 1.37% at the 328 feed points of 10.8 um, and 1.14%
+# at the 656 of 5.4 um, both at the clock buffers at x 92 um, y 127 um (the
+# plan's trial, sign-off's ir); the stores routed with either.
+set m7_pitch [expr {[info exists ::env(FLOORPLAN_PLAN)] && $::env(FLOORPLAN_PLAN) in {compact wide} ? 5.4 : 10.8}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch $m7_pitch -offset 1.0
 
 # Connect the layers

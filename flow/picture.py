@@ -17,6 +17,9 @@ lef = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 lef_files = [os.path.join(lef, "asap7_tech_1x_201209.lef")]
 lef_files += [os.path.join(lef, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
 lef_files += [os.path.join(lef, f"{macro}.lef") for macro in ("fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64")]
+# Release 1.7 (plans wide_trial and wide) puts the line stores on fakeram7_256x256
+if os.environ.get("FLOORPLAN_PLAN", "") in ("wide_trial", "wide"):
+    lef_files.append(os.path.join(lef, "fakeram7_256x256.lef"))
 
 # Units in legend order: stage, instance, job
 # The order follows the data from west to east ("Eidsvoll-RECON units", Stages).

@@ -59,8 +59,8 @@ foreach inst [$block getInsts] {
 if {$members == 0} { error "place: no u_egress cells to place" }
 puts "place: $members egress cells in [lmap v $egress_box { expr {$v / double($dbu)} }] um"
 
-# Release 1.2: regions of the coefficient path; release 1.6 keeps them
-if {[info exists ::env(FLOORPLAN_PLAN)] && $::env(FLOORPLAN_PLAN) in {margin compact_trial compact}} {
+# Release 1.2: regions of the coefficient path; releases 1.6 and 1.7 keep them
+if {[info exists ::env(FLOORPLAN_PLAN)] && $::env(FLOORPLAN_PLAN) in {margin compact_trial compact wide_trial wide}} {
   source flow/place_margin.tcl
 }
 

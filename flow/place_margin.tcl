@@ -72,7 +72,14 @@ unit_region ingress_region [list [list [expr {[$rwc1 xMax] + 1 * $dbu}] [expr {$
 # Their 1,841 um2 of cells (run 28) and growth need about 2,100 um2; the
 # boxes hold 4,430 um2 less u_cb1, the east half of u_cb0, the channel and the
 # clock gates' fence, which they go round (density 0.47).
-set bottom [expr {$ls_top + 2 * $dbu}]
+# Release 1.7 (plan wide) starts the boxes 20 um above the line stores: the
+# stores' column wrappers (pending register, write and read multiplexers,
+# 700 cells a store) stand there beside their macros' pins, and u_rec beside
+# u_ls_yi and u_ls_ci. From 2 um, on the plan's trial, the region held the
+# band over the four west stores, their wrappers' flops stood 88 to 124 um
+# east of them, and the tree stage ended at -229.5 ps at SS.
+set ls_clearance [expr {[info exists ::env(FLOORPLAN_PLAN)] && $::env(FLOORPLAN_PLAN) eq "wide" ? 20 : 2}]
+set bottom [expr {$ls_top + $ls_clearance * $dbu}]
 set east [expr {[$mbbr xMin] - 2 * $dbu}]
 unit_region itx_region [list \
   [list $split $bottom [expr {[$fence xMin] - 1 * $dbu}] $top] \

@@ -110,8 +110,10 @@ proc tail_sink {chain} {
 }
 
 # Note the loads of every chain member's QN net other than SI pins
-# After the stitch they must be the same: only SI pins and the scan_out path
-# may change drivers.
+# After the stitch they must be the same: only SI pins, the lockup latches'
+# D pins and the scan_out path may change drivers. A lockup latch stands where
+# its chain passes from hclk to clk flops, so a new order moves its D pin to
+# another flop's QN net (a release 1.7 trial: scan_lockup_4/D).
 proc functional_loads {members} {
   set loads {}
   dict for {chain flops} $members {
@@ -121,6 +123,7 @@ proc functional_loads {members} {
       set names {}
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+        if {[string match scan_lockup_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "D"} continue
         lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
       dict set loads [[lindex $flop 0] getName] [lsort $names]

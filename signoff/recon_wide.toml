@@ -5,7 +5,7 @@
 # longer), in release 1.5's slot, 448.416 x 179.28 um
 # The design is release 1.7's patched copy (eco/wide/design.json): release
 # 1.6's RTL with the patches of eco/wide/rtl (make wide-source).
-include = ["signoff/recon_wide.limits.toml", "signoff/recon_wide.faults.toml"]
+include = ["signoff/recon_wide.limits.toml", "signoff/recon_wide.power.toml", "signoff/recon_wide.frozen.toml", "signoff/recon_wide.views.toml", "signoff/recon_wide.faults.toml"]
 design = "eco/wide/design.json"
 
 # The layout's build folder
@@ -21,15 +21,16 @@ gds = "$layout/recon.gds"
 
 # flow/recon.fast.sdc sets clk's period and the crossings' bound to 900 ps and
 # the SRAM derate to 45% ahead of the mode's SDC, and makes the SRAM hold
-# checks 45% longer.
+# checks 45% longer; flow/recon.wide.sdc gives the ten fakeram7_256x256 line
+# stores the same derate.
 [[mode]]
 name = "func"
-sdc = ["flow/recon.fast.sdc", "flow/recon.func.sdc", "flow/recon.crossings.sdc"]
+sdc = ["flow/recon.fast.sdc", "flow/recon.wide.sdc", "flow/recon.func.sdc", "flow/recon.crossings.sdc"]
 
 # Scan shift: both clocks from the tester at 10 ns
 [[mode]]
 name = "shift"
-sdc = ["flow/recon.fast.sdc", "flow/recon.shift.sdc", "flow/recon.crossings.sdc"]
+sdc = ["flow/recon.fast.sdc", "flow/recon.wide.sdc", "flow/recon.shift.sdc", "flow/recon.crossings.sdc"]
 # SRAMs, with the project's own models
 [[macro]]
 name = "fakeram7_256x256"
