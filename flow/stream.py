@@ -26,6 +26,10 @@ options.lefdef_config.lef_files = [
     os.path.join(lef, "fakeram7_64x256.lef"),
     os.path.join(lef, "fakeram7_128x64.lef"),
 ]
+# Release 1.7 (plans wide_trial and wide, as flow/setup.tcl) puts the line
+# stores on fakeram7_256x256
+if os.environ.get("FLOORPLAN_PLAN", "") in ("wide_trial", "wide"):
+    options.lefdef_config.lef_files += [os.path.join(lef, "fakeram7_256x256.lef")]
 # Take every cell's layout from GDS, never from LEF. The SRAMs have no GDS and
 # stay empty, as in the kit's own flow; drawn from their LEF, each power
 # stripe ends 24 nm from a pin and breaks M4.S.2.

@@ -11,6 +11,9 @@ file mkdir $views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 foreach macro {fakeram_256x128 fakeram7_64x256 fakeram7_128x64} { read_lef $platform/lef/$macro.lef }
+# Release 1.7 (plans wide_trial and wide, as flow/setup.tcl) puts the line
+# stores on fakeram7_256x256
+if {[info exists ::env(FLOORPLAN_PLAN)] && $::env(FLOORPLAN_PLAN) in {wide_trial wide}} { read_lef $platform/lef/fakeram7_256x256.lef }
 read_def $::env(VIEW_DEF)
 
 # Give the vias their resistance

@@ -57,6 +57,7 @@ group_sources() {
   step lowpower-source make lowpower-source
   step fast-source make fast-source
   step compact-source make compact-source
+  step wide-source make wide-source
 }
 
 # The model's tests, the unit benches and their kills of release 1.0's mutants
@@ -111,31 +112,42 @@ group_compact() {
   step compact-mutant-kills make compact-mutant-kills
 }
 
-# Release 1.6 laid out to placement (release 1.5's netlist on the narrower
-# die), and its checks: each make target here re-runs make fast-synth's recipe
-# and the stages to placement, so they run one after another
+# Release 1.7's patched copy: the lock, its design and its bench at clk
+# 0.9 ns (the wide runs among them), the faults that it copies from release
+# 1.6 and its own, the unit-bench kills of its survivors, and the LEF
+# footprint check on its bad inputs
+group_wide() {
+  step wide-faults make check-wide-faults
+  step wide-function signoff run signoff/recon_wide.toml --only lock,design,bench -j "$SIGNOFF_CORES" --out build/signoff-wide-ci
+  step wide-mutant-kills make wide-mutant-kills
+  step wide-lef-bad make check-wide-lef-bad
+}
+
+# Release 1.7 laid out to placement (its own netlist in release 1.5's slot),
+# and its checks: each make target here re-runs make wide-synth's recipe and
+# the stages to placement, so they run one after another
 group_layout() {
-  step compact-place make compact-place
-  step compact-early make compact-early
-  step compact-equivalence make compact-equivalence
-  step compact-flow-check make compact-flow-check
-  step compact-flow-check-bad make compact-flow-check-bad
-  step compact-restitch-bad make compact-restitch-bad
-  step compact-power-sources make compact-check-power-sources
+  step wide-place make wide-place
+  step wide-early make wide-early
+  step wide-equivalence make wide-equivalence
+  step wide-flow-check make wide-flow-check
+  step wide-flow-check-bad make wide-flow-check-bad
+  step wide-restitch-bad make wide-restitch-bad
+  step wide-power-sources make wide-check-power-sources
 }
 
 # Groups in the order that they take free places, the longest first: NAME,
 # then the group that must end before it starts (- for none), listed above it.
 # A new release adds its patched copy at the end of group_sources, a group
 # function above for its sign-off steps, and a line here (NAME sources).
-# Release 1.7's lock, design and bench of signoff/recon_wide.toml make such a
-# group; its placement, early check and floorplan check take the place of
-# release 1.6's in group_layout, one after another, since make wide-synth's
-# recipe writes and moves its files as make fast-synth's does.
+# Release 1.7's placement, early check and floorplan check stand in
+# group_layout, one after another, since make wide-synth's recipe writes and
+# moves its files as make fast-synth's does.
 GROUPS='
 sources   -
 layout    sources
 function  -
+wide      sources
 compact   sources
 fast      sources
 lowpower  sources

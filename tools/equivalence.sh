@@ -16,6 +16,9 @@ for vt in RVT LVT SLVT; do
   done
 done
 for macro in fakeram_256x128 fakeram7_64x256 fakeram7_128x64; do libs="$libs $lib/$macro.lib"; done
+# Release 1.7 (plans wide_trial and wide, as flow/setup.tcl) puts the line
+# stores on fakeram7_256x256
+case "${FLOORPLAN_PLAN:-}" in wide_trial|wide) libs="$libs $lib/fakeram7_256x256.lib" ;; esac
 
 # Write the reference from the RTL, scan outputs removed
 echo "eqcheck: reference"
