@@ -4,7 +4,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeram_256x128 fakeram7_64x256 fakeram7_128x64}
 # Release 1.7 (plans wide_trial and wide, as flow/setup.tcl) puts the line
 # stores on fakeram7_256x256
-if {[info exists ::env(FLOORPLAN_PLAN)] && $::env(FLOORPLAN_PLAN) in {wide_trial wide}} { lappend macros fakeram7_256x256 }
+if {[info exists ::env(FLOORPLAN_PLAN)] && $::env(FLOORPLAN_PLAN) in {wide_trial wide}} { set macros {fakeram7_256x256 fakeram7_64x256 fakeram7_128x64} }
 
 # Stop with a failure when a check cannot run
 proc cannot_run {text} {

@@ -52,9 +52,11 @@ def main():
     steps.run("scan_flush", [sys.executable, os.path.join(HERE, "cell_models.py"), cells], os.path.join(work, "cells.log"), 60)
 
     # Build the harness around the netlist
+    # The four macro masters' models: release 1.0's three and release 1.7's
+    # fakeram7_256x256; a design that uses fewer leaves the others unused
     models = sorted(glob.glob("rtl/models/*.sv"))
-    if len(models) != 3:
-        print("FAIL cannot run: expected three memory models in rtl/models")
+    if len(models) != 4:
+        print("FAIL cannot run: expected four memory models in rtl/models")
         return 2
     binary = steps.verilator("scan_flush", "scan_flush_tb", [cells, *models, netlist, os.path.join(HERE, "scan_flush_tb.sv")],
                              work, os.path.join(work, "build.log"))

@@ -125,3 +125,10 @@ check-wide-lef-bad:
 	@if $(PYTHON_EXE) tools/lef_footprint.py views/fast/recon.lef $(WIDE_CHECKS)/bad/lef_pin.lef > $(WIDE_CHECKS)/bad/lef_pin.log; then \
 	  echo "check-wide-lef-bad: the check passed a moved pin"; exit 1; fi
 	@grep -q "FAIL pin pix_valid differs" $(WIDE_CHECKS)/bad/lef_pin.log && echo "check-wide-lef-bad: a moved pin rejected as it should"
+
+# Hold buffers on flop D pins by clock branch, at FF on the views' SPEF with
+# release 1.7's constraints: make wide-hold-branches BRANCH_RUN='run 82'
+.PHONY: wide-hold-branches
+wide-hold-branches:
+	@$(MAKE) --no-print-directory hold-branches BUILD=$(WIDE_BUILD) FLOORPLAN_PLAN=wide CHECK_SDC="$(WIDE_LAYOUT_SDC)" \
+	  CHECK_SPEF=$(WIDE_BUILD)/views/recon_ff.spef BRANCH_RUN='$(BRANCH_RUN)'

@@ -12,4 +12,7 @@ set ::scan_in_on_head_clock 1
 # the view's 50 ps) by an early derate of 1.45 on the check.
 set ::sram_derate_pct 45
 set ::sram_derate_checks 1
-set_timing_derate -early 1.45 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeram7_128x64}]
+# The SRAM masters: release 1.0's three, or those that flow/recon.wide.sdc
+# names ahead of this file (release 1.7)
+if {![info exists ::sram_masters]} { set ::sram_masters {*/fakeram_256x128 */fakeram7_64x256 */fakeram7_128x64} }
+set_timing_derate -early 1.45 -cell_check [get_lib_cells $::sram_masters]

@@ -42,7 +42,10 @@ set_timing_derate -late 1.05 -net_delay
 # times: an early derate would shorten them.
 if {![info exists ::sram_derate_pct]} { set ::sram_derate_pct 10 }
 if {![info exists ::sram_derate_checks]} { set ::sram_derate_checks 0 }
-set srams [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeram7_128x64}]
+# The SRAM masters: release 1.0's three, or those that flow/recon.wide.sdc
+# names ahead of this file (release 1.7)
+if {![info exists ::sram_masters]} { set ::sram_masters {*/fakeram_256x128 */fakeram7_64x256 */fakeram7_128x64} }
+set srams [get_lib_cells $::sram_masters]
 set_timing_derate -early [expr {1.0 - $::sram_derate_pct / 100.0}] -cell_delay $srams
 set_timing_derate -late [expr {1.0 + $::sram_derate_pct / 100.0}] -cell_delay $srams
 if {$::sram_derate_checks} {

@@ -10,8 +10,9 @@ set sdc_shift [concat $sdc_first [list flow/recon.shift.sdc flow/recon.crossings
 set vts      {R L SL}
 set macros   {fakeram_256x128 fakeram7_64x256 fakeram7_128x64}
 # Release 1.7 (plans wide_trial and wide) puts the ten line stores on
-# fakeram7_256x256; fakeram_256x128 stays read, since the mode SDCs name it
-if {[info exists ::env(FLOORPLAN_PLAN)] && $::env(FLOORPLAN_PLAN) in {wide_trial wide}} { lappend macros fakeram7_256x256 }
+# fakeram7_256x256 in place of fakeram_256x128 (flow/recon.wide.sdc names the
+# masters for the SRAM derate)
+if {[info exists ::env(FLOORPLAN_PLAN)] && $::env(FLOORPLAN_PLAN) in {wide_trial wide}} { set macros {fakeram7_256x256 fakeram7_64x256 fakeram7_128x64} }
 
 # Read constraint files, stopping at any name that matches nothing
 proc read_constraints {files} {

@@ -97,3 +97,9 @@ run,date,rtl,stage,cells,utilisation_pct,slvt_pct,wns_clk_ps,tns_clk_ps,wns_hclk
 71,2026-12-22,release 1.6,signoff,100129,64.36,7.01,15.5,0.0,,7.5,0,0,15449.9,"whole sign-off of run 71 (--record, flow of ebe9cb0): SIGNOFF PASS, 31 checks; setup +15.5 ps SS, hold +7.5 ps FF, power 113.7 mW, IR 1.32%; its record rows were replaced by run 75's"
 75,2026-12-22,release 1.6,signoff,100928,64.50,8.45,30.8,0.0,,5.7,0,0,15535.7,"whole sign-off of release 1.6 (--record, flow of 5ca06a7, views and rows of f69afea): SIGNOFF PASS, 31 checks; setup +30.8 ps SS at 0.9 ns (u_cb1 read into u_itx), shift +78.1 ps, hold +5.7 ps FF; port skew 23.6 ps (limit 45); clock slew 45.6 ps TT; power 113.7 mW at 1.11 GHz; IR 1.13%; frozen ports and pin order 0 changes; faults 8 of 8; gatesim 24 of 24; own checks all pass: utilisation 64.5%, idle 4.04% (read with the checks' default constraints; 4.38% with release 1.5's in run 76), 3,687 hold buffers, 20 held buses as planned, pins kept"
 76,2026-12-22,release 1.6,release,100928,64.50,8.45,30.8,0.0,,5.7,0,0,15535.7,"release run of release 1.6 from a fresh clone of aba29c3 (make signoff SIGNOFF_ARGS=--release, 2:20:11 elapsed): SIGNOFF PASS, 32 checks, record 22 of 22; DEF and final netlist equal run 75 byte for byte; own checks all pass with release 1.5's constraints: idle 4.38% and 9.17%, 20 held buses as planned, bus plan rows unchanged"
+77,2026-12-22,release 1.7 stand-in,eco,105232,69.57,10.02,12.5,0.0,396.6,4.2,0,20,15957.6,"trial 1 of release 1.7's floorplan (plan wide_trial, the plan's section as written) on a stand-in netlist, not the design: release 1.5's netlist with each fakeram_256x128 replaced by fakeram7_256x256 (write bits on both halves, upper read bits ORed in); global route 117,104 over at the first pass, 0 at the end; 20 M1 to M4 spacing markers where stores abut at 0.014 um; flow extraction"
+78,2026-12-22,release 1.7 stand-in,eco,110827,70.11,9.51,-18.5,-41.6,354.5,-1.3,0,0,16378.4,"trial 2, plan wide (0.446 um between pinless edges) on the stand-in netlist: 0 overflow, 0 DRC; +13.2 ps at global route, -18.5 ps after the ECO"
+79,2026-12-22,release 1.7,groute,112480,70.78,8.52,-133.6,-13441.0,,,0,0,16899.9,"trial 3, plan wide on release 1.7's netlist (16e0447), itx region from 2 um above the stores: the stores' wrappers placed 88 to 124 um from their macros, -229.5 ps at the tree stage; routed with 0 DRC, the ECO's extraction stopped (RCX-0577)"
+80,2026-12-22,release 1.7,eco,110118,70.47,7.51,10.2,0.0,335.7,6.5,0,0,16653.8,"trial 4, plan wide, itx region from 20 um above the stores, M7 straps every 10.8 um: 0 overflow, 0 DRC; 112 to 163 of each pair's 1,046 nets leave by the channel mouth, the rest over the stores on M5 and M7; 3,142 hold buffers; sign-off ir alone with the feed points: 1.37% at clock buffers at (92, 127) um"
+81,2026-12-22,release 1.7,eco,110446,70.55,9.28,0.7,0.0,451.9,6.1,0,0,16716.3,"trial 4 with M7 straps every 5.4 um: 0 overflow, 0 DRC; sign-off ir alone: 1.14% (656 VDD and 664 VSS feed points); plan wide takes 5.4 um"
+82,2026-12-22,release 1.7,signoff,108885,70.59,9.15,9.5,0.0,567.4,6.7,0,0,16749.6,"make wide on the flow of 3329a5d with flow/recon.wide.sdc after flow/recon.fast.sdc: 0 DRC; whole sign-off (--record) stopped by hand in its faults group after 28 checks: 26 PASS, levels N/A, sdc FAIL (the mode SDCs name fakeram_256x128, which sign-off's read of release 1.7's libraries does not hold); own checks: utilisation 70.6%, SLVT 9.15%, 16 chains of 1,347 to 1,348, 19 held buses as planned (rows written from this run's table), 3,086 hold buffers"

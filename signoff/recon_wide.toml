@@ -21,16 +21,16 @@ gds = "$layout/recon.gds"
 
 # flow/recon.fast.sdc sets clk's period and the crossings' bound to 900 ps and
 # the SRAM derate to 45% ahead of the mode's SDC, and makes the SRAM hold
-# checks 45% longer; flow/recon.wide.sdc gives the ten fakeram7_256x256 line
-# stores the same derate.
+# checks 45% longer; flow/recon.wide.sdc, read first, names release 1.7's
+# SRAM masters, so the ten fakeram7_256x256 line stores take the same derate.
 [[mode]]
 name = "func"
-sdc = ["flow/recon.fast.sdc", "flow/recon.wide.sdc", "flow/recon.func.sdc", "flow/recon.crossings.sdc"]
+sdc = ["flow/recon.wide.sdc", "flow/recon.fast.sdc", "flow/recon.func.sdc", "flow/recon.crossings.sdc"]
 
 # Scan shift: both clocks from the tester at 10 ns
 [[mode]]
 name = "shift"
-sdc = ["flow/recon.fast.sdc", "flow/recon.wide.sdc", "flow/recon.shift.sdc", "flow/recon.crossings.sdc"]
+sdc = ["flow/recon.wide.sdc", "flow/recon.fast.sdc", "flow/recon.shift.sdc", "flow/recon.crossings.sdc"]
 # SRAMs, with the project's own models
 [[macro]]
 name = "fakeram7_256x256"

@@ -1,6 +1,6 @@
 # Recon func mode at TT, written by flow/views_sdc.tcl from the mode's SDC
 set_units -time ps -capacitance fF
-# libraries: asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib -corner tt, asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz -corner tt, asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz -corner tt, asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz -corner tt, asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz -corner tt, asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib -corner tt, asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz -corner tt, asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz -corner tt, asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz -corner tt, asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz -corner tt, asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib -corner tt, asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib.gz -corner tt, asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib.gz -corner tt, asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib.gz -corner tt, asap7sc7p5t_OA_SLVT_TT_nldm_211120.lib.gz -corner tt, fakeram_256x128.lib -corner tt, fakeram7_64x256.lib -corner tt, fakeram7_128x64.lib -corner tt, fakeram7_256x256.lib -corner tt
+# libraries: asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib -corner tt, asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz -corner tt, asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz -corner tt, asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz -corner tt, asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz -corner tt, asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib -corner tt, asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz -corner tt, asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz -corner tt, asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz -corner tt, asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz -corner tt, asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib -corner tt, asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib.gz -corner tt, asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib.gz -corner tt, asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib.gz -corner tt, asap7sc7p5t_OA_SLVT_TT_nldm_211120.lib.gz -corner tt, fakeram7_256x256.lib -corner tt, fakeram7_64x256.lib -corner tt, fakeram7_128x64.lib -corner tt
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
@@ -2885,10 +2885,6 @@ set_timing_derate -cell_delay -early 0.550000 [get_lib_cells {fakeram7_64x256/fa
 set_timing_derate -cell_delay -late 1.450000 [get_lib_cells {fakeram7_64x256/fakeram7_64x256}]
 set_timing_derate -cell_check -early 1.450000 [get_lib_cells {fakeram7_64x256/fakeram7_64x256}]
 set_timing_derate -cell_check -late 1.450000 [get_lib_cells {fakeram7_64x256/fakeram7_64x256}]
-set_timing_derate -cell_delay -early 0.550000 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
-set_timing_derate -cell_delay -late 1.450000 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
-set_timing_derate -cell_check -early 1.450000 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
-set_timing_derate -cell_check -late 1.450000 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
 ###############################################################################
 # Design Rules
 ###############################################################################
