@@ -187,7 +187,7 @@ signoff:
 	$(MAKE) wide wide-source wide-views
 	$(MAKE) check-wide-lef wide-checks wide-latency wide-check-power-sources
 	$(MAKE) wide-hold-census CENSUS_RUN='$(CENSUS_RUN)'
-	$(MAKE) wide-sram-slack check-wide-spares check-wide-faults
+	$(MAKE) wide-sram-slack check-wide-spares check-wide-faults check-wide-frozen-start
 	$(SIGNOFF) run signoff/recon_wide.toml $(SIGNOFF_ARGS)
 
 # Release 1.6 from clean build folders: the

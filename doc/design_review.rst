@@ -1169,7 +1169,9 @@ X7 and X9.
        access.
      - The locked bench on release 1.7's RTL (intra MBs at even and odd
        columns, bit-exact); the plan's text.
-     - open
+     - closed: the plan's text is corrected in section Release 1.7 layout,
+       item 1; the RTL of 16e0447 loads the half bit at the macro's edge, and
+       the locked bench passes on it
    * - X2
      - The latency probe counts two reads of one word as one read of 3 edges.
        ``recon_latency_probe_wide.sv`` (commit 16e0447) judges reads word by
@@ -1190,7 +1192,8 @@ X7 and X9.
      - ``make wide-latency`` on the RTL and both netlists gives ``FIGURE
        ls_read_cycles 2``; a bad copy with a station after the multiplexer
        gives 3.
-     - open
+     - closed: the wide probe counts each read edge (``make wide-latency``): 2
+       edges on the RTL and the synthesised netlist in all 12 runs
    * - X3
      - The channels are not 3.4 um on the flow's grid, and the pins are not
        over 75 um. ``put_macro`` snaps each origin up to 0.432 um (die). A
@@ -1213,7 +1216,8 @@ X7 and X9.
        from the LEF.
      - The trial's floorplan log (``macros_wide`` channels) and the plan's
        channel table redone from it.
-     - open
+     - closed: plan ``wide`` puts 0.446 um between pinless edges; channels
+       2.606 and 3.038 um; 0 markers on runs 80 to 83
    * - X4
      - The plan misreads release 1.6's channel table. The percentages in the
        Channels table are nets over tracks (``tools/cut_tracks.py``, column
@@ -1233,7 +1237,9 @@ X7 and X9.
        ready.
      - The trial's global route (0 overflow) and the cut counts, with 0
        router and DRC markers after detailed routing.
-     - open
+     - closed: 112 to 163 of each pair's nets leave by the mouth on run 80,
+       the rest over the stores; 0 markers after detailed routing and the ECO
+       (runs 80 to 83)
    * - X5
      - The fallback's 26 um is 13 um. The plan widens the line-store
        channels by taking "the reference windows' channels from 28 to 15 um".
@@ -1250,7 +1256,7 @@ X7 and X9.
        grid, and judge the luma windows' channel at 15 um as X4 judges the
        stores'.
      - A trial with ``rw_channel`` 15 for the luma pair, judged as in X4.
-     - open
+     - closed: the fallback was not needed (item X4)
    * - X6
      - The IR plan acts where release 1.6 found no drop, and its trigger lies
        below release 1.5's own figure. Per area the stores draw as in release
@@ -1272,7 +1278,8 @@ X7 and X9.
        M7 straps take about 23% of M7 over a store (519 to about 400 tracks),
        which leaves about 1,040 vertical tracks for 523 nets, 50%.
      - Sign-off ``ir`` on the trial with the worst node's place, within 1.5%.
-     - open
+     - closed: M7 every 5.4 um; sign-off ``ir`` 1.14% on run 81 and 1.10% on
+       run 83, worst at clock buffers, not at the stores
    * - X7
      - The east stores' clocks move further from the ``clk`` pin, and the
        pending registers shorten the paths into their inputs. ``u_ls_cf3``'s
@@ -1294,7 +1301,10 @@ X7 and X9.
        buffers in the target of 4,977.
      - The trial's clock plan per macro at the tree stage (input hold at
        least 20 ps) and the hold census by class, within 4,977.
-     - open
+     - open, listed: on run 83 ``u_ls_cf0`` and ``u_ls_cf1`` meet the 20 ps
+       guard (30.0, 29.6 ps); ``u_ls_cf2`` 13.8, ``u_ls_cf3`` 11.5 and
+       ``u_mbb_f`` 13.1 ps stay short, all positive; 662 SRAM-input hold
+       buffers within the 3,086 (Known weaknesses item 54)
    * - X8
      - The pending registers' clock and load are not planned, and their area
        is low. A 128-bit register that loads only on an even write needs a
@@ -1316,7 +1326,8 @@ X7 and X9.
        area.
      - ``idle_power`` on the trial's layout; the utilisation check at 69%
        +- 2; the four-state reset run.
-     - open
+     - closed: run 83 gives 70.6% (section Release 1.7 layout, item 7); the
+       checks hold 69% +- 2
    * - X9
      - The longest write bus spans more than the plan says. The plan puts
        the filter stores from x 163.4 um; its own geometry gives 164.4 um,
@@ -1335,7 +1346,8 @@ X7 and X9.
        +30 ps), with the corrected figures.
      - Setup by class on the trial (SRAM writes at SS with the 45% derate);
        the bus plan check on release 1.7's table.
-     - open
+     - closed: ``u_lf.mbbf_wdata`` is a held bus with its row in
+       ``checks/bus_plan_wide.csv``; 19 held buses as planned on run 83
    * - X10
      - The plan widens ``plane_stride`` to 9 bits but not the multiply that
        uses it. ``recon_refetch`` multiplies two stride bits a step over four
@@ -1349,4 +1361,5 @@ X7 and X9.
      - low
      - Name the multiply's ninth bit and the product's width in the plan.
      - The wide workload run with a luma stride above 8,160 bytes, bit-exact.
-     - open
+     - closed: the RTL of 16e0447 widens the product
+       (``eco/wide/rtl/1_wide_frames.patch``)

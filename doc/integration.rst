@@ -1160,3 +1160,144 @@ The views of release 1.6 are built by ``make compact-views`` into
 ``build/recon_compact/views`` and committed in ``views/compact/``; sign-off's
 ``rebuilt`` check holds them equal. ``views/compact/recon_pins.def`` is release
 1.6's own outline-and-pins view, for the chip's floorplan.
+
+Changes from release 1.6 to 1.7
+-------------------------------
+
+Release 1.7 is the wide derivative (run 83): frames up to 8,192 pixels wide,
+with the ten line stores on ``fakeram7_256x256``, in release 1.5's slot with
+release 1.5's pins. Clocks, port budgets and modes are release 1.6's, with
+``clk`` at 0.900 ns at SS. ``ID`` reads 0x56503852, as in every release.
+Take the release from the hand-off.
+
+The header extension ("Eidsvoll-RECON interface", section Differences from
+release 1.6). The added bits stand where release 1.6 keeps reserved bits at 0:
+
+=====================  ===========  ==========================================
+field                  added bit    release 1.7
+=====================  ===========  ==========================================
+``mb_cols_minus1``     beat 0 [28]  9 bits: up to 512 columns, 8,192 pixels
+``mb_rows_minus1``     beat 0 [27]  9 bits: up to 512 rows, 8,192 lines
+``y_stride``           beat 0 [26]  14 bits: up to 16,352 bytes
+tile ``mb_x``          header [27]  9 bits
+tile ``mb_y``          header [28]  9 bits
+``ERROR_POS.mb_x``     [19]         9 bits
+``ERROR_POS.mb_y``     [20]         9 bits
+=====================  ===========  ==========================================
+
+A stream for release 1.6 has 0 in every added bit and decodes on release 1.7
+exactly as on release 1.6: the locked bench's twelve runs pass unchanged on
+release 1.7's RTL and both netlists, with release 1.6's cycle counts (148 an
+MB on the workload run, 157 over its inter frames). The frame writer sees bits
+27 and 28 of a tile header at 0 for every tile of a frame up to 4,096 pixels
+wide and 4,096 lines high.
+
+Frame sizes and rates served, at ``clk`` 0.900 ns (1.11 GHz), 285 cycles a
+macroblock at 3.89 M macroblocks a second:
+
+================================  =================  ======================================
+frame                             macroblocks        sustained on one instance
+================================  =================  ======================================
+7680 x 4320 at 30 fps             480 x 270          158 cycles an MB (``wideload``, 7680
+                                                     wide, inter, no SPLITMV), within 285
+3840 x 2160 at 120 fps            240 x 135          the same rate; 148 cycles an MB
+                                                     (``workload``)
+up to 8,192 x 8,192 pixels        512 x 512          the header's limit
+================================  =================  ======================================
+
+Outline and pins: release 1.5's. The die is 448.416 x 179.28 um (80,392 um2),
+the core 444.096 x 174.96 um with a 2.16 um ring. Sign-off's ``frozen``
+check compares ports, pins, pin order and outline with
+``views/eco2/recon_pins.def`` without its ten ``fakeram_256x128`` line stores (``views/wide/recon_pins_1_5.def``, since the check reads its start view with release 1.7's masters): ports, pins and pin order 0 changes; the core that the rows span differs (its rows start at y 49.14 um, release 1.5's at 2.16 um), which the chip's floorplan does not see, and which is open ("Eidsvoll-RECON specification", Known weaknesses item 60). ``views/wide/recon.lef`` equals
+``views/fast/recon.lef`` (release 1.5) in ``SIZE`` and in all 852 signal pins'
+names, directions, layers and rectangles (``make check-wide-lef``,
+``tools/lef_footprint.py``). A chip floorplan built for release 1.5 takes
+release 1.7 unchanged. The supply pins are the block's M7 straps, every
+5.4 um as in release 1.6 (10.8 um in release 1.5): 656 feed points for ``VDD``
+and 664 for ``VSS`` where the chip's M8 straps cross them
+(``signoff/recon_wide.power.toml``).
+
+Port timing: the port budgets in picoseconds are release 1.6's at 900 ps.
+Sign-off times each port against its budget at 900 ps (run 83): every input
+and output meets setup and hold at SS, TT and FF in both modes. The worst
+input, by the project's class table on the views' SS SPEF, is ``axi_arready``
+into ``u_refetch.queue_count[1]``, +16.2 ps at SS (run 75: +48.6 ps); the
+worst output is ``axi_rready`` from ``u_clkrst.u_core_rst_stage2``, +49.3 ps
+(run 75: +86.0 ps). The mean clock arrival at the registers is 302.6 ps at SS
+(run 75: 267.4 ps; run 66: 336.6 ps), and the port registers sit within
+39.1 ps of it (sign-off's bound: 45 ps). The Liberty views ``views/wide/recon_ss.lib``, ``recon_tt.lib`` and
+``recon_ff.lib`` give the arcs, written from run 83's database with the 45%
+SRAM derate on all 18 macros.
+
+Power for the chip's budget (run 83, TT, 1.11 GHz; the macros' figures rest
+on the kit's SRAM views and are estimates). The fixed allowance for IR
+analysis grows from 68 mW to 108 mW: 8 mW for each ``fakeram7_256x256``
+(4 mW for each ``fakeram_256x128`` before). The workload limit grows with it
+from 123 mW to 163 mW.
+
+=====================================================  ============  ============
+figure                                                 release 1.6   release 1.7
+=====================================================  ============  ============
+workload (``workload`` run), sign-off's figure         113.7 mW      158.3 mW
+  of it: macros, with the allowance for IR analysis    77.5 mW       117.5 mW
+  (68.0 and 108.0 mW)
+wide workload (``wideload``, 7680 wide), sign-off's    --            159.3 mW
+``power`` alone
+clock network                                          8.86 mW       10.83 mW
+leakage, macros and cells                              2.44 mW       2.45 mW
+idle, standard cells                                   1.38 mW       4.36 mW
+idle to workload, standard cells (limit 15%)           4.38%         12.09%
+idle to workload, block with the macros' Liberty       9.17%         14.93%
+power
+static IR drop at TT (the block's share: 1.5%)         1.13%         1.10%
+=====================================================  ============  ============
+
+The idle cell power rises with the 1,290 pending and half-select flops of the
+line stores' wrappers, which stand on the free clock ("Eidsvoll-RECON
+specification", Known weaknesses item 59). For your budget, take 159.3 mW at
+1.11 GHz on the wide workload, and the macros at their Liberty power when
+idle.
+
+Spare cells: 1,000 spare cells in 100 clusters and their 100 tie cells, as
+in releases 1.4 to 1.6, on run 83's placement (``views/wide/recon_spares.csv``,
+``make check-wide-spares``).
+
+What changes for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - view
+     - release 1.7 against 1.6
+     - why
+   * - masks
+     - all new
+     - new macros, RTL, netlist, floorplan, placement, clock tree and routing
+   * - ``recon.lef``
+     - release 1.5's outline and pins
+     - ``SIZE 448.416 BY 179.28``; the 852 signal pins as release 1.5's; the
+       M7 supply straps every 5.4 um; new obstructions
+   * - ``recon.gds``, ``recon.v``, ``recon_*.spef``
+     - change
+     - 108,885 cells (run 83) against 100,928; ten ``fakeram7_256x256`` in
+       place of ten ``fakeram_256x128``; 3,086 hold buffers against 3,687
+   * - ``recon_ss.lib``, ``recon_tt.lib``, ``recon_ff.lib``
+     - change in values
+     - written from run 83's database at 900 ps with the 45% SRAM derate
+   * - ``recon_func_*.sdc``, ``recon_shift_*.sdc``
+     - change
+     - the same constraints, with ``fakeram7_256x256`` derated as the other
+       SRAMs; the chain heads follow the new scan order
+   * - scan chains
+     - change
+     - 16 chains of 1,347 to 1,348 flops (1,264 to 1,265 before), with the
+       stores' 1,290 pending and half-select flops
+   * - ``recon_spares.csv``
+     - new list
+     - 1,000 spare cells in 100 clusters on the new placement
+
+The views of release 1.7 are built by ``make wide-views`` into
+``build/recon_wide/views`` and committed in ``views/wide/``; sign-off's
+``rebuilt`` check holds the LEF, Liberty, SDC and pins view equal. The GDS,
+the netlist and the SPEF are built by the same target and not committed.

@@ -1,20 +1,142 @@
 Eidsvoll-RECON release notes
 ============================
 
-This note holds the histories of releases 1.0 to 1.5 of ``recon``, newest
+This note holds the histories of releases 1.0 to 1.6 of ``recon``, newest
 first: what each release changed and why, its targets and results, what it
 closed and left open, and its make targets and CI. The block was laid out at
 1.0 GHz up to release 1.4 and at 1.11 GHz (``clk`` 0.900 ns at SS) in release
 1.5. The landed repository carries no tags; each release is named by its commit
-and run. ``make signoff-1.5``, ``make signoff-1.4``, ``make signoff-1.3``,
+and run. ``make signoff-1.6``, ``make signoff-1.5``, ``make signoff-1.4``, ``make signoff-1.3``,
 ``make signoff-1.2``, ``make signoff-1.1`` and ``make signoff-1.0`` rebuild
-releases 1.5 to 1.0 from empty build folders and run all of their checks and
-their sign-off configurations (``SIGNOFF_ARGS_1_5`` and so on). Release 1.6 is
-in the README and "Eidsvoll-RECON specification", sections Release 1.6
-compact derivative and Release 1.6 layout. The hand-off views are in
-``views/fast/`` (1.5), ``views/lowpower/`` (1.4), ``views/eco2/`` (1.3),
+releases 1.6 to 1.0 from empty build folders and run all of their checks and
+their sign-off configurations (``SIGNOFF_ARGS_1_5`` and so on). Release 1.7 is
+in the README and "Eidsvoll-RECON specification", sections Release 1.7
+wide derivative and Release 1.7 layout. The hand-off views are in
+``views/compact/`` (1.6), ``views/fast/`` (1.5), ``views/lowpower/`` (1.4), ``views/eco2/`` (1.3),
 ``views/margin/`` (1.2), ``views/eco1/`` (1.1) and ``views/`` (1.0). The ``-bad``
 targets of each release's checks run their bad cases.
+
+Release 1.6
+-----------
+
+Release 1.6 is run 75, the compact derivative: release 1.5's design, with
+``clk`` at 0.900 ns at SS, laid out on a die 356.40 x 179.28 um, 63,895 um2, at
+65% utilisation, 20.5% less area than release 1.5's 80,392 um2 ("Eidsvoll-RECON
+specification", section Release 1.6 compact derivative). Its layout is built by
+the flow of commit 5ca06a7. Its sign-off: ``--record``: SIGNOFF PASS, 31 checks
+(``runs/signoff_run75.rst``); ``--release`` by ``make signoff`` from a fresh
+clone of aba29c3 (run 76): SIGNOFF PASS, 32 checks, record compared
+(``runs/release_1_6.rst``). ``make signoff-1.6`` rebuilds it. Its views are in
+``views/compact/``. The text below is the README of release 1.6 (commit
+58a696a), as it stood.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.6's figures come from run 75, built by the flow of commit 5ca06a7
+and judged by its whole sign-off (``signoff run signoff/recon_compact.toml
+--record``: SIGNOFF PASS, 31 checks; ``runs/signoff.csv``,
+``runs/signoff_run75.rst``) and the project's own checks on the same layout.
+Release run 76, from a fresh clone of commit aba29c3 (``make signoff
+SIGNOFF_ARGS=--release``), rebuilt run 75 byte for byte, ran the own checks
+with release 1.5's constraints and gave SIGNOFF PASS, 32 checks, with the
+record equal (``runs/release_1_6.rst``); the idle ratios come from run 76.
+Release 1.5's come from run 66 (``runs/signoff_run66.rst``). Bench figures
+come from each release's RTL in Verilator. Paths and power through the SRAMs
+rest on their typical-only views and are estimates.
+
+==============================  ==============================  ================================  ================================
+target                          limit                           release 1.6, run 75               release 1.5, run 66
+==============================  ==============================  ================================  ================================
+die area and height             64,000 um2 and 179.28 um (1.6)  63,895 um2, 356.400 x 179.280 um  80,392 um2, 448.416 x 179.280 um
+utilisation (own check)         65% +- 2 (1.6), 52% +- 2 (1.5)  64.5%                             51.5%
+setup at SS, ``clk`` 0.900 ns   0 or more, 45% SRAM derate      +30.8 ps func, +78.1 ps shift     +15.6 ps func, +312.2 ps shift
+speed reached (estimate)        --                              869.2 ps, 1.150 GHz               884.4 ps, 1.131 GHz
+hold at FF                      0 or more, both modes           +5.7 ps                           +1.7 ps
+``hclk`` 2 ns, shift 10 ns      met at SS, TT and FF            met (``slack`` 42 of 42)          met
+workload power at TT            123 mW at most, at 1.11 GHz     113.7 mW (68.0 mW allowance)      115.3 mW
+idle to workload power          15% at most, cells and block    4.38% and 9.17%                   4.36% and 9.01%
+SLVT share of cells             25% at most                     8.45% (LVT 13.34%)                9.19% (LVT 13.58%)
+leakage at TT                   --                              2.44 mW                           2.45 mW
+hold buffers                    4,977 at most (1.6)             3,687                             4,977
+cells as placed, taps apart     --                              100,928                           104,060
+wire length                     --                              1,017,484 um                      1,373,560 um
+clock network                   port skew 45 ps, slew 60 ps TT  23.6 ps, 45.6 ps; 1,994 buffers,  30.5 ps, 41.7 ps; 2,038 buffers,
+                                                                47 gates, 8.86 mW, 267.4 ps SS    47 gates, 9.27 mW, 336.6 ps SS
+static IR drop                  1.5% (the block's share)        1.13%                             1.22%
+scan                            16 chains within 5%, flush      1,264 to 1,265 flops, all flush   the same
+four-state reset                no control output unknown       met on RTL and both netlists      the same
+fixed latencies                 4 and 3 cycles at most          2 and 3 on RTL and netlists       the same
+throughput, ``workload`` run    240 cycles an MB at most        148 cycles an MB                  148
+routing                         M1 to M7, 0 DRC, LVS clean      M2 to M7, 0 and 0, clean          the same
+ports and pin order             release 1.5's (``frozen``)      0 changes; west and east pins at  0 changes (ports, pins, order,
+                                                                their y (``check-compact-pins``)  outline) against release 1.3
+SRAM clocks                     gated                           18 gates; relays in the plan      18 gates
+bus plan                        every bus over a third of die   20 held buses as planned          20 as planned
+spare cells                     1,000 in 100 clusters           1,000 and 100 tie cells           the same
+==============================  ==============================  ================================  ================================
+
+Status
+~~~~~~
+
+1. Closed for release 1.6 (run 75): every target above; setup and hold in
+   both modes at SS, TT and FF; every bench run on release 1.6's RTL and both
+   netlists (24 of 24 gate-level runs); release 1.5's eight faults (8 of 8);
+   coverage (99.42% of lines, 97.70% of branches) and mutants (93.3%, 95.0%)
+   on release 1.6's RTL, survivor 25 killed by the unit bench ``sram_gate``
+   (``make compact-mutant-kills``); equivalence; ``frozen`` on ports and pin
+   order; views (``rebuilt`` 11 of 11); the project's own checks. The eighth
+   design review's W1, W2, W3, W5, W7 and W8 are closed
+   (``doc/design_review.rst``).
+2. Open, and listed in "Eidsvoll-RECON specification", section Known
+   weaknesses (53 items): the east line stores and ``u_mbb_f`` stay short of
+   input hold after the SRAM clock plan and keep their hold buffers (item 46,
+   review W4); the clock gates' fence over ``u_cb0`` and the coefficient
+   buffers' channel (item 48, W6); the census takes uncounted buffers of a
+   near-miss step (item 45); the relays toggle at idle (item 47); the placer
+   sets its own density (item 49); the south row's strips without rows (item
+   50); the hold buffers into ``u_ingress`` (item 51); the speed is an
+   estimate (item 52); the own timing checks first read their default
+   constraints, and no check compares them with sign-off's (item 53); the CI
+   dry run of aba29c3 took 32 minutes 14 seconds, over the 20-minute aim; and the items that releases 1.0 to 1.5 keep.
+3. The RTL of commit 22e70d0 stays frozen; functional changes go in as
+   patches in ``eco/``. Release 1.6 needs none (``eco/compact/rtl`` is empty).
+
+``doc/release_notes.rst`` gives what releases 1.0 to 1.5 changed, closed and
+left open, and their targets.
+
+Building and testing
+~~~~~~~~~~~~~~~~~~~~
+
+``make test`` is the CI command (``tests/ci.sh``). It runs the model's unit
+tests, the unit benches, the unit-bench kills of release 1.0's mutants 7 and
+95 (survivors 7 and 96 of release 1.6's draw), sign-off's ``lock``,
+``design``, ``bench``, ``coverage`` and ``mutants`` on the sources, ``lock``
+and ``design`` of releases 1.1 to 1.5 on their patched copies (with
+``bench``, the copied faults and the mutant kill for 1.4 and 1.5, the mutant
+kill for 1.1), and the same of release 1.6 (``compact-source``,
+``compact-faults``, ``compact-function``, ``compact-mutant-kills``). It then
+lays out release 1.6 to placement and runs the equivalence proof, the early
+constraint check, the floorplan and scan check with its bad copies, the
+feed-point check and the restitch check's bad case on it, and counts passed
+and failed steps. Nothing gave way: both release 1.5's and release 1.6's
+benches run (the same RTL with the same bench, one per configuration). A dry
+run of ``.ci/run`` in a fresh clone of commit f69afea, with an empty ``HOME``
+and the specification's lock beside it, passed 29 of 29 steps in 15 minutes 42
+seconds while a release attempt shared the machine; a dry run of commit
+aba29c3 passed 29 of 29 in 32 minutes 14 seconds alone on the machine, over
+the 20-minute aim (``runs/release_1_6.rst``). The later
+commits change documents and records only.
+
+``make compact`` builds release 1.6 in ``build/recon_compact`` from release
+1.5's synthesised netlist (``make fast-synth``); ``make compact-trial`` is the
+trial through global route; ``compact-place``, ``compact-cts`` and
+``compact-route`` stop on the way. The ``compact-`` targets mirror release
+1.5's ``fast-`` ones (views, checks, latency, hold census, SRAM slack, spares,
+faults, mutant kills), with ``check-compact-pins`` for the pins that the row
+keeps. ``make signoff`` rebuilds and signs off release 1.6 from empty build
+folders (``SIGNOFF_ARGS=--release`` applies the release bars); ``make
+signoff-1.5`` to ``signoff-1.0`` rebuild the earlier releases.
 
 Release 1.5
 -----------

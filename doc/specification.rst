@@ -2558,6 +2558,151 @@ within 5%; the four-state reset; latencies at most 4 and 3 cycles; throughput
 at most 240 cycles a macroblock on ``workload`` and on the wide workload.
 
 
+Release 1.7 layout
+------------------
+
+This section corrects the plan of section Release 1.7 wide derivative from
+the trials and gives the layout as built. Runs 77 to 81 are the trials, run
+82 the first layout by ``make wide`` and run 83 the layout of record
+(``runs/wide_layout.rst``). Figures are the flow's own at SS with the 45% SRAM
+derate unless they name sign-off.
+
+Corrections to the plan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+1. The half bit (ninth review, X1). The read path's step 1 registers the
+   column's bit 0 "with the address". ``recon_ls_wide`` loads ``half_q`` at
+   the edge at which the macro takes the address (edge n + 1) and holds it
+   until the next access; the plan's wording would select column 5's half for
+   column 4's above read. The RTL was right from its first commit.
+2. The read latency (X2). The line-store read takes 2 of its 4 edges, as in
+   release 1.6. The first wide probe counted the above and above-right reads of
+   one word as one read of 3 edges; the probe of ``make wide-latency`` counts
+   each read edge, and gives 2 on the RTL and the synthesised netlist in all
+   12 bench runs (wide frames among them) and the final netlist.
+3. Stores that meet at their pinless edges (runs 77 and 78). On the 0.432 um
+   grid a 33.25 um store is 76.97 steps, so abutted stores stand 0.014 um
+   apart and give 20 spacing markers on M1 to M4 (run 77). Plan ``wide``
+   puts 0.446 um there (``flow/macros_wide.tcl``).
+4. Channels (X3, X4, X5). On the grid the channels are 2.606 um (``u_ls_yi``,
+   ``u_ls_ci``) and 3.038 um (the other four), 166 and 194 tracks of M3, M5
+   and M7. The plan read release 1.6's channel table as shares of a pair's
+   nets; they are shares of tracks (X4). On run 80 112 to 163 of each pair's
+   1,046 nets leave through the channel's mouth (67% to 84% of its tracks)
+   and the rest leave north over the stores on M5 and M7: 123 (``u_ls_ci``)
+   to 616 (``u_ls_yf3``) nets cross a store's north edge, M5 up to 66% over
+   ``u_ls_yf3`` (``tools/cut_tracks.py``). Every pin is reached: 0 markers
+   after detailed routing and after the ECO in runs 78, 80, 81, 82 and 83.
+   The fallback of wider channels was not needed (X5).
+5. The itx region (run 79). Release 1.2's region for ``u_itx`` and ``u_dq``
+   (``flow/place_margin.tcl``) reached down to 2 um above the stores and held
+   the band over the four west stores; their column wrappers stood 88 to
+   124 um from their macros and the tree stage ended at -229.5 ps. Under plan
+   ``wide`` the region starts 20 um above the stores.
+6. The power grid and IR drop (X6). With M7 straps every 10.8 um sign-off's
+   ``ir`` gave 1.37% (run 80), with the worst node at clock buffers at
+   (92, 127) um beside ``u_rw_c1``, not at the stores (0.49% at
+   ``u_ls_cf3``). With M7 every 5.4 um, as release 1.6 has it: 1.14% (run
+   81). Plan ``wide`` takes 5.4 um (``flow/pdn.tcl``): 656 ``VDD`` and 664
+   ``VSS`` feed points.
+7. Area (X8). The stores' wrappers take 7,167 cells; the cells and taps take
+   16,859 um2 on run 83, and utilisation is 70.6%, against the plan's 69%.
+   The utilisation check and the floorplan check hold 69% +- 2.
+8. Constraints. The mode SDCs derate release 1.0's three SRAM masters by
+   name. Release 1.7's ``flow/recon.wide.sdc``, read first, names its masters
+   (``fakeram7_256x256`` in place of ``fakeram_256x128``) in
+   ``sram_masters``, which ``flow/recon.fast.sdc``, ``flow/recon.func.sdc``
+   and ``flow/recon.shift.sdc`` now read, with release 1.0's three as the
+   default. Run 82 derated the new stores by a file read after
+   ``flow/recon.fast.sdc``, which still named ``fakeram_256x128``; sign-off's
+   ``sdc`` check, which reads only the design's libraries, failed on it.
+   Run 83 is the same layout on the corrected files: the same cells, places,
+   LEF, Liberty and pins view; only the SDC views' headers differ.
+
+The floorplan as built
+~~~~~~~~~~~~~~~~~~~~~~
+
+=========================  ==================================  ========  =====================================
+macros                     x (die, um)                         y         reason
+=========================  ==================================  ========  =====================================
+``u_rw_y0``, ``u_rw_y1``   2.160, 63.504 (MY, R0)              2.160     ``u_refetch`` writes them from the west
+                                                                         AXI4 pins; ``u_mc`` reads them
+``u_rw_c0``, ``u_rw_c1``   2.160, 63.504 (R180, MX)            130.296   the same, under the north edge
+``u_ls_yi``, ``u_ls_ci``   97.200, 133.056 (MY, R0)            2.160     under ``u_rec``, beside ``u_mc``'s band
+``u_ls_yf0`` to ``yf3``    166.752, 203.040, 236.736, 273.024  2.160     under ``u_lf``, in the order of its
+                                                                         edge units
+``u_ls_cf0`` to ``cf3``    306.720, 343.008, 376.704, 412.992  2.160     under ``u_lf``'s east half
+``u_cb0``, ``u_cb1``       124.416, 156.384 (R180, MX)         155.496   between ``u_ingress`` and ``u_itx``
+``u_mbb_r``                236.736 (MX)                        130.296   between ``u_rec`` and ``u_lf``
+``u_mbb_f``                412.992 (MX)                        130.296   between ``u_lf`` and ``u_egress``
+=========================  ==================================  ========  =====================================
+
+The clock gates' fence stands beside the ``clk`` pin at x 181.34 to
+219.34 um, y 147.12 to 177.12 um, as in release 1.5: between ``u_cb1`` (east
+edge 173.1 um) and ``u_mbb_r`` (236.7 um), over no macro. Release 1.6's W6
+(the fence over ``u_cb0`` and its channel) does not arise in this slot.
+
+Targets
+~~~~~~~
+
+==========================================  ======================  ======================  ======================
+target (limit)                              run 83 (1.7)            run 75 (1.6)            run 66 (1.5)
+==========================================  ======================  ======================  ======================
+die (1.7: release 1.5's slot)               448.416 x 179.280 um    356.400 x 179.280 um    448.416 x 179.280 um
+utilisation, own check (1.7: 69% +- 2)      70.6%                   64.5%                   51.5%
+ports, pins, order, outline (``frozen``)    3 of 4; core open       ports, order kept       0 changes
+setup at SS, 0.900 ns, func / shift         +16.1 / +249.7 ps       +30.8 / +78.1 ps        +15.6 / +312.2 ps
+speed reached (estimate)                    883.9 ps, 1.131 GHz     869.2 ps, 1.150 GHz     884.4 ps, 1.131 GHz
+hold at FF, both modes                      +6.2 ps                 +5.7 ps                 +1.7 ps
+``hclk`` 2 ns, shift 10 ns                  met                     met                     met
+static IR drop (1.5%)                       1.10%                   1.13%                   1.22%
+workload power at TT (1.7: 163 mW)          158.3 mW; wide 159.3    113.7 mW                115.3 mW
+idle ratio, cells / block (15%)             12.09% / 14.93%         4.38% / 9.17%           4.36% / 9.01%
+SLVT (25%), LVT, leakage                    9.15%, 13.69%, 2.45 mW  8.45%, 13.34%, 2.44 mW  9.19%, 13.58%, 2.45 mW
+hold buffers (4,977)                        3,086                   3,687                   4,977
+port skew (45 ps), clock slew TT (60 ps)    39.1 ps, 44.2 ps        23.6 ps, 45.6 ps        30.5 ps, 41.7 ps
+clock tree: buffers, gates, power, mean     2,297, 47, 10.83 mW,    1,994, 47, 8.86 mW,     2,038, 47, 9.27 mW,
+insertion at SS                             302.6 ps                267.4 ps                336.6 ps
+scan: 16 chains within 5%, flush            1,347 to 1,348, flush   1,264 to 1,265, flush   the same
+four-state reset                            met, RTL and netlists   met                     met
+latencies (4 and 3 cycles)                  2 and 3                 2 and 3                 2 and 3
+throughput, workload / wide (240 cycles)    148 / 158 an MB         148 / --                148 / --
+cells synthesised / placed                  93,952 / 108,885        86,718 / 100,928        86,718 / 104,060
+wire length                                 1,446,411 um            1,017,484 um            1,373,560 um
+routing (M1 to M7, DRC, LVS)                M2 to M7, 0, clean      M2 to M7, 0, clean      the same
+bus plan (a third of the die)               19 held, as planned     20 held, as planned     20 held, as planned
+==========================================  ======================  ======================  ======================
+
+Setup and hold, power, IR, clock and wire figures are sign-off's (run 83,
+``signoff run signoff/recon_wide.toml --record``); the wide workload's power
+is sign-off's ``power`` group alone on ``signoff/recon_wide_wideload.toml``
+(the run ``wideload``); utilisation, idle ratios, scan, reset, hold buffers
+and the bus plan are the project's checks on run 83 (``make wide-checks``,
+``wide-hold-census``). Release 1.7 synthesises 93,952 cells (sign-off counts
+93,020 of them as synthesised, after its own sweep).
+
+Hold buffers and the SRAM clock plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The census (``make wide-hold-census``) counts 3,086 hold buffers on run 83,
+against 3,687 on run 75 and 4,977 on run 66: 662 at SRAM inputs (624 on
+``wd_in``, 38 on controls), 1 at an output port, 1,521 at flop D pins, 804 at
+scan inputs and 98 other. The branch trace (``make wide-hold-branches``)
+places 1,376 of the 1,521 D-pin buffers on input-port paths, into
+``u_port_r`` (1,070) and ``u_port_ent`` (306), whose capture registers sit
+17.3 to 24.3 ps later than the ports' reference register at FF: the cause
+that Known weaknesses items 39 and 51 give. No change was made to it in
+release 1.7.
+
+The SRAM clock plan (``5_cts.clock_plan.txt``) leaves every macro's input
+hold positive after the plan and seven under its 20 ps guard:
+``u_ls_yf0`` 4.0 ps, ``u_cb0`` 5.8 ps, ``u_ls_ci`` 9.4 ps, ``u_ls_cf3``
+11.5 ps, ``u_mbb_r`` 12.0 ps, ``u_mbb_f`` 13.1 ps and ``u_ls_cf2`` 13.8 ps.
+Release 1.6's W4 (the east stores and ``u_mbb_f`` short of the guard) is
+redone: ``u_ls_cf0`` and ``u_ls_cf1`` now meet it (30.0 and 29.6 ps);
+``u_ls_cf2``, ``u_ls_cf3`` and ``u_mbb_f`` stay short, and W4 stays listed
+with these figures (ninth review X7).
+
 Known weaknesses
 ----------------
 
@@ -2565,7 +2710,8 @@ These weaknesses are known. Items 3 to 6 are faults of release 1.0 that release
 1.1 mends. Items 14 to 16 are faults of releases 1.0 to 1.2 that release 1.3
 mends. Items 22 to 25 concern release 1.2's layout, which release 1.3 keeps.
 Items 26 to 29 concern release 1.3 alone, items 31 to 37 release 1.4,
-items 38 to 44 release 1.5, and items 45 to 52 release 1.6. The
+items 38 to 44 release 1.5, items 45 to 53 release 1.6, and items 54 to
+60 release 1.7. The
 others are open in every release unless they say otherwise.
 
 1. The model has not been compared with an independent VP8 decoder. The model and
@@ -2844,4 +2990,39 @@ others are open in every release unless they say otherwise.
     release 1.5's constraints for them; release run 76 ran them again on the
     same layout: idle 4.38% and 9.17%, 20 held buses as planned, the bus
     plan's rows unchanged. No check compares the constraints that an own
-    check reads with sign-off's.
+    check reads with sign-off's. Release 1.7 closes this for itself: its own
+    timing checks fail when the periods or SRAM derates that they read differ
+    from its limits (section Release 1.7 wide derivative, Own checks'
+    constraints; ``make wide-checks-bad``).
+54. Release 1.7's SRAM clock plan leaves seven macros under its 20 ps
+    input-hold guard on run 83, all positive: ``u_ls_yf0`` 4.0 ps, ``u_cb0``
+    5.8 ps, ``u_ls_ci`` 9.4 ps, ``u_ls_cf3`` 11.5 ps, ``u_mbb_r`` 12.0 ps,
+    ``u_mbb_f`` 13.1 ps and ``u_ls_cf2`` 13.8 ps (ninth review X7, release
+    1.6's W4). The hold repair puts 662 buffers at SRAM inputs.
+55. The paths from the input ports keep their hold buffers, as in releases
+    1.5 and 1.6 (items 39 and 51): 1,376 of run 83's 1,521 at flop D pins,
+    into ``u_port_r`` and ``u_port_ent``, whose capture registers sit 17.3 to
+    24.3 ps after the ports' reference register at FF.
+56. The speed that run 83 reaches is an estimate from sign-off's worst setup
+    slack at SS. The layout was not closed at a shorter period.
+57. Run 82's constraints named ``fakeram_256x128``, which release 1.7 does
+    not use, and the flow read that master's Liberty for it, so the flow's
+    timing passed and sign-off's ``sdc`` check failed. No own check compares
+    the masters that the constraints name with the design's.
+58. The shared SDC files changed for release 1.7 (``sram_masters``, with
+    release 1.0's three masters as its default). Run 66's DEF and final
+    netlist rebuilt byte for byte before that change (commit 37cf248); the SDC change came after, and runs 66 and 75 were not rebuilt again in this session.
+59. The line-store wrappers' pending registers and half-select flops (1,290)
+    run on the free clock, not on the macros' gated clocks: they load only
+    on an even column's write, through an enable, and their clock pins
+    toggle at idle (the ninth review's X8 estimate: about 2 mW). The idle
+    ratios of run 83 count them: 4.36 mW of idle cell power against 1.38 mW on run 75, 12.09% and 14.93% against the limit of 15%.
+60. Run 83 keeps no row under its south row of stores, so the rows span a
+    core from y 49.14 um, and sign-off's ``frozen`` check compares that core
+    with release 1.5's, whose rows start at y 2.16 um: ``outline`` fails
+    (``--only frozen``), while the die (448.416 x 179.28 um), the ports, the
+    pins and the pin order are release 1.5's. The fix is a row at the core's
+    lower edge; it was not laid out in this session. ``frozen`` reads its
+    start view with the design's masters, so release 1.7's start view is
+    release 1.5's without its ten ``fakeram_256x128`` components
+    (``views/wide/recon_pins_1_5.def``).

@@ -103,3 +103,4 @@ run,date,rtl,stage,cells,utilisation_pct,slvt_pct,wns_clk_ps,tns_clk_ps,wns_hclk
 80,2026-12-22,release 1.7,eco,110118,70.47,7.51,10.2,0.0,335.7,6.5,0,0,16653.8,"trial 4, plan wide, itx region from 20 um above the stores, M7 straps every 10.8 um: 0 overflow, 0 DRC; 112 to 163 of each pair's 1,046 nets leave by the channel mouth, the rest over the stores on M5 and M7; 3,142 hold buffers; sign-off ir alone with the feed points: 1.37% at clock buffers at (92, 127) um"
 81,2026-12-22,release 1.7,eco,110446,70.55,9.28,0.7,0.0,451.9,6.1,0,0,16716.3,"trial 4 with M7 straps every 5.4 um: 0 overflow, 0 DRC; sign-off ir alone: 1.14% (656 VDD and 664 VSS feed points); plan wide takes 5.4 um"
 82,2026-12-22,release 1.7,signoff,108885,70.59,9.15,9.5,0.0,567.4,6.7,0,0,16749.6,"make wide on the flow of 3329a5d with flow/recon.wide.sdc after flow/recon.fast.sdc: 0 DRC; whole sign-off (--record) stopped by hand in its faults group after 28 checks: 26 PASS, levels N/A, sdc FAIL (the mode SDCs name fakeram_256x128, which sign-off's read of release 1.7's libraries does not hold); own checks: utilisation 70.6%, SLVT 9.15%, 16 chains of 1,347 to 1,348, 19 held buses as planned (rows written from this run's table), 3,086 hold buffers"
+83,2026-12-22,release 1.7,signoff,108885,70.59,9.15,16.1,0.0,,6.2,0,0,16749.6,"make wide on the flow of ff374e0 (flow/recon.wide.sdc first, naming the SRAM masters): the same cells, places, LEF, Liberty and pins view as run 82; whole sign-off (--record): SIGNOFF FAIL, 30 passed, frozen failed to read release 1.5's view with its fakeram_256x128 stores; setup +16.1 ps SS func, +249.7 ps shift, hold +6.2 ps FF; power 158.3 mW (wideload 159.3 mW, power group alone); IR 1.10%; port skew 39.1 ps; clock slew 44.2 ps; faults 16 of 16; gatesim 24 of 24; own checks all pass: utilisation 70.6%, idle 12.09% and 14.93%, 3,086 hold buffers, 19 held buses as planned, latencies 2 and 3"
