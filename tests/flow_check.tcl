@@ -159,12 +159,15 @@ if {$high} { fail "$high signal nets route above M7" } else { pass "signal wires
 
 # Trace the scan chains from scan_in to scan_out
 # Follow a net through buffers and inverters to the scan or port loads
+# The repair may take a clock inverter (CKINVDC) as a data buffer: release
+# 1.7's placement put CKINVDCx20 on the path from a chain's last flop to its
+# scan_out port.
 proc loads_of {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|HB|CKINVDC)} [[$inst getMaster] getName]]} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} { lappend found {*}[loads_of $out] }
     } else {
