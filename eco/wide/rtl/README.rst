@@ -1,9 +1,9 @@
 Release 1.7 RTL patches
 =======================
 
-Release 1.7, the wide derivative, is release 1.6's RTL with the patches of
-this folder, applied in name order to release 1.6's patched copy by ``make
-wide-source`` (``patch -p1 -F0`` in the copy's ``rtl`` folder,
+Release 1.7, the wide derivative, is release 1.6's RTL, its mends of
+``eco/compact/rtl`` included, with the patches of this folder, applied in name
+order to release 1.6's patched copy by ``make wide-source`` (``patch -p1 -F0`` in the copy's ``rtl`` folder,
 ``eco/lowpower/apply.sh``). The decisions they implement stand in the
 specification, section Release 1.7 wide derivative.
 
