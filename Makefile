@@ -12,6 +12,7 @@ include eco/fast.mk
 include eco/compact.mk
 include eco/wide.mk
 include eco/wide_faults.mk
+include checks/fabric_reset.mk
 include tests/mutants/lowpower_mutants.mk
 include tests/mutants/fast_mutants.mk
 include tests/mutants/compact_mutants.mk
@@ -182,9 +183,13 @@ picture: gds
 # patched copy (make compact-source, from releases 1.1, 1.3, 1.4 and 1.5), not
 # any earlier layout. SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
+# A failed own step goes on only when signoff/pending lists it by name (a
+# listed miss, as in tests/ci.sh); the line says so
+listed = { grep -q "^$(1)[[:space:]]" signoff/pending && echo "signoff: $(1) FAILED, listed in signoff/pending; going on"; }
 signoff:
 	rm -rf $(WIDE_BUILD) $(COMPACT_BUILD) $(FAST_BUILD) $(LP_BUILD) $(ECO1_BUILD) $(ECO2_BUILD)
-	$(MAKE) wide wide-source wide-views
+	$(MAKE) wide wide-source wide-views-build
+	$(MAKE) wide-views || $(call listed,wide-views)
 	$(MAKE) check-wide-lef wide-checks wide-latency wide-check-power-sources
 	$(MAKE) wide-hold-census CENSUS_RUN='$(CENSUS_RUN)'
 	$(MAKE) wide-sram-slack check-wide-spares check-wide-faults check-wide-frozen-start

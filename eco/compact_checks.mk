@@ -8,11 +8,12 @@
 # eco/compact.mk includes this file.
 COMPACT_VIEWS_KEPT ?= views/compact
 # Release 1.6's constraints are release 1.5's: clk at 900 ps, the 45% SRAM
-# derate and the SRAM hold checks (flow/recon.fast.sdc first). Without them
-# the checks took their own defaults, clk at 1,000 ps and no derate: the first
-# release runs' bus table read the u_cb1 read at +207.1 ps where sign-off
-# gives +30.8 ps.
-COMPACT_SDC := $(FAST_SDC)
+# derate and the SRAM hold checks (flow/recon.fast.sdc first), with
+# flow/recon.hresetn.sdc ahead of them (hresetn rises synchronously to hclk).
+# Without them the checks took their own defaults, clk at 1,000 ps and no
+# derate: the first release runs' bus table read the u_cb1 read at +207.1 ps
+# where sign-off gives +30.8 ps.
+COMPACT_SDC := flow/recon.hresetn.sdc $(FAST_SDC)
 COMPACT_CHECKS     ?= $(COMPACT_BUILD)/checks
 # The macros' allowance for IR analysis that sign-off adds to its power figure:
 # 4 mW for each of the ten 256x128 and six 64x256 macros, 2 mW for each of the
@@ -20,7 +21,7 @@ COMPACT_CHECKS     ?= $(COMPACT_BUILD)/checks
 COMPACT_MACRO_ALLOWANCE_MW := 68
 COMPACT_CHECK_NAMES := utilisation slvt_share scan_chains scan_flush x_after_reset idle_power bus_plan_margin clock_groups
 COMPACT_CHECK_VARS   = CHECK_NAMES="$(COMPACT_CHECK_NAMES)" CHECK_DEF=$(COMPACT_BUILD)/recon.def \
-  CHECK_SYNTH=$(FAST_BUILD)/synth/recon.v CHECK_DESIGN=eco/compact/design.json CHECKS_OUT=$(COMPACT_CHECKS) \
+  CHECK_SYNTH=$(COMPACT_BUILD)/synth/recon.v CHECK_DESIGN=eco/compact/design.json CHECKS_OUT=$(COMPACT_CHECKS) \
   CHECK_SDC="$(COMPACT_SDC)" CHECK_SPARES=1000 CHECK_UTIL_TARGET=65 BUS_MARGIN_BUILD=$(COMPACT_BUILD) BUS_MARGIN_SDC="$(COMPACT_SDC)" \
   BUS_MARGIN_PLAN=checks/bus_plan_compact.csv BUS_MARGIN_TABLE=runs/bus_plan_compact.csv \
   IDLE_EXTRA="--macro-allowance-mw $(COMPACT_MACRO_ALLOWANCE_MW)"
@@ -32,7 +33,7 @@ COMPACT_CHECK_VARS   = CHECK_NAMES="$(COMPACT_CHECK_NAMES)" CHECK_DEF=$(COMPACT_
 # Hand-off views, built and compared as for release 1.2
 compact-views: compact
 	@$(MAKE) --no-print-directory -f flow/views.mk views-build views-check BUILD=$(COMPACT_BUILD) \
-	  SDC_FIRST=flow/recon.fast.sdc THREADS=4 PYTHON_EXE=$(PYTHON_EXE)
+	  SDC_FIRST="$(COMPACT_SDC_FIRST)" THREADS=4 PYTHON_EXE=$(PYTHON_EXE)
 
 # Copy the built LEF, Liberty, SDC, pins view and spare list into the
 # committed folder; signoff/recon_compact.views.toml holds them equal
@@ -42,16 +43,16 @@ compact-views-copy: compact-views compact-spares
 	  $(COMPACT_BUILD)/views/recon_pins.def $(COMPACT_BUILD)/views/recon_spares.csv $(COMPACT_VIEWS_KEPT)/
 
 # Every check of checks/checks.mk on the new layout
-compact-checks: compact-source fast-synth
+compact-checks: compact-source compact-synth
 	@$(MAKE) --no-print-directory checks $(COMPACT_CHECK_VARS)
 
 # The same checks on their bad inputs, each seen to fail
-compact-checks-bad: compact-source fast-synth
+compact-checks-bad: compact-source compact-synth
 	@$(MAKE) --no-print-directory checks-bad $(COMPACT_CHECK_VARS)
 
 # The latency monitor on the patched RTL and the new layout's netlists
-compact-latency: compact-source fast-synth
-	@$(MAKE) --no-print-directory latency LATENCY_DESIGN=eco/compact/design.json LATENCY_SYNTH=$(FAST_BUILD)/synth/recon.v \
+compact-latency: compact-source compact-synth
+	@$(MAKE) --no-print-directory latency LATENCY_DESIGN=eco/compact/design.json LATENCY_SYNTH=$(COMPACT_BUILD)/synth/recon.v \
 	  LATENCY_FINAL=$(COMPACT_BUILD)/recon.final.v LATENCY_OUT=$(COMPACT_BUILD)/latency
 
 # IR feed points of release 1.6's grid: signoff/recon_compact.power.toml is
@@ -151,4 +152,4 @@ compact-restitch-bad: compact-place
 COMPACT_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/compact/design.json"))["files"]))')
 .PHONY: compact-equivalence
 compact-equivalence: compact-source compact-place
-	@$(MAKE) --no-print-directory equivalence $(COMPACT_VARS) RTL_FILES="$(COMPACT_FILES)" EQ_SYNTH_DIR=$(FAST_BUILD)/synth
+	@$(MAKE) --no-print-directory equivalence $(COMPACT_VARS) RTL_FILES="$(COMPACT_FILES)" EQ_SYNTH_DIR=$(COMPACT_BUILD)/synth

@@ -12,8 +12,20 @@ set_false_path -hold -from [get_ports rst_n]
 
 # Fabric reset into its synchroniser
 # Exception: hresetn is asynchronous at the pin, into u_hclk_rst_stage1 and 2.
-set_max_delay $::crossing_max_ps -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
+# Releases 1.6 and 1.7 (flow/recon.hresetn.sdc sets hresetn_release): hresetn
+# rises synchronously to hclk, with the AHB-Lite inputs' delays on hclk, so
+# every path from it is timed on hclk, the bus state flops for setup and hold
+# and the synchroniser's set and reset pins for recovery.
+# Exception: no removal check into u_hclk_rst_stage1 and 2, since hresetn
+# falls asynchronously there and the synchroniser's second stage takes any
+# change of the first.
+if {[info exists ::hresetn_release] && $::hresetn_release eq "synchronous"} {
+  set hclk_rst_sync [get_cells {u_clkrst.u_hclk_rst_stage1 u_clkrst.u_hclk_rst_stage2}]
+  set_false_path -hold -from [get_ports hresetn] -to $hclk_rst_sync
+} else {
+  set_max_delay $::crossing_max_ps -ignore_clock_latency -from [get_ports hresetn]
+  set_false_path -hold -from [get_ports hresetn]
+}
 
 # Fabric levels into the core's synchronisers
 # Exception: read and attribute requests, enable and soft reset levels enter

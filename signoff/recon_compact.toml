@@ -1,9 +1,10 @@
 # Recon release 1.6 sign-off configuration: the compact derivative, release
-# 1.5's design (clk at 900 ps, the SRAMs derated 45% and their hold checks 45%
-# longer) on a die 356.40 x 179.28 um at 65% utilisation
-# The design is release 1.6's patched copy (eco/compact/design.json), which is
-# release 1.5's; make compact builds the layout in $layout from release 1.5's
-# synthesised netlist. The IR feed points follow release 1.6's grid:
+# 1.5's design with the mends of eco/compact/rtl (clk at 900 ps, the SRAMs
+# derated 45% and their hold checks 45% longer) on a die 356.40 x 179.28 um
+# at 65% utilisation
+# The design is release 1.6's patched copy (eco/compact/design.json); make
+# compact builds the layout in $layout from its synthesised netlist (make
+# compact-synth). The IR feed points follow release 1.6's grid:
 # flow/power_sources.tcl generates them (make compact-power-sources).
 include = ["signoff/recon_compact.limits.toml", "signoff/recon_compact.power.toml", "signoff/recon_compact.frozen.toml", "signoff/recon_compact.views.toml", "signoff/recon_compact.faults.toml"]
 design = "eco/compact/design.json"
@@ -12,10 +13,10 @@ design = "eco/compact/design.json"
 [vars]
 layout = "build/recon_compact"
 
-# files.synth is release 1.5's patched RTL, synthesised for the 900 ps clock
-# (make fast-synth): release 1.6 lays out that netlist
+# files.synth is release 1.6's patched RTL, synthesised for the 900 ps clock
+# (make compact-synth): release 1.6 lays out that netlist
 [files]
-synth = "build/recon_fast/synth/recon.v"
+synth = "build/recon_compact/synth/recon.v"
 def = "$layout/recon.def"
 gds = "$layout/recon.gds"
 
@@ -24,12 +25,12 @@ gds = "$layout/recon.gds"
 # checks 45% longer.
 [[mode]]
 name = "func"
-sdc = ["flow/recon.fast.sdc", "flow/recon.func.sdc", "flow/recon.crossings.sdc"]
+sdc = ["flow/recon.hresetn.sdc", "flow/recon.fast.sdc", "flow/recon.func.sdc", "flow/recon.crossings.sdc"]
 
 # Scan shift: both clocks from the tester at 10 ns
 [[mode]]
 name = "shift"
-sdc = ["flow/recon.fast.sdc", "flow/recon.shift.sdc", "flow/recon.crossings.sdc"]
+sdc = ["flow/recon.hresetn.sdc", "flow/recon.fast.sdc", "flow/recon.shift.sdc", "flow/recon.crossings.sdc"]
 # SRAMs, with the project's own models
 [[macro]]
 name = "fakeram_256x128"
@@ -85,7 +86,7 @@ reason = "the fabric reset, asynchronous at the pin, asserts at once and leaves 
 scheme = "other"
 from = ["hresetn"]
 to = ["u_ahb.read_req_q", "u_ahb.ready_q", "u_ahb.state_q"]
-reason = "AHB-Lite releases HRESETn on a rising edge of HCLK; the bus state flops take it as a synchronous reset so that the first address phase after it is caught"
+reason = "the interface (section Resets) and the integration notes require hresetn to rise synchronously to hclk, as AMBA AHB-Lite has it, and the Liberty model gives it setup and hold arcs on hclk; the bus state flops take it as a synchronous reset so that the first address phase after it is caught, and the constraints time these paths for setup and hold on hclk with no exception (flow/recon.hresetn.sdc)"
 
 # Levels, requests, acknowledges and event toggles between the domains
 [[crossing]]

@@ -25,12 +25,12 @@ gds = "$layout/recon.gds"
 # SRAM masters, so the ten fakeram7_256x256 line stores take the same derate.
 [[mode]]
 name = "func"
-sdc = ["flow/recon.wide.sdc", "flow/recon.fast.sdc", "flow/recon.func.sdc", "flow/recon.crossings.sdc"]
+sdc = ["flow/recon.hresetn.sdc", "flow/recon.wide.sdc", "flow/recon.fast.sdc", "flow/recon.func.sdc", "flow/recon.crossings.sdc"]
 
 # Scan shift: both clocks from the tester at 10 ns
 [[mode]]
 name = "shift"
-sdc = ["flow/recon.wide.sdc", "flow/recon.fast.sdc", "flow/recon.shift.sdc", "flow/recon.crossings.sdc"]
+sdc = ["flow/recon.hresetn.sdc", "flow/recon.wide.sdc", "flow/recon.fast.sdc", "flow/recon.shift.sdc", "flow/recon.crossings.sdc"]
 # SRAMs, with the project's own models
 [[macro]]
 name = "fakeram7_256x256"
@@ -86,7 +86,7 @@ reason = "the fabric reset, asynchronous at the pin, asserts at once and leaves 
 scheme = "other"
 from = ["hresetn"]
 to = ["u_ahb.read_req_q", "u_ahb.ready_q", "u_ahb.state_q"]
-reason = "AHB-Lite releases HRESETn on a rising edge of HCLK; the bus state flops take it as a synchronous reset so that the first address phase after it is caught"
+reason = "the interface (section Resets) and the integration notes require hresetn to rise synchronously to hclk, as AMBA AHB-Lite has it, and the Liberty model gives it setup and hold arcs on hclk; the bus state flops take it as a synchronous reset so that the first address phase after it is caught, and the constraints time these paths for setup and hold on hclk with no exception (flow/recon.hresetn.sdc)"
 
 # Levels, requests, acknowledges and event toggles between the domains
 [[crossing]]

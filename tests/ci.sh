@@ -124,7 +124,8 @@ group_wide() {
 }
 
 # Release 1.7 laid out to placement (its own netlist in release 1.5's slot),
-# and its checks: each make target here re-runs make wide-synth's recipe and
+# and its checks (the fabric reset's timing on the placement, with its bad
+# cases): each make target here re-runs make wide-synth's recipe and
 # the stages to placement, so they run one after another
 group_layout() {
   step wide-place make wide-place
@@ -134,6 +135,8 @@ group_layout() {
   step wide-flow-check-bad make wide-flow-check-bad
   step wide-restitch-bad make wide-restitch-bad
   step wide-power-sources make wide-check-power-sources
+  step wide-fabric-reset make check-wide-fabric-reset WIDE_FABRIC_DEF=build/recon_wide/4_place.def
+  step wide-fabric-reset-bad make check-wide-fabric-reset-bad WIDE_FABRIC_DEF=build/recon_wide/4_place.def
 }
 
 # Groups in the order that they take free places, the longest first: NAME,
