@@ -204,7 +204,14 @@ foreach row [$block getRows] {
 puts "floorplan: [llength $channels] pin channels, $dropped rows dropped in them"
 
 # Insert taps every 25 um, and at each row end
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+# tapcell cuts the rows around macros again with its own 2 um halo, and that
+# cut took the three rows that run under release 1.7's line stores (flow/
+# macros_wide.tcl), though cut_rows above had kept them: a trial on the plan
+# wide's floorplan lost them at a halo of 2 um and kept them at 1 um. The plan
+# wide therefore gives tapcell a 1 um halo in y; cut_rows has already cleared
+# 2 um around every macro, so no other row changes.
+set tap_halo [expr {$plan eq "wide" ? {-halo_width_x 2 -halo_width_y 1} : {}}]
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R {*}$tap_halo
 global_connect
 
 # Place pins by edge, clear of the macros on M4

@@ -68,6 +68,16 @@ put_macro u_rw_c1 [expr {$right + $rw_channel}] [expr {$height - $rw_h}] MX
 # u_mc's band; the eight filter stores follow under u_lf, in the order that
 # u_lf's edge units walk them.
 set ls_pairs {u_ls_yi u_ls_ci u_ls_yf0 u_ls_yf1 u_ls_yf2 u_ls_yf3 u_ls_cf0 u_ls_cf1 u_ls_cf2 u_ls_cf3}
+# The plan wide stands the stores 2.97 um (eleven rows) above the core's
+# lower edge, so that rows run under them: the rows then span release 1.5's
+# core, from y 2.16 um, as the frozen outline asks. cut_rows with its 2 um
+# halo kept no row under a store whose foot stood at y 4.94 um on the die or
+# lower, and two rows from y 4.99 um (a trial on run 83's floorplan, the
+# stores moved in steps); at 2.97 um the foot is at y 5.15 um and three rows,
+# y 2.16 to 2.97 um, stay. Standing on the edge (plan wide_trial, and the
+# plan wide of run 83), every row under the south row of macros was cut and
+# the rows began at y 49.14 um.
+set ls_y [expr {$plan eq "wide_trial" ? 0.0 : 11 * 0.27}]
 set ls_step [expr {ceil($ls_w / $grid - 1e-6) * $grid}]
 set pinless_gap [expr {$plan eq "wide_trial" ? 0.0 : $grid}]
 set x0 [expr {ceil(($rw_east + 2.16) / $grid - 1e-6) * $grid - 2.16 + $pinless_gap}]
@@ -81,10 +91,10 @@ for {set pair 0} {$pair < 5} {incr pair} {
   incr free_steps -$steps
   lassign [lrange $ls_pairs [expr {2 * $pair}] [expr {2 * $pair + 1}]] left right_name
   lappend pair_x $x
-  set edge [put_macro $left $x 0 MY]
+  set edge [put_macro $left $x $ls_y MY]
   set x_right [expr {$x + $ls_step + $steps * $grid}]
   lappend ls_channels [format "%s/%s %.3f" $left $right_name [expr {$x_right - $edge}]]
-  set x [expr {[put_macro $right_name $x_right 0 R0] + $ls_step - $ls_w + $pinless_gap}]
+  set x [expr {[put_macro $right_name $x_right $ls_y R0] + $ls_step - $ls_w + $pinless_gap}]
 }
 set ls_end [expr {$x - $pinless_gap - $ls_step + $ls_w}]
 if {$ls_end > $width + 1e-6} { error [format "macros_wide: line stores end at x %.3f um, past the core's %.3f um" $ls_end $width] }
