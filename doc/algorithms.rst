@@ -6,9 +6,11 @@ decoding guide) defines them. This document gives you each algorithm as the unit
 computes it, with the RFC section it comes from, every edge rule and every place where a
 value wraps or saturates. Where the RFC's narrative and its reference decoder (RFC 6386,
 section 20) differ, the RFC says that the reference decoder is right (RFC 6386, section 1),
-and so does this document, with one exception: the loop-filter level is clamped as
-libvpx clamps it (section Loop filter). The Python model in ``model/`` implements every
-rule here, one module per algorithm, and writes the bench vectors.
+and so does this document, with two exceptions, both computed as libvpx computes them:
+the segment's quantiser index is clamped to 0 to 127 before the factor deltas are added
+(section Dequantisation), and the loop-filter level is clamped after the segment step
+(section Loop filter). The Python model in ``model/`` implements every rule here, one
+module per algorithm, and writes the bench vectors.
 
 Only version 0 of VP8 is covered: six-tap interpolation and the normal or simple loop
 filter chosen by ``filter_type``. The bilinear filters and full-pixel chroma of versions 1
@@ -61,6 +63,12 @@ added. ``dc_q`` and ``ac_q`` are the two 128-entry tables of section 14.1.
    * - UV AC
      - ``ac_q(q + uvac_delta)``
      - 4 to 284
+
+The clamp of ``q`` before the deltas are added is libvpx's
+(``vp8_mb_init_dequantizer``). The RFC's reference decoder adds the deltas to the
+unclamped index. The two differ only when a segment's index leaves 0 to 127 and a factor
+delta is not zero, for example ``base_q_index`` 120, a segment delta of 20 and
+``y1dc_delta`` -10 give index 117 here and 127 there.
 
 Every factor fits 9 bits. Coefficient 0 of a block is multiplied by the DC factor of its
 plane and coefficients 1 to 15 by the AC factor. Section 14.1 stores the products as
@@ -425,6 +433,8 @@ Choices
      - section 20 over the section 12.3 comment
    * - Right-most MB above-right: pixel (-1, 15) repeated
      - section 20, ``predict.c``
+   * - Segment quantiser index clamped before the factor deltas are added
+     - libvpx, see Dequantisation
    * - Loop-filter level clamped after the segment step and at the end
      - libvpx, see Loop filter
    * - Frame level 0 skips the frame

@@ -406,8 +406,8 @@ of run 39 at flow extraction, setup at SS and hold at FF, with the SRAMs derated
    * - T2
      - In every release, ``rst_n`` low for less than one ``clk`` cycle with ``hclk`` at 9.7 ns keeps ``u_ahb.u_core.quiet_q`` up for 9.0 ns, and two ``hclk`` edges can both miss it. The fabric side then sends ``AXI_ATTR`` no more (``ent_ready`` stays low until software writes it), the falling toggles set ``IRQ_STATUS`` bits with no event, and ``STATUS.core_reset`` never reads 1. The interface gave no least width of ``rst_n``.
      - high
-     - No change to the design, which every release shares: the interface (Resets) requires ``rst_n`` low for one ``hclk`` period at least, which keeps the indication up for one ``hclk`` period and 8 ns more. The specification lists it (Known weaknesses, item 28).
-     - document; no bench run drives a shorter pulse, which the interface does not allow
+     - No change to the design, which every release shares: the interface (Resets) requires ``rst_n`` low for three ``hclk`` periods at least, since the fabric side must see the core's reset for as long as the toggles' change takes to cross: three ``hclk`` flops against the reset indication's two. The specification lists it (Known weaknesses, item 28).
+     - document; no bench run holds ``rst_n`` low for one ``hclk`` period or less; attr_wait_reset holds it for two ``hclk`` periods and less than one ``clk`` cycle more
      - closed
    * - T3
      - The trial's report of the new nets times "shift" rows with the functional constraints and ``scan_en`` at 1, so each equals its functional row, and it leaves out changed nets: the crossing into stage 1 (``_030659_``) and the scan link from ``error_toggle_q`` to ``error_pend_q``.

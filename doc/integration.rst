@@ -125,8 +125,10 @@ clock-to-output, and a driving cell on ``clk`` would count into every arc.
    arcs, and not to the check arcs.
 2. The models leave out exceptions with ``-through`` or ``-to``. In ``recon``
    those bound paths between internal registers only, so no port arc changes.
-3. ``rst_n`` and ``hresetn`` have a setup arc to their clock for the 1.000 ns
-   crossing bound and no hold arc.
+3. ``rst_n`` has a setup arc to ``clk`` for the crossing bound and no hold
+   arc. In releases 1.0 to 1.5 ``hresetn`` has the same to ``hclk``. In releases
+   1.6 and 1.7 ``hresetn`` has a setup arc and a hold arc to ``hclk``, since it
+   rises synchronously to ``hclk`` (section Resets).
 4. The SRAMs have one typical Liberty view, read at every corner and derated
    10% by the SDC. Every arc whose path passes an SRAM is an estimate, at SS
    and FF most of all.
@@ -288,9 +290,12 @@ out, so your chip's drivers and loads apply.
 | ``scan_in``,          | ``clk``     | 2,000 ps     | 2,000 ps     | north             |
 | ``scan_out`` (shift)  | (10 ns)     |              |              |                   |
 +-----------------------+-------------+--------------+--------------+-------------------+
-| ``rst_n``,            | own clock   | 1.000 ns     |              | north             |
-| ``hresetn``           |             | bound, no    |              |                   |
-|                       |             | hold check   |              |                   |
+| ``rst_n``;            | own clock   | 1.000 ns     |              | north             |
+| ``hresetn`` in        |             | bound, no    |              |                   |
+| releases 1.0 to 1.5   |             | hold check   |              |                   |
++-----------------------+-------------+--------------+--------------+-------------------+
+| ``hresetn`` in        | ``hclk``    | 900 ps       |              | north             |
+| releases 1.6 and 1.7  |             | (its rise)   |              |                   |
 +-----------------------+-------------+--------------+--------------+-------------------+
 
 ``pix_ready`` and ``axi_arready`` drive load enables inside the block in the
@@ -304,15 +309,21 @@ Resets
 ``rst_n`` is the chip reset of the unit and of its link partners together: the
 entropy decoder, the frame-buffer cache and the frame writer must be reset with
 it. ``hresetn`` is the fabric's reset. Both may assert asynchronously and are
-synchronised inside the block. Both clocks must run during and after a reset.
+synchronised inside the block. In releases 1.6 and 1.7, ``hresetn`` must rise
+synchronously to ``hclk``, as AMBA AHB-Lite has it: the AHB-Lite transfer state
+takes it at the pin, the constraints time it there for setup and hold with the
+AHB-Lite inputs' budget, and the Liberty model gives it both arcs. Drive it from
+the fabric's reset flop on ``hclk``. Releases 1.0 to 1.5 take an asynchronous
+rise but can stop the fabric on a rise close to an edge of ``hclk`` ("Eidsvoll-RECON
+interface", section Releases 1.0 to 1.5). Both clocks must run during and after a reset.
 "Eidsvoll-RECON interface", section Resets, says what each reset does alone.
 In releases 1.0 to 1.2, ``hresetn`` alone returns ``AXI_ATTR`` to 0 while bursts
 with the old ``arid`` can be outstanding, and the unit does not read
 ``axi_rid``. If your AXI4 slave may return bursts of different IDs out of order,
 assert ``hresetn`` alone in those releases only while ``STATUS.busy`` reads 0, or
 keep ``AXI_ATTR.arid`` at 0. Release 1.3 changes ``AXI_ATTR`` only with no burst
-outstanding, and needs neither rule. In every release, hold ``rst_n`` low for one
-``hclk`` period at least (same section).
+outstanding, and needs neither rule. In every release, hold ``rst_n`` low for three
+``hclk`` periods at least (same section, with the reason).
 
 Power
 -----

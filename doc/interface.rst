@@ -33,7 +33,7 @@ Ports
 |                      |     |       |       | asynchronous                                 |
 +----------------------+-----+-------+-------+----------------------------------------------+
 | ``hresetn``          | in  | 1     |       | AHB-Lite reset, active low, asynchronous     |
-|                      |     |       |       | assert                                       |
+|                      |     |       |       | assert, released synchronously to ``hclk``   |
 +----------------------+-----+-------+-------+----------------------------------------------+
 | ``ent_valid``        | in  | 1     | clk   | entropy beat valid                           |
 +----------------------+-----+-------+-------+----------------------------------------------+
@@ -118,11 +118,13 @@ In functional use ``scan_en`` and ``scan_mode`` are 0. In the RTL ``scan_in`` is
 unused and ``scan_out`` is 0. The layout flow replaces the flops with scan flops
 and stitches the chains ("Eidsvoll-RECON specification", section Scan).
 
-``hclk`` may run at 2.000 ns or any longer period. Register reads, ``CTRL``, the
-soft reset and ``AXI_ATTR`` cross between the clocks as levels or as a request and
-an acknowledge, so they work at any ratio of the clocks, and a count given in
-``hclk`` cycles lasts longer with a longer period. Interrupt events cross as
-toggles, with the limit that section Interrupts gives (item 7).
+``hclk`` may run at 2.000 ns or any longer period. It may also stop outside a
+reset; section Interrupts, item 7, then treats the stop as one long period.
+Register reads, ``CTRL``, the soft reset and ``AXI_ATTR`` cross between the clocks
+as levels or as a request and an acknowledge, so they work at any ratio of the
+clocks, and a count given in ``hclk`` cycles lasts longer with a longer period.
+Interrupt events cross as toggles, with the limit that section Interrupts gives
+(item 7).
 
 Valid/ready links
 -----------------
@@ -143,15 +145,20 @@ the buffer. These are the rates at the ports:
 | port               | rate                                                       |
 +====================+============================================================+
 | entropy link       | one beat a cycle for frame messages and MB headers; one    |
-|                    | coefficient beat in 2 cycles; none while the unit waits    |
-|                    | for the next MB's start or for the drain at a frame end    |
+|                    | coefficient beat in 2 cycles; none, beyond the two beats   |
+|                    | that the port's buffer takes, while the unit waits for the |
+|                    | next MB's start or for the drain at a frame end            |
 +--------------------+------------------------------------------------------------+
 | AXI4 read address  | at most one request a cycle, 16 bursts outstanding         |
 +--------------------+------------------------------------------------------------+
 | AXI4 read data     | one beat every cycle (``axi_rready`` stays high)           |
 +--------------------+------------------------------------------------------------+
-| pixel link         | at most one beat in 3 cycles                               |
+| pixel link         | at most one beat in 3 cycles; the last column's second     |
+|                    | tile can start 2 cycles after the first tile's last beat   |
 +--------------------+------------------------------------------------------------+
+
+While the entropy link pauses inside a frame, the MBs behind the one that waits for
+beats finish and send their tiles.
 
 Entropy link
 ------------
@@ -512,7 +519,8 @@ effect. A write of 1 while ``CTRL.soft_reset`` reads 1 starts no second soft res
 | field          | value                                                          |
 +================+================================================================+
 | ``busy``       | 1 while a frame is open, a pipeline stage holds an MB or a     |
-|                | unit works; also from a malformed beat until a soft reset      |
+|                | unit works; also from a malformed beat in an MB until a soft   |
+|                | reset (section Errors, item 4)                                 |
 +----------------+----------------------------------------------------------------+
 | ``soft_reset`` | the value of ``CTRL.soft_reset``                               |
 +----------------+----------------------------------------------------------------+
@@ -520,15 +528,14 @@ effect. A write of 1 while ``CTRL.soft_reset`` reads 1 starts no second soft res
 |                | it ends, seen through a two-flop synchroniser in ``hclk``;     |
 |                | also 1 from the first rising edge of ``hclk`` after            |
 |                | ``hresetn`` falls until the fourth after ``hresetn`` rises     |
-|                | (the fifth if ``hresetn`` rises close to an edge)              |
 +----------------+----------------------------------------------------------------+
 | ``error``      | ``ERROR.malformed`` or ``ERROR.axi``                           |
 +----------------+----------------------------------------------------------------+
 | ``stream_id``  | ``stream_id`` of the last frame message whose beat 0 was       |
 |                | taken; 0 after a core or soft reset                            |
 +----------------+----------------------------------------------------------------+
-| ``frame_open`` | 1 from the frame message until the frame's last MB has entered |
-|                | the pipeline                                                   |
+| ``frame_open`` | 1 from the frame message until the frame's last MB enters      |
+|                | stage S0, which can be before any beat of it is taken          |
 +----------------+----------------------------------------------------------------+
 
 ``CTRL.enable`` at 0 stops the entropy link from taking beats. ``ent_ready`` is low
@@ -563,9 +570,10 @@ core takes the read request.
 | ``PERF_MBS``      | tile whose last beat has been taken; every MB sends one    |
 |                   | tile, so this is the count of finished MBs                 |
 +-------------------+------------------------------------------------------------+
-| ``STALL_ENT``     | ``clk`` cycle in which the parser waits for a beat inside  |
-|                   | a frame message, an MB header or its coefficients, and     |
-|                   | every other unit is idle                                   |
+| ``STALL_ENT``     | ``clk`` cycle in which the parser waits for a beat of a    |
+|                   | frame message after its beat 0, of an MB header (from the  |
+|                   | MB's start in stage S0) or of its coefficients, and every  |
+|                   | other unit is idle                                         |
 +-------------------+------------------------------------------------------------+
 | ``STALL_AXI``     | ``clk`` cycle in which the reference fetch is busy (it     |
 |                   | issues requests or waits for read data), and the parser,   |
@@ -599,7 +607,8 @@ Interrupts
 6. A fabric reset clears ``IRQ_STATUS`` and loses the events around it, as section
    Resets gives (``hresetn``, item 4).
 7. Each event flips a toggle in the core, which the fabric side samples at each
-   rising edge of ``hclk``; a change of the sample sets the bit. Two frame
+   rising edge of ``hclk``; a change of the sample sets the bit. Error events
+   whose bits of ``ERROR`` are set in one cycle flip the toggle once. Two frame
    completions that reached the fabric side less than one ``hclk`` cycle apart
    could flip the frame toggle twice between two samples, and neither would be
    recorded. Frame completions lie at least 39 ``clk`` cycles apart, since a tile
@@ -639,23 +648,29 @@ Every malformed case, the last one included, leaves the unit in the same state:
 1. The malformed beat is taken. ``ERROR.malformed`` and ``STATUS.error`` read 1,
    and ``IRQ_STATUS.error`` and ``ERROR_POS`` follow section Interrupts and the
    table below.
-2. The MB that the parser holds, if any, stays in stage S0 and is never
-   reconstructed. It sends no tile, so its frame never completes and sets no
-   ``IRQ_STATUS.frame_done``.
+2. The MB that the parser holds, if any (the one whose header or coefficients it
+   is taking), stays in stage S0 and is never reconstructed. It sends no tile, so
+   its frame never completes and sets no ``IRQ_STATUS.frame_done``.
 3. The unit takes and discards every later beat until a soft reset, at one beat a
    cycle, and checks none of them, so no later beat is an error. ``ent_ready``
    follows the two-beat buffer's rule (section Valid/ready links).
-4. ``STATUS.busy`` reads 1 until the soft reset.
-5. MBs that entered the pipeline before the malformed MB can still finish and send
-   their tiles, in cycles in which no entropy beat waits in the port's buffer.
-   Pixels sent after an error are not defined, but the pixel link and the AXI4
-   read port keep their rules.
+4. While the parser holds an MB (item 2), ``STATUS.busy`` reads 1 until the soft
+   reset. When it holds none (a malformed beat where frame beat 0 is expected, or
+   inside a frame message), ``STATUS.busy`` falls once the MBs before it have
+   finished.
+5. MBs that entered the pipeline before the malformed MB finish and send their
+   tiles. While the parser holds an MB, they advance only in cycles in which no
+   entropy beat waits in the port's buffer. When it holds none, they advance as in
+   any frame's drain, and a frame whose MBs have all entered the pipeline
+   completes and sets ``IRQ_STATUS.frame_done``. Pixels sent after an error are
+   not defined, but the pixel link and the AXI4 read port keep their rules.
 
 After a core or soft reset the unit takes and discards every beat up to beat 0 of a
 frame message, and these beats are not errors.
 
-A beat of AXI4 read data whose ``axi_rresp`` is not OKAY sets ``ERROR.axi``. The unit
-uses the data and goes on, so the frame completes.
+A beat of AXI4 read data whose ``axi_rresp`` is not OKAY sets ``ERROR.axi`` at the
+second rising edge of ``clk`` after the edge that takes it. The unit uses the data
+and goes on, so the frame completes.
 
 ``ERROR_POS`` holds the first error of either kind after a core or soft reset, and
 ``ERROR_POS.valid`` is 1 once it holds one. A later error changes only ``ERROR``.
@@ -665,6 +680,12 @@ uses the data and goes on, so the frame completes.
 +===================================+==============================+=======================+
 | malformed beat in an MB header or | the MB's position            | the frame's           |
 | its coefficients                  |                              |                       |
++-----------------------------------+------------------------------+-----------------------+
+| malformed beat where an MB header | the position of the MB whose | the frame's           |
+| is expected: a frame message, a   | header is expected           |                       |
+| reserved type code, or a          |                              |                       |
+| coefficient beat after the MB     |                              |                       |
+| before has ended                  |                              |                       |
 +-----------------------------------+------------------------------+-----------------------+
 | malformed beat in a frame message,| the position of the MB last  | that of the last      |
 | or where one is expected          | started, (0, 0) if none      | frame beat 0 taken    |
@@ -687,12 +708,26 @@ Resets
 Each reset can come alone and in mid-traffic. Both clocks must run during and
 after a reset, since every flop but the reset synchronisers takes its reset at a
 clock edge. ``hresetn`` must be low at one rising edge of ``hclk`` at least, since
-the AHB-Lite transfer state takes it at the pin. ``rst_n`` must be low for one
-``hclk`` period at least: the fabric side sees the core's reset through a
-synchroniser in ``hclk`` (``STATUS.core_reset``), and the core's indication lasts
-8 ``clk`` cycles past the reset. A shorter ``rst_n`` with a slow ``hclk`` can pass
-unseen by the fabric side, which then neither sends ``AXI_ATTR`` again nor holds
-back the events that the reset's toggles fake.
+the AHB-Lite transfer state takes it at the pin. ``hresetn`` may fall at any time,
+and it must rise synchronously to ``hclk``, as AMBA AHB-Lite has it: after a rising
+edge of ``hclk``, within the budget of the AHB-Lite inputs (900 ps after the edge
+at most, with no hold time needed past the edge), so that it meets the setup and
+hold arcs on ``hclk`` that the block's Liberty model gives it. The three flops of
+the transfer state take ``hresetn`` at the pin so that a transfer in the first
+cycle after it rises is caught; a rise close to an edge of ``hclk`` could leave
+them apart, hold ``ahb_hreadyout`` low and stop the fabric. ``rst_n`` must be low for three
+``hclk`` periods at least. The core's reset sets both event toggles to 0 at its
+first rising edge of ``clk``, and the fabric side holds back the events that this
+change fakes only while it sees the core's reset. It sees the reset through the
+core's indication (``STATUS.core_reset``), which lasts 8 ``clk`` cycles past the
+reset and crosses through two ``hclk`` flops, while a toggle's change crosses
+through three. So the fabric side must see the core's reset for as long as the
+toggles' change takes to cross. With ``rst_n`` low for one ``hclk`` period and an
+``hclk`` period longer than about 8 ns, the change of a toggle can reach the
+fabric side after its view of the reset has ended, and ``IRQ_STATUS.frame_done``
+or ``IRQ_STATUS.error`` is then set with no event. A still shorter ``rst_n`` can
+pass unseen by the fabric side, which then does not send ``AXI_ATTR`` again
+either.
 
 ``rst_n`` resets the whole core domain, with the unit's link partners:
 
@@ -754,8 +789,8 @@ back the events that the reset's toggles fake.
    written while ``rst_n`` is low, is carried out after the core reset. The core
    starts it at the 5th rising edge of ``clk`` after ``rst_n`` rises (the 6th if
    ``rst_n`` rises close to an edge), before ``ent_ready`` can rise (item 4). The
-   parser takes beat 0 of a frame message only while no soft reset runs, so a
-   frame offered after ``rst_n`` rises waits in the port's buffer until the soft
+   parser does not take beat 0 of a frame message while this soft reset runs, so
+   a frame offered after ``rst_n`` rises waits in the port's buffer until the soft
    reset has completed, and is then taken. It is not discarded.
 
 ``hresetn`` resets the ``hclk`` domain alone:
@@ -771,7 +806,7 @@ back the events that the reset's toggles fake.
    therefore returns 0, and a read of ``STATUS`` returns its bits 1 and 2 alone,
    with ``core_reset`` at 1. So does every read of a core-domain register whose
    address phase is taken at the first to third rising edge of ``hclk`` after
-   ``hresetn`` rises (to the fourth if ``hresetn`` rises close to an edge). Later
+   ``hresetn`` rises. Later
    reads return the values that the core kept (item 3).
 2. The registers return to their reset values. ``CTRL.enable`` falls to 0, so
    ``ent_ready`` falls within 1 ``hclk`` cycle and 4 ``clk`` cycles after ``hresetn``
@@ -795,11 +830,10 @@ back the events that the reset's toggles fake.
    that waits (section Interrupts, item 7) reaches it at the rising edge of ``clk``
    at which it flips the toggle. An event that
    reaches it after the fourth rising edge of ``hclk`` before edge F, and before
-   the first rising edge of ``hclk`` after ``hresetn`` rises (the second if
-   ``hresetn`` rises close to an edge), is lost. An earlier event sets its bit as
+   the first rising edge of ``hclk`` after ``hresetn`` rises, is lost. An earlier event sets its bit as
    usual, and the reset then clears it. A later event sets its bit as section
    Interrupts gives, at the fifth rising edge of ``hclk`` after ``hresetn`` rises
-   at the earliest (the sixth if ``hresetn`` rises close to an edge). An event that
+   at the earliest. An event that
    reaches the fabric side close to either end of the window is either lost or
    recorded.
 5. A soft reset written before ``hresetn`` falls either completes or does not
@@ -812,18 +846,26 @@ A soft reset (``CTRL.soft_reset``) resets the pipeline and nothing else:
    never returns a burst holds the soft reset.
 2. The egress finishes the tile that it is sending, through ``pix_last``, and
    starts no other. Every other MB in the pipeline is dropped without its tile.
+   An AXI4 request or a tile header can still appear up to the fifth rising
+   edge of ``clk`` after the write completes (the sixth if the edges fall close
+   together), and none after it.
 3. It then resets the pipeline in one cycle. ``ERROR``, ``ERROR_POS``, the counters
    and ``STATUS.stream_id`` are cleared. ``CTRL.enable``, ``AXI_ATTR`` and
    ``IRQ_STATUS`` keep their values.
-4. The request reaches the core through a two-flop synchroniser in ``clk``. Beats
-   that the entropy link takes at the first and second rising edges of ``clk``
-   after the write completes (the third if the edges fall close together) are
-   parsed as before the write: a malformed beat among them sets
-   ``ERROR.malformed`` and ``IRQ_STATUS.error``, and the pipeline reset then
-   clears ``ERROR``. Beats taken from the next edge to the pipeline reset are
-   discarded, a frame message among them. From the pipeline reset on, the link
-   takes and discards beats up to beat 0 of a frame message. Send the next frame's
-   beat 0 after ``CTRL.soft_reset`` reads 0.
+4. The request reaches the core through a two-flop synchroniser in ``clk``. Until
+   the pipeline reset the parser goes on with the message that it is taking, as
+   before the write: the beats of the MB header and coefficients that it holds,
+   the rest of a frame message, or the beats that it discards after an error. A
+   malformed beat among them sets ``ERROR.malformed`` and ``IRQ_STATUS.error``, and
+   the pipeline reset then clears ``ERROR``. At the fourth rising edge of ``clk``
+   after the write completes and later (the fifth if the edges fall close
+   together) the sequencer starts no MB and the parser takes no frame beat 0, so
+   the beats of a later MB or frame wait in the port's buffer, which takes up to
+   two of them. The
+   pipeline reset discards every beat that the link has taken and the parser has
+   not, a frame message among them: none of them is parsed after it. From the
+   pipeline reset on, the link takes and discards beats up to beat 0 of a frame
+   message. Send the next frame's beat 0 after ``CTRL.soft_reset`` reads 0.
 5. ``CTRL.soft_reset`` reads 0 again once the pipeline reset is complete and the
    request and acknowledge have fallen.
 
@@ -893,6 +935,28 @@ register values and AXI4 reads.
 A frame wider than 4,096 pixels sent to release 1.6 or earlier is decoded as
 a frame of ``mb_cols_minus1[7:0] + 1`` columns, since those releases do not read
 bit 28: its tiles are wrong. Software must not send such a frame to them.
+
+Releases 1.0 to 1.5
+-------------------
+
+Releases 1.6 and 1.7 carry four mends that releases 1.0 to 1.5 do not. In
+releases 1.0 to 1.5:
+
+1. A soft reset does not empty the entropy port's buffer. Beats that wait there
+   at the pipeline reset, a frame message among them, are parsed after it, so a
+   frame that the decoder offered while the pipeline drained turns the next
+   frame's beats into a malformed message (section Resets, soft reset, item 4).
+2. A malformed beat where frame beat 0 is expected, or inside a frame message,
+   keeps the parser busy, so the MBs of the frame before that have not yet left
+   stage S0 or the later stages never send their tiles (section Errors, items 4
+   and 5).
+3. ``hresetn`` may rise at any time. The block's constraints do not time it into
+   the transfer state, and a rise close to an edge of ``hclk`` at which an
+   address phase is taken can leave ``ahb_hreadyout`` low and stop the fabric
+   (section Resets).
+4. A read of a core-domain register that meets the start of a core reset can
+   return a word that mixes bits of the value before the reset with 0 (section
+   Resets, ``rst_n``, item 3).
 
 Differences from release 1.2
 ----------------------------
@@ -967,8 +1031,7 @@ registers.
      - set only by events (section Resets, ``hresetn``, item 4)
      - The fabric side of the event crossings restarts from 0.
        ``IRQ_STATUS.frame_done`` is set at the sixth rising edge of ``hclk`` after
-       ``hresetn`` rises (the seventh if ``hresetn`` rises close to an edge),
-       without a new event, when the core has completed an odd number of frames
+       ``hresetn`` rises, without a new event, when the core has completed an odd number of frames
        since its last core reset, counting those that reached the fabric side
        before the third rising edge of ``hclk`` after ``hresetn`` rises.
        ``IRQ_STATUS.error`` is set likewise for error events. Events that reach

@@ -42,7 +42,8 @@ Rates and clock
 At one MB per 240 cycles, 3.917 M MBs a second needs 940 MHz. The core clock is
 1.000 GHz, which leaves 6% for reference stalls. The AHB-Lite clock runs at 500 MHz
 (2.000 ns) or slower; no function needs a fixed ratio of the two clocks (section
-Crossings).
+Crossings). It may also stop outside a reset ("Eidsvoll-RECON interface", section
+Ports).
 
 Pipeline
 --------
@@ -220,10 +221,15 @@ Signals between ``hclk`` and ``clk`` cross in four ways:
    while the request is up. The attribute hold register ``u_ahb.attr_hold_q`` takes
    no reset. It loads only while no attribute request is up, the acknowledge is
    down and the fabric sees the core out of reset, and ``hresetn`` sets that view
-   to "in reset" until the 4th rising edge of ``hclk`` after ``hresetn`` rises (the
-   5th if ``hresetn`` rises close to an edge). A request that ``hresetn`` cuts
-   therefore leaves the held value stable until the core has taken it or has seen
-   the request fall.
+   to "in reset" until the 4th rising edge of ``hclk`` after ``hresetn`` rises. A
+   request that ``hresetn`` cuts therefore leaves the held value stable until the
+   core has taken it or has seen the request fall. In releases 1.6 and 1.7 the
+   core's read word ``u_ahb.u_core.read_data_q`` takes no reset and loads only
+   when the core answers a request, so a core reset does not change it while the
+   fabric side may still take it on an acknowledge seen before the reset; after
+   a core reset the core answers only a request that rises once its reset
+   indication has ended (``read_armed_q``). The RTL checks both
+   (``read_word_held``, ``read_ack_fresh`` in ``recon_ahb``).
 3. Interrupt events: a toggle through a two-flop synchroniser. The ``hclk`` side loads
    its toggle reference without an event while the core is in reset. In release 1.0
    ``hresetn`` resets the ``hclk`` side to 0. In release 1.1 it does not. Two events
@@ -233,7 +239,15 @@ Signals between ``hclk`` and ``clk`` cross in four ways:
    through a two-flop synchroniser (``u_ahb.u_core.u_sync_error_ack``), and the
    core flips the error toggle only once the reference equals it, so error events
    are never lost.
-4. The asynchronous resets: synchronisers with asynchronous assertion.
+4. The asynchronous resets: synchronisers with asynchronous assertion. The
+   AHB-Lite transfer state (``u_ahb.state_q``, ``ready_q``, ``read_req_q``) takes
+   ``hresetn`` at the pin, so that a transfer in the first cycle after it rises
+   is caught. In releases 1.6 and 1.7 ``hresetn`` rises synchronously to ``hclk``
+   ("Eidsvoll-RECON interface", section Resets), and ``flow/recon.hresetn.sdc``
+   has the constraints time it into those three flops for setup and hold on
+   ``hclk``, with the AHB-Lite inputs' budget; the crossing bound stays only on
+   the synchroniser. In releases 1.0 to 1.5 the bound and a false hold path
+   cover every path from ``hresetn``.
 
 ``hclk`` may run at 2.000 ns or any longer period: levels and handshakes work at
 any ratio of the clocks, and only the frame toggle of item 3 depends on it.
@@ -2720,7 +2734,11 @@ others are open in every release unless they say otherwise.
 2. The loop filter clamps the level after the segment step as well as at the end,
    as libvpx does. A decoder that follows the RFC's reference code gives other
    pixels where the segment step leaves 0 to 63 and the deltas are not zero
-   ("Eidsvoll-RECON algorithms", section Loop filter).
+   ("Eidsvoll-RECON algorithms", section Loop filter). The dequantiser clamps the
+   segment's quantiser index to 0 to 127 before the factor deltas are added, as
+   libvpx does. A decoder that follows the RFC's reference code gives other
+   pixels where a segment's index leaves 0 to 127 and a factor delta is not zero
+   ("Eidsvoll-RECON algorithms", section Dequantisation).
 3. Release 1.0, mended in release 1.1: a 4x4 mode code of 10 to 15 is not
    reported as malformed. The model rejects such a code, and the unit's pixels for
    it are not defined.
@@ -2780,7 +2798,7 @@ others are open in every release unless they say otherwise.
     holds the pipeline, so they understate the waiting when several units are
     busy.
 12. The egress sends at most one pixel beat in 3 cycles. A 13-beat tile takes at
-    least 39 cycles on the link, and the two tiles of the last column at least 78.
+    least 39 cycles on the link, and the two tiles of the last column at least 77.
 13. The equivalence proof takes the unknown values of three RTL array reads past
     their end as don't care, so it says nothing about those values (run record
     "Equivalence of the placed netlist").
@@ -2846,12 +2864,16 @@ others are open in every release unless they say otherwise.
     last flip waits. It sets ``IRQ_STATUS.error`` up to 10 ``hclk`` cycles and 5
     ``clk`` cycles after the event before it, and ``rst_n`` drops it with
     ``ERROR`` ("Eidsvoll-RECON interface", section Interrupts, items 3 and 7).
-28. In every release ``rst_n`` must stay low for one ``hclk`` period at least.
-    With ``hclk`` at 9.7 ns, a pulse of one ``clk`` cycle keeps the core's reset
-    indication up for 9.0 ns, and the fabric side can miss it: it then sends
-    ``AXI_ATTR`` no more, so ``ent_ready`` stays low until ``AXI_ATTR`` is written,
-    and the falling toggles set ``IRQ_STATUS`` bits with no event (fifth design
-    review, T2). No bench run drives a shorter pulse.
+28. In every release ``rst_n`` must stay low for three ``hclk`` periods at least.
+    "Eidsvoll-RECON interface", section Resets, gives the reason and what a
+    pulse of one ``hclk`` period does to ``IRQ_STATUS``. With ``hclk`` at 9.7 ns,
+    a pulse of one ``clk`` cycle keeps the core's reset indication up for 9.0 ns,
+    and the fabric side can miss it: it then sends ``AXI_ATTR`` no more, so
+    ``ent_ready`` stays low until ``AXI_ATTR`` is written (fifth design review,
+    T2). No bench run holds ``rst_n`` low for one ``hclk`` period or less. The
+    bench case attr_wait_reset, in both reset runs, holds it low for two
+    ``hclk`` periods and less than one ``clk`` cycle more, shorter than the rule
+    allows.
 29. Release 1.3 takes 13 spare cells: five of cluster 85's ten, three of cluster
     94's and two of cluster 72's, the clusters nearest the register file's core
     side, and one each of clusters 47, 67 and 70. A later change near

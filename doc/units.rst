@@ -64,6 +64,12 @@ After the last MB of a frame the stages behind it run empty until every stage is
 (the drain). ``recon_ingress`` does not take the first beat of the next frame message
 before the drain has ended.
 
+While the MB in S0 waits for entropy beats, an MB is behind it and every unit but
+``recon_ingress`` is idle, the sequencer steps S1 to S3 without an advance: the MBs in
+S1 and S2 move on to S2 and S3, S1 is left empty, and the S0 MB keeps its place and its
+parse. "Eidsvoll-RECON interface", section Valid/ready links, gives what this means at
+the ports.
+
 S0 runs in two parts. ``recon_ingress`` parses the MB header and presents the
 descriptor. The sequencer then starts ``recon_refetch`` on it, while
 ``recon_ingress`` goes on writing coefficients.
@@ -159,7 +165,11 @@ Units
     one MB header, presents ``mb_t`` with a ``hdr_valid`` pulse, then writes the
     coefficients into ``u_cb<slot>`` (two words a beat). Reports ``error`` pulses and
     discards beats as the interface's Errors section says. Parses 1 beat in 2 cycles
-    while writing coefficients.
+    while writing coefficients. After a malformed beat in an MB header or its
+    coefficients it discards in state ``DISCARD``, busy, since it holds the S0 MB.
+    In releases 1.6 and 1.7 a malformed beat where frame beat 0 is expected, or in a
+    frame message, leads to state ``DROP``, which discards the same way but is not
+    busy, so the advance drains the MBs before it.
 
 ``recon_refetch``
     AXI4 read master. ``start`` with the S0 descriptor prefetches its windows (nothing
@@ -256,7 +266,11 @@ Units
     ``head_q`` or ``tail_q`` of ``u_port_r`` alone, such as ``tail_q`` holding its value
     where it should toggle, cannot be seen at the ports while the slave keeps to AXI4.
     In ``u_port_ent`` both entries are used, since ``recon_ingress`` refuses beats while
-    it writes coefficients, 1 beat in 2 cycles.
+    it writes coefficients, 1 beat in 2 cycles. In releases 1.6 and 1.7 the pipeline
+    reset (``rst_pipe``) flushes ``u_port_ent`` through its ``flush`` input: the stored
+    beats and the beat taken in the cycle before are dropped, and ``ready_q`` follows
+    the emptied buffer, so no beat taken before a soft reset's pipeline reset is parsed
+    after it. ``u_port_r`` ties ``flush`` to 0.
 
 ``recon_port_ar``
     AXI4 read address register. Loads the fetch's next request when it is empty or when
