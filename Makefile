@@ -179,29 +179,28 @@ picture: gds
 # the LEF's footprint against release 1.5's, the project's own checks on it
 # (held to release 1.7's limits), the latencies on the RTL and both netlists,
 # the feed points, the hold census, the SRAM slack table, the spare list, the
-# copied faults and the sign-off command. Release 1.7 needs release 1.6's
-# patched copy (make compact-source, from releases 1.1, 1.3, 1.4 and 1.5), not
-# any earlier layout. SIGNOFF_ARGS=--release applies the release bars.
+# copied faults, the fabric reset's timing and the sign-off command. Release
+# 1.7 needs release 1.6's patched copy (make compact-source, from releases
+# 1.1, 1.3, 1.4 and 1.5), not any earlier layout. SIGNOFF_ARGS=--release
+# applies the release bars.
 SIGNOFF_ARGS ?=
-# A failed own step goes on only when signoff/pending lists it by name (a
-# listed miss, as in tests/ci.sh); the line says so
-listed = { grep -q "^$(1)[[:space:]]" signoff/pending && echo "signoff: $(1) FAILED, listed in signoff/pending; going on"; }
 signoff:
 	rm -rf $(WIDE_BUILD) $(COMPACT_BUILD) $(FAST_BUILD) $(LP_BUILD) $(ECO1_BUILD) $(ECO2_BUILD)
-	$(MAKE) wide wide-source wide-views-build
-	$(MAKE) wide-views || $(call listed,wide-views)
+	$(MAKE) wide wide-source wide-views
 	$(MAKE) check-wide-lef wide-checks wide-latency wide-check-power-sources
 	$(MAKE) wide-hold-census CENSUS_RUN='$(CENSUS_RUN)'
 	$(MAKE) wide-sram-slack check-wide-spares check-wide-faults check-wide-frozen-start
+	$(MAKE) check-wide-fabric-reset check-wide-fabric-reset-bad
 	$(SIGNOFF) run signoff/recon_wide.toml $(SIGNOFF_ARGS)
 
 # Release 1.6 from clean build folders: the
-# compact derivative, release 1.5's netlist on the narrower die, its views,
-# the project's own checks on it, the netlist latencies, the feed points, the
+# compact derivative, release 1.5's design with the mends of eco/compact/rtl,
+# its own netlist (make compact-synth) on the narrower die, its views, the
+# project's own checks on it, the netlist latencies, the feed points, the
 # pins that the row keeps, the hold census, the SRAM slack table, the spare
-# list, the copied faults and the sign-off command. Release 1.6 needs release
-# 1.5's patched copy and netlist (make fast-synth, from releases 1.1, 1.3 and
-# 1.4), not any earlier layout.
+# list, the copied faults, the fabric reset's timing and the sign-off
+# command. Release 1.6 needs release 1.5's patched copy (make fast-source,
+# from releases 1.1, 1.3 and 1.4), not any earlier layout.
 SIGNOFF_ARGS_1_6 ?= $(SIGNOFF_ARGS)
 signoff-1.6:
 	rm -rf $(COMPACT_BUILD) $(FAST_BUILD) $(LP_BUILD) $(ECO1_BUILD) $(ECO2_BUILD)
@@ -209,6 +208,7 @@ signoff-1.6:
 	$(MAKE) compact-checks compact-latency compact-check-power-sources check-compact-pins
 	$(MAKE) compact-hold-census CENSUS_RUN='$(CENSUS_RUN)'
 	$(MAKE) compact-sram-slack check-compact-spares check-compact-faults
+	$(MAKE) check-compact-fabric-reset check-compact-fabric-reset-bad
 	$(SIGNOFF) run signoff/recon_compact.toml $(SIGNOFF_ARGS_1_6)
 
 # Release 1.5 from clean build folders: the new layout of release 1.4's

@@ -519,8 +519,7 @@ effect. A write of 1 while ``CTRL.soft_reset`` reads 1 starts no second soft res
 | field          | value                                                          |
 +================+================================================================+
 | ``busy``       | 1 while a frame is open, a pipeline stage holds an MB or a     |
-|                | unit works; also from a malformed beat in an MB until a soft   |
-|                | reset (section Errors, item 4)                                 |
+|                | unit works; also from a malformed beat until a soft reset      |
 +----------------+----------------------------------------------------------------+
 | ``soft_reset`` | the value of ``CTRL.soft_reset``                               |
 +----------------+----------------------------------------------------------------+
@@ -654,13 +653,11 @@ Every malformed case, the last one included, leaves the unit in the same state:
 3. The unit takes and discards every later beat until a soft reset, at one beat a
    cycle, and checks none of them, so no later beat is an error. ``ent_ready``
    follows the two-beat buffer's rule (section Valid/ready links).
-4. While the parser holds an MB (item 2), ``STATUS.busy`` reads 1 until the soft
-   reset. When it holds none (a malformed beat where frame beat 0 is expected, or
-   inside a frame message), ``STATUS.busy`` falls once the MBs before it have
-   finished.
+4. ``STATUS.busy`` reads 1 until the soft reset.
 5. MBs that entered the pipeline before the malformed MB finish and send their
    tiles. While the parser holds an MB, they advance only in cycles in which no
-   entropy beat waits in the port's buffer. When it holds none, they advance as in
+   entropy beat waits in the port's buffer. When it holds none (a malformed beat
+   where frame beat 0 is expected, or inside a frame message), they advance as in
    any frame's drain, and a frame whose MBs have all entered the pipeline
    completes and sets ``IRQ_STATUS.frame_done``. Pixels sent after an error are
    not defined, but the pixel link and the AXI4 read port keep their rules.

@@ -169,7 +169,8 @@ Units
     coefficients it discards in state ``DISCARD``, busy, since it holds the S0 MB.
     In releases 1.6 and 1.7 a malformed beat where frame beat 0 is expected, or in a
     frame message, leads to state ``DROP``, which discards the same way but is not
-    busy, so the advance drains the MBs before it.
+    busy, so the advance drains the MBs before it. ``STATUS.busy`` stays 1 from any
+    malformed beat until the soft reset (``recon_seq`` adds ``error_malformed_q``).
 
 ``recon_refetch``
     AXI4 read master. ``start`` with the S0 descriptor prefetches its windows (nothing

@@ -26,23 +26,18 @@ WIDE_CHECK_VARS   = CHECK_NAMES="$(WIDE_CHECK_NAMES)" CHECK_DEF=$(WIDE_BUILD)/re
   BUS_MARGIN_PLAN=checks/bus_plan_wide.csv BUS_MARGIN_TABLE=runs/bus_plan_wide.csv \
   IDLE_EXTRA="--macro-allowance-mw $(WIDE_MACRO_ALLOWANCE_MW)"
 
-.PHONY: wide-views wide-views-build wide-views-copy wide-checks wide-checks-bad wide-spares check-wide-spares wide-picture \
+.PHONY: wide-views wide-views-copy wide-checks wide-checks-bad wide-spares check-wide-spares wide-picture \
   wide-hold-census wide-sram-slack wide-flow-check wide-flow-check-bad wide-early wide-restitch-bad wide-equivalence
 
 # Hand-off views, built and compared as for release 1.2, with release 1.7's
-# constraints first; wide-views-build builds them without the comparison
+# constraints first
 wide-views: wide
 	@$(MAKE) --no-print-directory -f flow/views.mk views-build views-check BUILD=$(WIDE_BUILD) FLOORPLAN_PLAN=wide \
 	  SDC_FIRST="$(WIDE_SDC_FIRST)" THREADS=4 PYTHON_EXE=$(PYTHON_EXE)
-wide-views-build: wide
-	@$(MAKE) --no-print-directory -f flow/views.mk views-build BUILD=$(WIDE_BUILD) FLOORPLAN_PLAN=wide \
-	  SDC_FIRST="$(WIDE_SDC_FIRST)" THREADS=4 PYTHON_EXE=$(PYTHON_EXE)
 
 # Copy the built LEF, Liberty, SDC, pins view and spare list into the
-# committed folder; signoff/recon_wide.views.toml holds them equal. The copy
-# does not wait for the comparison (make wide-views), which is a listed miss
-# while signoff/pending has its row.
-wide-views-copy: wide-views-build wide-spares
+# committed folder; signoff/recon_wide.views.toml holds them equal
+wide-views-copy: wide-views wide-spares
 	@mkdir -p $(WIDE_VIEWS_KEPT)
 	cp $(WIDE_BUILD)/views/recon.lef $(WIDE_BUILD)/views/recon_*.lib $(WIDE_BUILD)/views/recon_*_*.sdc \
 	  $(WIDE_BUILD)/views/recon_pins.def $(WIDE_BUILD)/views/recon_spares.csv $(WIDE_VIEWS_KEPT)/

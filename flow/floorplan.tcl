@@ -214,6 +214,28 @@ set tap_halo [expr {$plan eq "wide" ? {-halo_width_x 2 -halo_width_y 1} : {}}]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R {*}$tap_halo
 global_connect
 
+# Plan wide: the rows under the line stores hold taps alone
+# They stand for the outline's core (flow/macros_wide.tcl). Run 86 placed
+# 980 logic cells there, 120 flops among them, 84 um south of the band where
+# their units sit; a placement blockage over the strip keeps the placer out.
+# It is soft: the taps stand under it, fixed, and a hard blockage fails the
+# detailed placer's check on them (DPL-0033 on the first trial).
+if {$plan eq "wide"} {
+  set core [$block getCoreArea]
+  set strip_x0 [$core xMax]
+  set strip_y1 [$core yMax]
+  foreach name [dict keys $macro_of] {
+    if {![string match u_ls_* $name]} continue
+    set box [[dict get $macro_of $name] getBBox]
+    set strip_x0 [expr {min($strip_x0, [$box xMin])}]
+    set strip_y1 [expr {min($strip_y1, [$box yMin])}]
+  }
+  set strip [odb::dbBlockage_create $block $strip_x0 [$core yMin] [$core xMax] $strip_y1]
+  $strip setSoft
+  puts [format "floorplan: placement blockage under the line stores, x %.3f to %.3f um, y %.3f to %.3f um" \
+    [expr {$strip_x0 / double($dbu)}] [expr {[$core xMax] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] [expr {$strip_y1 / double($dbu)}]]
+}
+
 # Place pins by edge, clear of the macros on M4
 proc names_of {pattern} { lmap port [get_ports $pattern] { get_name $port } }
 set band_lo [expr {$margin + $rw_h + 2}]

@@ -5,7 +5,9 @@ malformed beat in FRAME_WAIT (frame beat 0 expected) or in a frame message
 leads recon_ingress to the new state DROP, which takes and discards every
 beat as DISCARD does but is not busy, so recon_seq's advance drains the MBs
 of the frame before. DISCARD, entered from HEADER or COEF, still holds the
-S0 MB, and the bubble lets the MBs behind it finish as before.
+S0 MB, and the bubble lets the MBs behind it finish as before. STATUS.busy
+(and so PERF_CYCLES) stays up from a malformed beat until the soft reset, as
+section Errors, item 4 has it: recon_seq adds error_malformed_q to it.
 
 --- a/recon_ingress.sv
 +++ b/recon_ingress.sv
@@ -56,3 +58,17 @@ S0 MB, and the bubble lets the MBs behind it finish as before.
        default: begin
          state_next = DISCARD;
        end
+--- a/recon_seq.sv
++++ b/recon_seq.sv
+@@ -413,7 +413,10 @@
+   assign frame_done_event = frame_done_q;
+ 
+   // Report status
+-  assign status_busy = frame_open_q | (|valid_q) | ~units_idle;
++  // A malformed beat keeps STATUS.busy up until the soft reset, whether or not
++  // the parser holds an MB (recon_ingress DROP is not busy, so that the MBs
++  // before it drain)
++  assign status_busy = frame_open_q | (|valid_q) | ~units_idle | error_malformed_q;
+   assign status_soft_reset = (soft_state_q != SR_IDLE);
+   assign status_frame_open = frame_open_q;
+ 

@@ -19,7 +19,8 @@ Patch                          Reason
 2_discard_without_mb.patch     Section Errors, items 4 and 5: a malformed beat where no MB is held
                                (frame beat 0 expected, or in a frame message) leads ``recon_ingress``
                                to state ``DROP``, which discards beats but is not busy, so the MBs
-                               of the frame before drain.
+                               of the frame before drain; ``STATUS.busy`` stays 1 until the soft
+                               reset (``recon_seq`` adds ``error_malformed_q``).
 3_check_restart.patch          ``recon_rec``'s checks ``ls_read_latency`` and ``intra4_turnaround``
                                look three edges back; a counter cleared by each reset holds them off
                                until the fourth edge after it. It drives nothing else.
