@@ -104,3 +104,9 @@ run,date,rtl,stage,cells,utilisation_pct,slvt_pct,wns_clk_ps,tns_clk_ps,wns_hclk
 81,2026-12-22,release 1.7,eco,110446,70.55,9.28,0.7,0.0,451.9,6.1,0,0,16716.3,"trial 4 with M7 straps every 5.4 um: 0 overflow, 0 DRC; sign-off ir alone: 1.14% (656 VDD and 664 VSS feed points); plan wide takes 5.4 um"
 82,2026-12-22,release 1.7,signoff,108885,70.59,9.15,9.5,0.0,567.4,6.7,0,0,16749.6,"make wide on the flow of 3329a5d with flow/recon.wide.sdc after flow/recon.fast.sdc: 0 DRC; whole sign-off (--record) stopped by hand in its faults group after 28 checks: 26 PASS, levels N/A, sdc FAIL (the mode SDCs name fakeram_256x128, which sign-off's read of release 1.7's libraries does not hold); own checks: utilisation 70.6%, SLVT 9.15%, 16 chains of 1,347 to 1,348, 19 held buses as planned (rows written from this run's table), 3,086 hold buffers"
 83,2026-12-22,release 1.7,signoff,108885,70.59,9.15,16.1,0.0,,6.2,0,0,16749.6,"make wide on the flow of ff374e0 (flow/recon.wide.sdc first, naming the SRAM masters): the same cells, places, LEF, Liberty and pins view as run 82; whole sign-off (--record): SIGNOFF FAIL, 30 passed, frozen failed to read release 1.5's view with its fakeram_256x128 stores; setup +16.1 ps SS func, +249.7 ps shift, hold +6.2 ps FF; power 158.3 mW (wideload 159.3 mW, power group alone); IR 1.10%; port skew 39.1 ps; clock slew 44.2 ps; faults 16 of 16; gatesim 24 of 24; own checks all pass: utilisation 70.6%, idle 12.09% and 14.93%, 3,086 hold buffers, 19 held buses as planned, latencies 2 and 3"
+84,2026-12-23,release 1.6 mends,eco,101756,64.64,11.08,15.5,0.0,-217.4,-5.9,0,0,15622.7,"make compact with flow/recon.hresetn.sdc and the crossing bound kept into the reset synchroniser: hresetn's 900 ps input delay against the 900 ps bound failed the synchroniser's recovery by 217.4 ps; the ECO's setup repair left hold -5.9 ps at u_rw_y1"
+85,2026-12-23,release 1.6 mends,eco,102089,64.76,10.13,14.7,0.0,403.9,6.2,0,0,15693.3,"make compact with the bound dropped (removal check false into the synchroniser): 0 DRC; own checks pass (utilisation 64.8%, idle 4.72%, bus plan rows rewritten from this run's table); fabric reset check passes at SS and FF; superseded by the STATUS.busy change, not signed off"
+86,2026-12-23,release 1.7 mends,eco,111451,70.69,7.80,23.2,0.0,639.9,7.5,0,0,16824.3,"make wide with the line stores 2.97 um up and tapcell's 1 um halo: rows from y 2.16 um; sign-off frozen alone 4 of 4; 980 logic cells placed in the rows under the stores; views comparison failed 2 of 168 Liberty arcs by 1.14 and 0.73 ps"
+87,2026-12-23,release 1.7 mends,eco,110788,70.61,8.85,17.0,0.0,498.4,6.3,0,0,16762.9,"soft placement blockage over the rows under the stores (about 200 logic cells left there by the repairs): views comparison 226 of 226; rebuilt in build/recon_wide byte for byte (DEF and final netlist); idle ratio 11.93%; superseded by the STATUS.busy change"
+88,2026-12-23,release 1.6 mends,eco,,,,,,,,,,,"make compact with STATUS.busy held after a malformed beat: the ECO inserted 5,464 hold buffers against 272 endpoints, detailed routing ended with 2,981 violations and the extraction stopped (RCX-0577, 940 faults); no layout; cause not traced"
+89,2026-12-23,release 1.7 mends,eco,109642,70.49,8.97,14.5,0.0,591.4,6.4,0,0,16669.6,"make wide on the final RTL: 0 DRC, 0 antenna; views comparison 226 of 226; feed points unchanged; whole sign-off (--record) started, result not in at landing"
