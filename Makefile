@@ -13,6 +13,7 @@ include eco/compact.mk
 include eco/wide.mk
 include eco/wide_faults.mk
 include checks/fabric_reset.mk
+include checks/placement_legal.mk
 include tests/mutants/lowpower_mutants.mk
 include tests/mutants/fast_mutants.mk
 include tests/mutants/compact_mutants.mk
@@ -52,8 +53,11 @@ SDC_AFTER_WIRES  ?=
 ECO_HOLD_MARGIN  ?=
 ECO_EDITS        ?=
 ECO_PORT_LATE_PS ?=
+# and hang at most ECO_PORT_PER_NET of them from one net (release 1.6)
+ECO_PORT_PER_NET ?=
 ECO_ENV = $(strip $(if $(SDC_AFTER_WIRES),SDC_AFTER_WIRES=$(SDC_AFTER_WIRES)) $(if $(ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)) \
-  $(if $(ECO_EDITS),ECO_EDITS=$(ECO_EDITS)) $(if $(ECO_PORT_LATE_PS),ECO_PORT_LATE_PS=$(ECO_PORT_LATE_PS)))
+  $(if $(ECO_EDITS),ECO_EDITS=$(ECO_EDITS)) $(if $(ECO_PORT_LATE_PS),ECO_PORT_LATE_PS=$(ECO_PORT_LATE_PS)) \
+  $(if $(ECO_PORT_PER_NET),ECO_PORT_PER_NET=$(ECO_PORT_PER_NET)))
 SPARES           ?=
 export FLOW_HOME BUILD THREADS RTL_FILES SDC_FIRST FLOORPLAN_PLAN SPARES
 SDC_FUNC  := $(SDC_FIRST) flow/recon.func.sdc flow/recon.crossings.sdc
@@ -179,7 +183,7 @@ picture: gds
 # the LEF's footprint against release 1.5's, the project's own checks on it
 # (held to release 1.7's limits), the latencies on the RTL and both netlists,
 # the feed points, the hold census, the SRAM slack table, the spare list, the
-# copied faults, the fabric reset's timing and the sign-off command. Release
+# copied faults, the fabric reset's timing, placement legality in laypnr and the sign-off command. Release
 # 1.7 needs release 1.6's patched copy (make compact-source, from releases
 # 1.1, 1.3, 1.4 and 1.5), not any earlier layout. SIGNOFF_ARGS=--release
 # applies the release bars.
@@ -190,7 +194,7 @@ signoff:
 	$(MAKE) check-wide-lef wide-checks wide-latency wide-check-power-sources
 	$(MAKE) wide-hold-census CENSUS_RUN='$(CENSUS_RUN)'
 	$(MAKE) wide-sram-slack check-wide-spares check-wide-faults check-wide-frozen-start
-	$(MAKE) check-wide-fabric-reset check-wide-fabric-reset-bad
+	$(MAKE) check-wide-fabric-reset check-wide-fabric-reset-bad check-wide-placement-legal check-wide-placement-legal-bad
 	$(SIGNOFF) run signoff/recon_wide.toml $(SIGNOFF_ARGS)
 
 # Release 1.6 from clean build folders: the

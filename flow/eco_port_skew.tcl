@@ -10,8 +10,16 @@
 # output net when a gate stands on it) whose arrival brings it nearest the
 # mean. The wires of the nets it leaves and joins are dropped, so that the
 # stage routes them again.
+# ECO_PORT_PER_NET, where set, caps the buffers hung from one net. Each BUFx8
+# loads the net it hangs from and makes its other registers later: on run 88
+# (release 1.6) the 259 port registers under u_port_r's pin gate were 31 to
+# 37 ps late, each hang from the gate's output net made the rest 0.8 ps later,
+# and 263 hangs took them to 180 ps late. Registers past the cap are left as
+# they are, for sign-off's clocks check to judge.
 source flow/port_regs.tcl
 set late_limit $::env(ECO_PORT_LATE_PS)
+set per_net [expr {[info exists ::env(ECO_PORT_PER_NET)] ? $::env(ECO_PORT_PER_NET) : 0}]
+set hung_from [dict create]
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 
 # The stage loads SS and FF together, and a pin's early arrival is then FF's:
@@ -65,9 +73,14 @@ dict for {pin late} $arrivals {
   if {$arrival - $mean <= $late_limit} continue
   set inst [$block findInst [file dirname $pin]]
   set iterm [$inst findITerm CLK]
-  set candidates [lrange [branch_up $iterm] 1 end]
+  set candidates {}
+  foreach candidate [lrange [branch_up $iterm] 1 end] {
+    set name [[lindex $candidate 0] getName]
+    if {$per_net && [dict exists $hung_from $name] && [dict get $hung_from $name] >= $per_net} continue
+    lappend candidates $candidate
+  }
   if {![llength $candidates]} {
-    puts [format "eco_port_skew: %s is %.1f ps late and its branch has no net to climb; left as it is" $pin [expr {$arrival - $mean}]]
+    puts [format "eco_port_skew: %s is %.1f ps late and its branch has no net to climb, or none under the cap; left as it is" $pin [expr {$arrival - $mean}]]
     continue
   }
   set old [$iterm getNet]
@@ -104,6 +117,7 @@ dict for {pin late} $arrivals {
     continue
   }
   $input connect $best
+  dict incr hung_from [$best getName]
   if {[$old getWire] ne "NULL"} { odb::dbWire_destroy [$old getWire] }
   if {[$best getWire] ne "NULL"} { odb::dbWire_destroy [$best getWire] }
   puts [format "eco_port_skew: %s late at %.1f ps, %.1f ps after the mean %.1f ps: on clkbuf_eco_port%d from %s, %.1f ps from the mean" \

@@ -72,5 +72,12 @@ set_output_delay {*}$hclk_ref -min 0 $ahb_out
 
 # Resets on their own clocks
 # Both are asynchronous at the pin; the crossing constraints bound them.
+# Releases 1.6 and 1.7 (flow/recon.hresetn.sdc): hresetn rises synchronously
+# to hclk, so it takes the AHB-Lite inputs' shift budget.
 set_input_delay {*}$clk_ref 0 [get_ports rst_n]
-set_input_delay {*}$hclk_ref 0 [get_ports hresetn]
+if {[info exists ::hresetn_release] && $::hresetn_release eq "synchronous"} {
+  set_input_delay {*}$hclk_ref -max 2000 [get_ports hresetn]
+  set_input_delay {*}$hclk_ref -min 0 [get_ports hresetn]
+} else {
+  set_input_delay {*}$hclk_ref 0 [get_ports hresetn]
+}

@@ -120,6 +120,13 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# The fabric reset: it rises synchronously to hclk within the AHB-Lite
+# inputs' budget ("Eidsvoll-RECON interface", section Resets)
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 0.900]
+
 # Every port in shift: a fifth of the tester period
 [[timing.port]]
 name = "*"

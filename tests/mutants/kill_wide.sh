@@ -22,7 +22,7 @@ case $id in
     file=recon_clkrst.sv; line=80; old="enable_mc | core_rst"; new="1'b1"; bench=clock ;;
   95)
     # u_port_r.tail_q inverted in '~tail_q' (release 1.0's mutant 95)
-    file=recon_port_rx.sv; line=79; old="~tail_q"; new="tail_q"; bench=port ;;
+    file=recon_port_rx.sv; line=84; old="~tail_q"; new="tail_q"; bench=port ;;
   26)
     # u_cb1.u_icg.enable stuck at 1 (release 1.6's mutant 25): the macro is clocked every cycle
     file=recon_sram_128x64.sv; line=29; old="ce | ce_q"; new="1'b1"; bench=sram_gate ;;
