@@ -6,9 +6,9 @@
 # mutant's change to a copy of release 1.7's patched RTL (SRC, by default
 # build/recon_wide/rtl, which make wide-source writes), runs the unit bench of
 # tests/unit/ctl/run_wide.sh on the clean RTL (it must pass) and on the copy
-# (it must fail). OUT names the build folder. The three survivors of release
-# 1.7's draw stand in code that release 1.7 left as release 1.6 had it, and
-# are release 1.6's survivors 7, 96 and 25 under their 1.7 numbers.
+# (it must fail). OUT names the build folder. Release 1.7's draw leaves four
+# survivors: 7, 96 and 26 in code that release 1.7 left as release 1.6 had
+# it, and 93 in the read word's load (the read word mend of eco/compact/rtl).
 set -u
 id=${1:?usage: kill_wide.sh ID}
 out=${OUT:-build/mutants-wide}/$id
@@ -20,9 +20,13 @@ case $id in
   7)
     # u_clkrst.u_icg_mc.enable stuck at 1 (release 1.0's mutant 7)
     file=recon_clkrst.sv; line=80; old="enable_mc | core_rst"; new="1'b1"; bench=clock ;;
-  95)
+  96)
     # u_port_r.tail_q inverted in '~tail_q' (release 1.0's mutant 95)
     file=recon_port_rx.sv; line=84; old="~tail_q"; new="tail_q"; bench=port ;;
+  93)
+    # '~read_ack_q' inverted where u_ahb.u_core.read_data_q loads: the word
+    # then loads while the acknowledge is up, not where it rises
+    file=recon_ahb_core.sv; line=110; old="~read_ack_q"; new="read_ack_q"; bench=read_word ;;
   26)
     # u_cb1.u_icg.enable stuck at 1 (release 1.6's mutant 25): the macro is clocked every cycle
     file=recon_sram_128x64.sv; line=29; old="ce | ce_q"; new="1'b1"; bench=sram_gate ;;

@@ -1,14 +1,15 @@
 # Unit-bench kills of release 1.7's sign-off mutants (signoff/recon_wide.toml)
-# that the top-level bench cannot see. Release 1.7's draw leaves three
-# survivors, all in code that release 1.7 keeps as release 1.6 had it: 7
-# (the MC clock gate's enable stuck at 1), 95 (u_port_r.tail_q inverted) and
+# that the top-level bench cannot see. Release 1.7's draw leaves four
+# survivors: three in code that release 1.7 keeps as release 1.6 had it, 7
+# (the MC clock gate's enable stuck at 1), 96 (u_port_r.tail_q inverted) and
 # 26 (u_cb1's SRAM clock gate's enable stuck at 1), release 1.6's survivors
-# 7, 96 and 25. Each target applies one mutant to a copy of the patched RTL
-# that make wide-source writes, and shows that its unit bench
-# (tests/unit/ctl/run_wide.sh: clock, port, sram_gate) passes on the patched
-# RTL and fails on the copy. No survivor stands in the code that release 1.7
-# changed (eco/wide/rtl).
-WIDE_MUTANT_KILLS := 7 95 26
+# 7, 96 and 25; and 93, '~read_ack_q' inverted where the core's read word
+# loads, which only a check of the word against the acknowledge sees (sign-off
+# runs its mutants without assertions). Each target applies one mutant to a
+# copy of the patched RTL that make wide-source writes, and shows that its
+# unit bench (tests/unit/ctl/run_wide.sh: clock, port, sram_gate, read_word)
+# passes on the patched RTL and fails on the copy.
+WIDE_MUTANT_KILLS := 7 96 26 93
 WIDE_MUTANTS_OUT  ?= build/mutants-wide
 WIDE_MUTANTS_SRC  ?= build/recon_wide/rtl
 

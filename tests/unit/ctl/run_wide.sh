@@ -10,6 +10,8 @@
 # - port: run.sh's port bench on the copy's recon_port_rx.
 # - sram_gate: sram_gate_wide_tb on the copy's three SRAM wrappers, in poppy
 #   (the macro models' unknown read data needs four states).
+# - read_word: ahb_read_word_tb on the copy's register file: the core's read
+#   word changes only at the edge where the acknowledge rises.
 set -e
 rtl=${RTL:-build/recon_wide/rtl}
 tb=${TB:-build/recon_wide/tb}
@@ -59,6 +61,22 @@ for bench in $benches; do
       RTL=$rtl OUT=$out sh tests/unit/ctl/run.sh port > $out/port_run.log 2>&1 || true
       grep -E "^(port_tb|random|full|FAIL|PORT)" $out/port_run.log || true
       grep -q "^CTL UNIT TESTS PASS" $out/port_run.log || failed=1
+      ;;
+
+    read_word)
+      # The core's read word changes only where the acknowledge rises, while
+      # PERF_CYCLES counts (ahb_read_word_tb)
+      echo "building ahb_read_word_tb from $rtl"
+      if ! verilator $flags --top-module ahb_read_word_tb -Mdir $out/read_word -o read_word_tb \
+        $rtl/recon_icg.sv $rtl/recon_sync.sv $rtl/recon_clkrst.sv $rtl/recon_ahb.sv $rtl/recon_ahb_core.sv \
+        tests/unit/ctl/kit_cells.sv tests/unit/ctl/ahb_read_word_tb.sv > $out/read_word.log 2>&1; then
+        tail -20 $out/read_word.log
+        echo "run_wide: build of ahb_read_word_tb failed, log $out/read_word.log"
+        exit 2
+      fi
+      $out/read_word/read_word_tb > $out/read_word_run.log 2>&1 || true
+      grep -E "^(read_word|FAIL|AHB)" $out/read_word_run.log | head -12 || true
+      grep -q "^AHB READ WORD TEST PASS" $out/read_word_run.log || failed=1
       ;;
 
     sram_gate)
