@@ -20,6 +20,12 @@ source flow/port_regs.tcl
 set late_limit $::env(ECO_PORT_LATE_PS)
 set per_net [expr {[info exists ::env(ECO_PORT_PER_NET)] ? $::env(ECO_PORT_PER_NET) : 0}]
 set hung_from [dict create]
+# ECO_PORT_EARLY_PS, where set, treats early registers too: one more than
+# that many ps before the mean gets a BUFx8 of its own from its own net, one
+# buffer deeper, if that brings it nearer the mean. Sign-off's clocks check
+# failed run 89 (release 1.7) on u_port_ar.valid_q, 47.2 ps early against the
+# bound of 45 ps; the tree stage had hung it on an early buffer.
+set early_limit [expr {[info exists ::env(ECO_PORT_EARLY_PS)] ? $::env(ECO_PORT_EARLY_PS) : ""}]
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 
 # The stage loads SS and FF together, and a pin's early arrival is then FF's:
@@ -70,11 +76,13 @@ set hung 0
 # first pass, pix_ready_q).
 dict for {pin late} $arrivals {
   set arrival [late_arrival $pin]
-  if {$arrival - $mean <= $late_limit} continue
+  set early [expr {$early_limit ne "" && $mean - $arrival > $early_limit}]
+  if {$arrival - $mean <= $late_limit && !$early} continue
   set inst [$block findInst [file dirname $pin]]
   set iterm [$inst findITerm CLK]
   set candidates {}
-  foreach candidate [lrange [branch_up $iterm] 1 end] {
+  set branch [branch_up $iterm]
+  foreach candidate [expr {$early ? [lrange $branch 0 0] : [lrange $branch 1 end]}] {
     set name [[lindex $candidate 0] getName]
     if {$per_net && [dict exists $hung_from $name] && [dict get $hung_from $name] >= $per_net} continue
     lappend candidates $candidate
@@ -113,15 +121,15 @@ dict for {pin late} $arrivals {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $leaf
     incr hung -1
-    puts [format "eco_port_skew: %s is %.1f ps late and no net up its branch comes nearer the mean; left as it is" $pin [expr {$arrival - $mean}]]
+    puts [format "eco_port_skew: %s is %.1f ps after the mean and no net on its branch comes nearer it; left as it is" $pin [expr {$arrival - $mean}]]
     continue
   }
   $input connect $best
   dict incr hung_from [$best getName]
   if {[$old getWire] ne "NULL"} { odb::dbWire_destroy [$old getWire] }
   if {[$best getWire] ne "NULL"} { odb::dbWire_destroy [$best getWire] }
-  puts [format "eco_port_skew: %s late at %.1f ps, %.1f ps after the mean %.1f ps: on clkbuf_eco_port%d from %s, %.1f ps from the mean" \
-    $pin $arrival [expr {$arrival - $mean}] $mean $hung [$best getName] $best_gap]
+  puts [format "eco_port_skew: %s %s at %.1f ps, %.1f ps after the mean %.1f ps: on clkbuf_eco_port%d from %s, %.1f ps from the mean" \
+    $pin [expr {$early ? "early" : "late"}] $arrival [expr {$arrival - $mean}] $mean $hung [$best getName] $best_gap]
 }
 estimate_parasitics -placement
 foreach corner {ss ff} { read_spef -corner $corner $build/8_eco.spef }

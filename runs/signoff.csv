@@ -155,16 +155,16 @@ recon_wide,bench_wideload_end_ns,203798
 recon_wide,bench_wideload_start_ns,30
 recon_wide,bench_workload_end_ns,105292
 recon_wide,bench_workload_start_ns,30
-recon_wide,cell_area_um2,16749.6
-recon_wide,core_area_um2,56835.4
+recon_wide,cell_area_um2,16669.6
+recon_wide,core_area_um2,77699
 recon_wide,die_area_um2,80392
-recon_wide,excepted_endpoints,382
-recon_wide,exceptions,20
-recon_wide,hold_slack_ns,0.006166
+recon_wide,excepted_endpoints,366
+recon_wide,exceptions,19
+recon_wide,hold_slack_ns,0.006275
 recon_wide,max_delays_ns,0.9
 recon_wide,period_ns,0.9
-recon_wide,power_mw,158.337
-recon_wide,setup_slack_ns,0.016068
-recon_wide,synth_cells,93020
-recon_wide,timed_endpoints,95148
-recon_wide,wire_length_um,1.44641e+06
+recon_wide,power_mw,157.683
+recon_wide,setup_slack_ns,0.020328
+recon_wide,synth_cells,93067
+recon_wide,timed_endpoints,95156
+recon_wide,wire_length_um,1.41169e+06

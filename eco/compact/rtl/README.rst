@@ -35,6 +35,10 @@ Patch                          Reason
                                loads only when a request is answered; after a core reset the core
                                answers only a request that rises once its reset indication has
                                ended (``read_armed_q``).
+7_check_restart_holds.patch    ``res_hold`` (``recon_itx``), ``beat_held`` (``recon_egress``) and
+                               ``a_pred_stable`` (``recon_mc``) look one edge back; each attempt now
+                               starts only at an edge where the reset is low, since the unit's clock
+                               can stop after the last edge of a soft reset.
 =============================  ==========================================================================
 
 The eight faults of ``eco/compact/faults`` (release 1.5's, locked) apply to the

@@ -9,9 +9,9 @@ offset * period_ns / 2 after the read's address phase starts, over the read's
 span and 2 hclk cycles past it (44 offsets at hclk 2.0 ns, 194 at 9.7 ns).
 The offsets put rst_n before the core takes the request, between the core's
 acknowledge and the hclk edge at which the fabric side takes the word, and
-after the read. rst_n stays low for 1 hclk period, the least the interface
-allows, so that the core can leave its reset with the request still up, and
-then for 2 hclk periods at each offset again (88 reads at hclk 2.0 ns, 388 at
+after the read. rst_n stays low for 3 hclk periods, the least the interface
+allows, and the core leaves its reset with the request still up; then for
+4 hclk periods at each offset again (88 reads at hclk 2.0 ns, 388 at
 9.7 ns). Each read must return the value before it or 0, within the timed
 read's wait states and 2 hclk cycles more; the bench waits for
 STATUS.core_reset to read 0 before the next read, and a clean frame follows
@@ -29,7 +29,7 @@ the sweep.
      // Repeat the error pairs where hclk is slower than four clk cycles
      // Two error events several cycles apart can then fall between two samples.
      if (hclk_ns > 4.0 * period_ns) run_error_spacing();
-@@ -2268,6 +2271,110 @@
+@@ -2268,6 +2271,112 @@
      $display("cycle %0d: %0d soft resets, each frame after them matches", cycle, (last - first + 1) * phases);
    endtask
  
@@ -54,9 +54,9 @@ the sweep.
 +  // address phase starts, for each offset over the read's span and 2 hclk
 +  // cycles past it: before the core takes the request, between its
 +  // acknowledge and the edge at which the fabric side takes the word, and
-+  // after. rst_n stays low for 1 hclk period, the least the interface
-+  // allows, so that the core can leave its reset with the request still up,
-+  // and then for 2 hclk periods. Each read must return the value before it
++  // after. rst_n stays low for 3 hclk periods, the least the interface
++  // allows, and the core leaves its reset with the request still up; then
++  // for 4 hclk periods. Each read must return the value before it
 +  // or 0, within the wait states of the timed read and 2 hclk cycles more,
 +  // so the bus does not hang.
 +  task automatic run_read_across_reset();
@@ -70,6 +70,8 @@ the sweep.
 +    int polls;
 +    $display("cycle %0d: reads of ERROR_POS across rst_n", cycle);
 +    reg_write(IRQ_ENABLE, 32'h0);
++    // ahb_irq follows IRQ_ENABLE at a later edge of hclk
++    repeat (2) @(posedge hclk);
 +    irq_quiet = 1;
 +    pix_mode = PIX_NONE;
 +    set_error_pos();
@@ -80,8 +82,8 @@ the sweep.
 +             period_ns / 2.0);
 +    returned_before = 0;
 +    returned_zero = 0;
-+    for (int hold = 1; hold <= 2; hold++) for (int offset = 0; offset < steps; offset++) begin
-+      if (hold > 1 || offset > 0) begin
++    for (int hold = 3; hold <= 4; hold++) for (int offset = 0; offset < steps; offset++) begin
++      if (hold > 3 || offset > 0) begin
 +        set_error_pos();
 +        reg_read(ERROR_POS, word, waits);
 +        if (word != 32'h80050000)
