@@ -1,10 +1,14 @@
 # Unit-bench kills of release 1.6's sign-off mutants (signoff/recon_compact.toml)
-# that the top-level bench cannot see. Release 1.6's RTL is release 1.5's, and
-# sign-off draws the same mutants: survivor 25 is an SRAM clock gate's enable
-# stuck at 1. Each target applies one mutant to a copy of the patched RTL that
-# make compact-source writes, and shows that its unit bench passes on the
-# patched RTL and fails on the copy.
-COMPACT_MUTANT_KILLS := 25
+# that the top-level bench cannot see. On the mended RTL sign-off's draw
+# leaves four survivors: 7 (the MC clock gate's enable stuck at 1), 25 (an
+# SRAM clock gate's enable stuck at 1, as in release 1.5), 94 ('~read_ack_q'
+# inverted where the core's read word loads) and 97 (u_port_r.tail_q
+# inverted). Each target applies one mutant to a copy of the patched RTL that
+# make compact-source writes, and shows that its unit bench
+# (tests/unit/ctl/run_compact.sh: clock, port, read_word; 25's is
+# tests/unit/ctl/run_lowpower.sh's sram_gate) passes on the patched RTL and
+# fails on the copy.
+COMPACT_MUTANT_KILLS := 7 25 94 97
 COMPACT_MUTANTS_OUT  ?= build/mutants-compact
 COMPACT_MUTANTS_SRC  ?= build/recon_compact/rtl
 

@@ -7,8 +7,8 @@
 # sign-off configuration whose mutant numbers ID follows (1.0 by default,
 # 1.1 for signoff/recon_eco1.toml, 1.4 for signoff/recon_lowpower.toml, 1.5
 # for signoff/recon_fast.toml and 1.6 for signoff/recon_compact.toml, whose
-# draws on the same lines are 1.4's) and SRC
-# its source folder (rtl by default, the patched copy build/recon_eco1/rtl for
+# draw on the mended RTL is its own: 7, 94 and 97 run on
+# tests/unit/ctl/run_compact.sh) and SRC its source folder (rtl by default, the patched copy build/recon_eco1/rtl for
 # 1.1, build/recon_lowpower/rtl for 1.4, build/recon_fast/rtl for 1.5,
 # build/recon_compact/rtl for 1.6).
 set -u
@@ -37,6 +37,19 @@ case $release/$id in
     # An equal change in the same line, for the script's own bad case
     file=recon_ahb_core.sv; line=113; old="~attr_ack_q"; new="~(attr_ack_q)"; bench=ahb_core
     runner=tests/unit/ctl/run_eco1.sh ;;
+  1.6/7)
+    # u_clkrst.u_icg_mc.enable stuck at 1 (release 1.0's mutant 7), in release 1.6's draw on the mended RTL
+    file=recon_clkrst.sv; line=80; old="enable_mc | core_rst"; new="1'b1"; bench=clock
+    runner=tests/unit/ctl/run_compact.sh ;;
+  1.6/94)
+    # '~read_ack_q' inverted where u_ahb.u_core.read_data_q loads: the word
+    # then loads while the acknowledge is up, not where it rises
+    file=recon_ahb_core.sv; line=110; old="~read_ack_q"; new="read_ack_q"; bench=read_word
+    runner=tests/unit/ctl/run_compact.sh ;;
+  1.6/97)
+    # u_port_r.tail_q inverted in '~tail_q' (release 1.0's mutant 95, moved by the mends)
+    file=recon_port_rx.sv; line=84; old="~tail_q"; new="tail_q"; bench=port
+    runner=tests/unit/ctl/run_compact.sh ;;
   1.4/25|1.5/25|1.6/25)
     # u_cb1.u_icg.enable stuck at 1: the macro is clocked every cycle, as in release 1.3
     file=recon_sram_128x64.sv; line=29; old="ce | ce_q"; new="1'b1"; bench=sram_gate

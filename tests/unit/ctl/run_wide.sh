@@ -2,11 +2,13 @@
 # Control-plane unit benches on release 1.7's patched copy (make wide-source)
 # Run from the repository root. Arguments pick benches (default: all). RTL
 # names the source folder (build/recon_wide/rtl), TB the bench folder
-# (build/recon_wide/tb) and OUT the build folder. The verdict lines are
-# run.sh's, so tests/mutants/kill_wide.sh reads them alike.
+# (build/recon_wide/tb) and OUT the build folder. DESIGN names the release's
+# file list and MODELS its macro models, so that tests/unit/ctl/run_compact.sh
+# runs the clock, port and read_word benches on release 1.6's copy. The
+# verdict lines are run.sh's, so the kill scripts read them alike.
 # - clock: release 1.7's top-level bench with gate_check bound into the clock
 #   unit, runs inter and idle of tb/vectors, as run.sh's clock bench does on
-#   release 1.0's RTL. Release 1.7's files are those of eco/wide/design.json.
+#   release 1.0's RTL. The files are those of DESIGN (eco/wide/design.json).
 # - port: run.sh's port bench on the copy's recon_port_rx.
 # - sram_gate: sram_gate_wide_tb on the copy's three SRAM wrappers, in poppy
 #   (the macro models' unknown read data needs four states).
@@ -18,26 +20,27 @@ tb=${TB:-build/recon_wide/tb}
 out=${OUT:-build/unit-wide}
 benches=${*:-clock port sram_gate}
 sim4=${SIM4_RUN:-poppy sim --seed 1 -nospecify}
+design=${DESIGN:-eco/wide/design.json}
+models=${MODELS:-"$rtl/models/fakeram7_128x64.sv $rtl/models/fakeram7_64x256.sv $rtl/models/fakeram7_256x256.sv"}
 mkdir -p $out
 flags="--binary --timing --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style"
 failed=0
 
-# The benches are for release 1.7's copy only
-if [ ! -f $rtl/recon_sram_256x256.sv ] || [ ! -f $tb/recon_tb.sv ]; then
-  echo "run_wide: $rtl has no recon_sram_256x256.sv or $tb no recon_tb.sv; run make wide-source or set RTL and TB"
+# Each bench needs its release's copy: stop before any verdict if it is missing
+if [ ! -f $rtl/recon_ahb_core.sv ] || [ ! -f $tb/recon_tb.sv ] || [ ! -f $design ]; then
+  echo "run_wide: $rtl has no recon_ahb_core.sv, $tb no recon_tb.sv or $design is missing; run make wide-source or set RTL, TB and DESIGN"
   exit 2
 fi
 
 for bench in $benches; do
   case $bench in
     clock)
-      echo "building release 1.7's top-level bench with gate_check"
-      files=$(python3 -c "import json; print(' '.join(json.load(open('eco/wide/design.json'))['files']))" \
-        | sed "s#build/recon_wide/rtl/#$rtl/#g")
+      echo "building the top-level bench of $design with gate_check"
+      files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $design \
+        | sed "s#build/recon_[a-z0-9]*/rtl/#$rtl/#g")
       if ! verilator $flags -Wno-UNOPTFLAT -O1 -j 4 --x-initial unique --x-assign unique --top-module recon_tb \
         -Mdir $out/clock -o clock_tb \
-        $rtl/models/fakeram7_128x64.sv $rtl/models/fakeram7_64x256.sv $rtl/models/fakeram7_256x256.sv \
-        tests/unit/ctl/kit_cells.sv $files tests/unit/ctl/gate_check.sv \
+        $models tests/unit/ctl/kit_cells.sv $files tests/unit/ctl/gate_check.sv \
         $tb/recon_tb.sv $tb/recon_tb_axi.sv $tb/recon_tb_ahb.sv > $out/clock.log 2>&1; then
         tail -20 $out/clock.log
         echo "run_wide: build of the clock bench failed, log $out/clock.log"
@@ -80,6 +83,11 @@ for bench in $benches; do
       ;;
 
     sram_gate)
+      # The bench drives release 1.7's three wrappers, 256x256 among them
+      if [ ! -f $rtl/recon_sram_256x256.sv ]; then
+        echo "run_wide: $rtl has no recon_sram_256x256.sv; bench sram_gate is for release 1.7's copy"
+        exit 2
+      fi
       files="$rtl/recon_icg.sv $rtl/recon_sram_128x64.sv $rtl/recon_sram_64x256.sv $rtl/recon_sram_256x256.sv
         $rtl/models/fakeram7_128x64.sv $rtl/models/fakeram7_64x256.sv $rtl/models/fakeram7_256x256.sv
         tests/unit/ctl/kit_cells.sv tests/unit/ctl/sram_gate_wide_tb.sv"
