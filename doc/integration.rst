@@ -1009,12 +1009,14 @@ Changes from release 1.5 to 1.6
 
 Release 1.6 is release 1.5's design, the compact derivative for the chip's
 next decoder row: the same RTL, clocks, port budgets and modes, with ``clk`` at
-0.900 ns at SS, on a narrower outline of the same height (run 75). It changes
-no port, register offset, field or reset value, and no behaviour at the ports
-or registers, cycle for cycle: the RTL is release 1.5's with no patch of its
-own (``eco/compact/rtl`` is empty), the bench's twelve runs pass on it and on
-both netlists with ``clk`` at 0.9 ns, and its cycles per MB are release 1.5's
-(148 on the workload run, 157 over its inter frames). ``ID`` reads
+0.900 ns at SS, on a narrower outline of the same height (run 75). Run 75
+changed no port, register offset, field or reset value, and no behaviour at
+the ports or registers, cycle for cycle: its RTL was release 1.5's with no
+patch of its own, the bench's twelve runs passed on it and on both netlists
+with ``clk`` at 0.9 ns, and its cycles per MB were release 1.5's (148 on the
+workload run, 157 over its inter frames). The mends that release 1.6 now
+carries change behaviour in resets and errors only; section Mends of releases
+1.6 and 1.7 gives them. ``ID`` reads
 0x56503852, as in every release. Take the release from the hand-off.
 
 The outline and the area:
@@ -1312,3 +1314,34 @@ The views of release 1.7 are built by ``make wide-views`` into
 ``build/recon_wide/views`` and committed in ``views/wide/``; sign-off's
 ``rebuilt`` check holds the LEF, Liberty, SDC and pins view equal. The GDS,
 the netlist and the SPEF are built by the same target and not committed.
+
+Mends of releases 1.6 and 1.7
+-----------------------------
+
+Releases 1.6 and 1.7 carry seven RTL mends (``eco/compact/rtl``), laid out
+anew in run 91 (release 1.6) and run 92 (release 1.7). No port, register
+offset, field or reset value changes, and the cycles per MB stay 148 on the
+workload run. What changes for the chip:
+
+1. ``hresetn`` must rise synchronously to ``hclk`` (section Resets). The
+   functional SDC gives it the AHB-Lite inputs' budget (-max 900 ps, -min 0
+   on ``hclk``), the shift SDC the shift budget (-max 2,000 ps, -min 0), and
+   each Liberty model a ``setup_rising`` and a ``hold_rising`` arc on
+   ``hclk``. Time the fabric's reset flop into ``hresetn`` as an AHB-Lite
+   input.
+2. ``rst_n`` must stay low for three ``hclk`` periods at least (section
+   Resets).
+3. A soft reset empties the entropy port's buffer: no beat that the link
+   takes before the pipeline reset is parsed after it ("Eidsvoll-RECON
+   interface", section Resets, soft reset, item 4).
+4. After a malformed beat where no MB is held, the MBs of the frame before
+   still finish and send their tiles, and ``STATUS.busy`` reads 1 until the
+   soft reset (same document, section Errors, items 4 and 5).
+5. A core-register read that a core reset meets returns the value before the
+   reset or the value read in reset, never a mix (same document, section
+   Resets, ``rst_n``, item 3).
+
+The views in ``views/compact`` and ``views/wide`` are those of runs 91 and 92.
+Their LEF ``SIZE`` and ``PIN`` blocks and their pins views' ``DIEAREA`` and
+``PINS`` sections equal those of run 75 (release 1.6's first views) and run 82
+(release 1.7's first views), compared line by line.

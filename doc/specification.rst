@@ -3033,7 +3033,10 @@ others are open in every release unless they say otherwise.
     the masters that the constraints name with the design's.
 58. The shared SDC files changed for release 1.7 (``sram_masters``, with
     release 1.0's three masters as its default). Run 66's DEF and final
-    netlist rebuilt byte for byte before that change (commit 37cf248); the SDC change came after, and runs 66 and 75 were not rebuilt again in this session.
+    netlist rebuilt byte for byte before that change (commit 37cf248). Run
+    66 (release 1.5) was not rebuilt after it, nor after
+    ``flow/recon.hresetn.sdc``, which releases 1.0 to 1.5 do not read.
+    Release 1.6's layout of record is now run 91, built on the changed files.
 59. The line-store wrappers' pending registers and half-select flops (1,290)
     run on the free clock, not on the macros' gated clocks: they load only
     on an even column's write, through an enable, and their clock pins
@@ -3043,8 +3046,9 @@ others are open in every release unless they say otherwise.
     core from y 49.14 um, and sign-off's ``frozen`` check compares that core
     with release 1.5's, whose rows start at y 2.16 um: ``outline`` fails
     (``--only frozen``), while the die (448.416 x 179.28 um), the ports, the
-    pins and the pin order are release 1.5's. The fix is a row at the core's
-    lower edge; it was not laid out in this session. ``frozen`` reads its
+    pins and the pin order are release 1.5's. Closed from run 86: the plan
+    keeps rows under the line stores, from y 2.16 um, and ``frozen`` passes
+    4 of 4 (run 86 alone, runs 89 and 92 in whole sign-offs). ``frozen`` reads its
     start view with the design's masters, so release 1.7's start view is
     release 1.5's without its ten ``fakeram_256x128`` components
     (``views/wide/recon_pins_1_5.def``).

@@ -109,4 +109,7 @@ run,date,rtl,stage,cells,utilisation_pct,slvt_pct,wns_clk_ps,tns_clk_ps,wns_hclk
 86,2026-12-23,release 1.7 mends,eco,111451,70.69,7.80,23.2,0.0,639.9,7.5,0,0,16824.3,"make wide with the line stores 2.97 um up and tapcell's 1 um halo: rows from y 2.16 um; sign-off frozen alone 4 of 4; 980 logic cells placed in the rows under the stores; views comparison failed 2 of 168 Liberty arcs by 1.14 and 0.73 ps"
 87,2026-12-23,release 1.7 mends,eco,110788,70.61,8.85,17.0,0.0,498.4,6.3,0,0,16762.9,"soft placement blockage over the rows under the stores (about 200 logic cells left there by the repairs): views comparison 226 of 226; rebuilt in build/recon_wide byte for byte (DEF and final netlist); idle ratio 11.93%; superseded by the STATUS.busy change"
 88,2026-12-23,release 1.6 mends,eco,,,,,,,,,,,"make compact with STATUS.busy held after a malformed beat: the ECO inserted 5,464 hold buffers against 272 endpoints, detailed routing ended with 2,981 violations and the extraction stopped (RCX-0577, 940 faults); no layout; cause not traced"
-89,2026-12-23,release 1.7 mends,eco,109642,70.49,8.97,14.5,0.0,591.4,6.4,0,0,16669.6,"make wide on the final RTL: 0 DRC, 0 antenna; views comparison 226 of 226; feed points unchanged; whole sign-off (--record) started, result not in at landing"
+89,2026-12-23,release 1.7 mends,eco,109642,70.49,8.97,14.5,0.0,591.4,6.4,0,0,16669.6,"make wide on the final RTL: 0 DRC, 0 antenna; views comparison 226 of 226; feed points unchanged; whole sign-off (--record, flow of bdce5a2): SIGNOFF FAIL, 29 checks passed; clocks failed port_skew func SS clk 47.2 ps against 45 ps (u_port_ar.valid_q 0.2329 ns against the mean 0.2801 ns); placement open on its tool row; setup +20.3 ps, hold +6.3 ps, 157.68 mW at TT"
+90,2026-12-23,release 1.6 mends,eco,107289,65.17,,6.2,,,6.0,,0,,"make compact on the final RTL with ECO_PORT_PER_NET 4 (bdce5a2): 8 port registers hung, u_port_r.data_q left 35 to 39 ps late; own checks: bus plan failed 31 rows (rows of run 75), four-state latency runs failed (res_hold after soft resets; reset bench case below the interface's rst_n rule); superseded by run 91"
+91,2026-12-23,release 1.6 mends,eco,107395,65.19,8.65,6.1,0.0,623.4,6.0,2,0,15961.4,"make compact at 670466d (mend 7, ECO_PORT_EARLY_PS 40): 55 early and 8 late port registers hung; overflow is global route's (2 edges), detailed routing 0 DRC; views comparison 226 of 226; rebuilt at ce9d816 with the same figures and views byte for byte"
+92,2026-12-23,release 1.7 mends,eco,109644,70.49,8.97,14.5,0.0,591.4,6.4,1,0,16669.9,"make wide at 670466d: u_port_ar.valid_q (51.3 ps early) and 1 late port register hung; overflow is global route's (1 edge), detailed routing 0 DRC; views comparison 226 of 226; rebuilt at ce9d816 with the same figures and views byte for byte"
