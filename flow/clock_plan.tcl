@@ -42,17 +42,6 @@ set plan_relay [expr {[info exists ::clock_plan_relay] && $::clock_plan_relay}]
 set relay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set relay_span 90.0
 
-# Release 1.6 on the mended RTL (::clock_plan_keep, set by
-# flow/cts_compact_keep.tcl) judges each slew bound against what the
-# candidate changes, not against a state that it does not cause. Run 91's
-# tree left clknet_0_clk's own loads at 116.7 ps at SS, over the 110 ps bound,
-# before any hang, so no macro could use the root; and u_cb1's gate drove its
-# macro's clock pin at 60.1 ps from every net, the leaf included, so the
-# 60 ps bound kept it on its leaf 52 ps short of input hold. With the flag a
-# candidate may leave the macro's clock pin at the leaf's own slew and a net's
-# loads at their slew before the hang, and must not take either higher.
-set plan_keep [expr {[info exists ::clock_plan_keep] && $::clock_plan_keep}]
-
 # Feed a pin from a net through a chain of relays from the net's driver to
 # the pin's cell; returns the relays' names, first to last
 proc relay_chain {name net iterm} {
@@ -231,7 +220,6 @@ foreach sram $plan_srams {
   lassign [mean_flop_arrival [get_fanin -to $inputs -flat -startpoints_only -only_cells]] writers writer_count
   lassign [mean_flop_arrival [get_fanout -from [get_pins $sram/rd_out*] -flat -endpoints_only -only_cells]] readers reader_count
   set start [late_arrival $sram/clk]
-  set slew0 [late_slew $sram/clk]
   lassign [plan_slacks $sram] hold0 write0 read0 rhold0 score0
   set gate [$block findInst $wrapper.u_icg.u_cell]
   if {$gate eq "NULL"} { error "clock_plan: $wrapper has no clock gate u_icg.u_cell" }
@@ -260,14 +248,6 @@ foreach sram $plan_srams {
     foreach net $candidates {
       foreach relayed [expr {$plan_relay ? {0 1} : {0}}] {
         if {[$input getNet] ne "NULL"} { $input disconnect }
-        # The loads' slew before this candidate: the net's, and its trunk's if one stands
-        set base_slew 0.0
-        if {$plan_keep} {
-          estimate_parasitics -placement
-          set base_slew [net_input_slew $net]
-          set trunk [$block findInst clkbuf_trunk_[string map {. _ / _} [$net getName]]]
-          if {$trunk ne "NULL"} { set base_slew [expr {max($base_slew, [net_input_slew [[$trunk findITerm Y] getNet]])}] }
-        }
         set relays {}
         if {$relayed} {
           set relays [relay_chain $name $net $input]
@@ -294,13 +274,7 @@ foreach sram $plan_srams {
           relay_trunks_prune
         }
         # The net up the branch must still drive its loads within the bound
-        set slew_bound $hang_slew
-        set load_bound $hang_up_slew
-        if {$plan_keep} {
-          set slew_bound [expr {max($hang_slew, $slew0)}]
-          set load_bound [expr {max($hang_up_slew, $base_slew)}]
-        }
-        if {$slew <= $slew_bound && $up_slew <= $hang_up_slew && $relay_slew <= $load_bound && $score > $best_score} {
+        if {$slew <= $hang_slew && $up_slew <= $hang_up_slew && $relay_slew <= $hang_up_slew && $score > $best_score} {
           set best $net
           set best_relay $relayed
           set best_score $score
