@@ -45,13 +45,14 @@ GUARD_PLAN   ?= checks/bus_plan_compact.csv
 check-bus_plan-bad check-bus_plan_margin-bad check-clock_groups-bad: override CHECK_LIMITS :=
 
 # Each check's guard on two bad inputs, on a placed database:
-# - default: the release's constraints without their first file, as release
-#   1.6's checks first ran (clk at 1,000 ps, the SRAMs at 10%); the guard must
-#   name the period and the derate;
+# - default: the release's constraints without flow/recon.fast.sdc, as
+#   release 1.6's checks first ran (clk at 1,000 ps, the SRAMs at 10%); the
+#   guard must name the period and the derate. The file is taken out by name:
+#   release 1.7's constraints now start with flow/recon.hresetn.sdc;
 # - derate: the release's constraints, then
 #   tests/cases/checks/constraints_derate_bad.sdc (the SRAMs at 30%); the
 #   guard must name the derate and pass the period.
-GUARD_DEFAULT_SDC = $(wordlist 2,$(words $(GUARD_SDC)),$(GUARD_SDC))
+GUARD_DEFAULT_SDC = $(filter-out flow/recon.fast.sdc,$(GUARD_SDC))
 GUARD_DERATE_SDC  = $(GUARD_SDC) $(CHECK_CASES)/constraints_derate_bad.sdc
 GUARD_PERIOD_FAIL = FAIL: clk period [0-9.]+ ns read, the limits give [0-9.]+ ns
 GUARD_DERATE_FAIL = FAIL: SRAM derate .* read on fakeram[a-z0-9_]+ \([0-9]+ macros\), the limits give [0-9.]+%
