@@ -54,12 +54,16 @@ ECO_HOLD_MARGIN  ?=
 ECO_EDITS        ?=
 ECO_PORT_LATE_PS ?=
 # and hang at most ECO_PORT_PER_NET of them from one net (release 1.6), and
-# delay those more than ECO_PORT_EARLY_PS early (releases 1.6 and 1.7)
+# delay those more than ECO_PORT_EARLY_PS early (releases 1.6 and 1.7), the
+# early ones of a leaf net on one shared buffer with ECO_PORT_EARLY_GROUP=1
+# (release 1.6)
 ECO_PORT_PER_NET ?=
 ECO_PORT_EARLY_PS ?=
+ECO_PORT_EARLY_GROUP ?=
 ECO_ENV = $(strip $(if $(SDC_AFTER_WIRES),SDC_AFTER_WIRES=$(SDC_AFTER_WIRES)) $(if $(ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)) \
   $(if $(ECO_EDITS),ECO_EDITS=$(ECO_EDITS)) $(if $(ECO_PORT_LATE_PS),ECO_PORT_LATE_PS=$(ECO_PORT_LATE_PS)) \
-  $(if $(ECO_PORT_PER_NET),ECO_PORT_PER_NET=$(ECO_PORT_PER_NET)) $(if $(ECO_PORT_EARLY_PS),ECO_PORT_EARLY_PS=$(ECO_PORT_EARLY_PS)))
+  $(if $(ECO_PORT_PER_NET),ECO_PORT_PER_NET=$(ECO_PORT_PER_NET)) $(if $(ECO_PORT_EARLY_PS),ECO_PORT_EARLY_PS=$(ECO_PORT_EARLY_PS)) \
+  $(if $(ECO_PORT_EARLY_GROUP),ECO_PORT_EARLY_GROUP=$(ECO_PORT_EARLY_GROUP)))
 SPARES           ?=
 export FLOW_HOME BUILD THREADS RTL_FILES SDC_FIRST FLOORPLAN_PLAN SPARES
 SDC_FUNC  := $(SDC_FIRST) flow/recon.func.sdc flow/recon.crossings.sdc

@@ -26,6 +26,16 @@ set hung_from [dict create]
 # failed run 89 (release 1.7) on u_port_ar.valid_q, 47.2 ps early against the
 # bound of 45 ps; the tree stage had hung it on an early buffer.
 set early_limit [expr {[info exists ::env(ECO_PORT_EARLY_PS)] ? $::env(ECO_PORT_EARLY_PS) : ""}]
+# ECO_PORT_EARLY_GROUP=1 hangs the early registers of one leaf net together,
+# on one BUFx8 fed from that net, in place of one buffer each under the cap.
+# Run 91 (release 1.6) left 73 registers of u_port_ent.data_q 55 to 64 ps
+# early at SS on the ECO's arrivals: their leaf nets had reached the cap of 4
+# hangs, and sign-off's clocks check failed at 59.7 ps against 45 ps. One
+# buffer takes the group's pins off the leaf net and adds one load to it, so
+# the hang does not make the net's other loads later, as a late hang up the
+# branch does.
+set early_group [expr {[info exists ::env(ECO_PORT_EARLY_GROUP)] && $::env(ECO_PORT_EARLY_GROUP)}]
+set early_groups [dict create]
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 
 # The stage loads SS and FF together, and a pin's early arrival is then FF's:
@@ -80,6 +90,10 @@ dict for {pin late} $arrivals {
   if {$arrival - $mean <= $late_limit && !$early} continue
   set inst [$block findInst [file dirname $pin]]
   set iterm [$inst findITerm CLK]
+  if {$early && $early_group} {
+    dict lappend early_groups [[$iterm getNet] getName] $pin
+    continue
+  }
   set candidates {}
   set branch [branch_up $iterm]
   foreach candidate [expr {$early ? [lrange $branch 0 0] : [lrange $branch 1 end]}] {
@@ -131,7 +145,65 @@ dict for {pin late} $arrivals {
   puts [format "eco_port_skew: %s %s at %.1f ps, %.1f ps after the mean %.1f ps: on clkbuf_eco_port%d from %s, %.1f ps from the mean" \
     $pin [expr {$early ? "early" : "late"}] $arrival [expr {$arrival - $mean}] $mean $hung [$best getName] $best_gap]
 }
+
+# The early groups, one BUFx8 a leaf net, beside the group's register nearest
+# its centre; kept only if the group's worst gap to the mean falls
+set groups_hung 0
+dict for {net_name pins} $early_groups {
+  set net [$block findNet $net_name]
+  set sum_x 0.0
+  set sum_y 0.0
+  set old_worst 0.0
+  foreach pin $pins {
+    set box [[$block findInst [file dirname $pin]] getBBox]
+    set sum_x [expr {$sum_x + [$box xMin]}]
+    set sum_y [expr {$sum_y + [$box yMin]}]
+    set old_worst [expr {max($old_worst, abs([dict get $arrivals $pin] - $mean))}]
+  }
+  set cx [expr {$sum_x / [llength $pins]}]
+  set cy [expr {$sum_y / [llength $pins]}]
+  set near ""
+  set near_d 0.0
+  foreach pin $pins {
+    set box [[$block findInst [file dirname $pin]] getBBox]
+    set d [expr {abs([$box xMin] - $cx) + abs([$box yMin] - $cy)}]
+    if {$near eq "" || $d < $near_d} { set near $box; set near_d $d }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_eco_port_group[incr groups_hung]]
+  $buffer setLocation [$near xMin] [$near yMin]
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block clknet_eco_port_group$groups_hung]
+  $leaf setSigType CLOCK
+  foreach pin $pins {
+    set iterm [[$block findInst [file dirname $pin]] findITerm CLK]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  [$buffer findITerm Y] connect $leaf
+  [$buffer findITerm A] connect $net
+  estimate_parasitics -placement
+  foreach corner {ss ff} { read_spef -corner $corner $build/8_eco.spef }
+  set new_worst 0.0
+  foreach pin $pins { set new_worst [expr {max($new_worst, abs([late_arrival $pin] - $mean))}] }
+  if {$new_worst >= $old_worst} {
+    foreach pin $pins {
+      set iterm [[$block findInst [file dirname $pin]] findITerm CLK]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $leaf
+    incr groups_hung -1
+    puts [format "eco_port_skew: %d early registers on %s, worst %.1f ps from the mean %.1f ps, %.1f ps on a buffer of their own; left as they are" \
+      [llength $pins] $net_name $old_worst $mean $new_worst]
+    continue
+  }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  puts [format "eco_port_skew: %d early registers on %s, worst %.1f ps from the mean %.1f ps: on clkbuf_eco_port_group%d, worst %.1f ps from the mean" \
+    [llength $pins] $net_name $old_worst $mean $groups_hung $new_worst]
+}
+
 estimate_parasitics -placement
 foreach corner {ss ff} { read_spef -corner $corner $build/8_eco.spef }
 global_connect
-puts "eco_port_skew: $hung port registers hung on buffers of their own"
+puts "eco_port_skew: $hung port registers hung on buffers of their own, $groups_hung groups of early registers on shared buffers"
