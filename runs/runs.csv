@@ -113,3 +113,5 @@ run,date,rtl,stage,cells,utilisation_pct,slvt_pct,wns_clk_ps,tns_clk_ps,wns_hclk
 90,2026-12-23,release 1.6 mends,eco,107289,65.17,,6.2,,,6.0,,0,,"make compact on the final RTL with ECO_PORT_PER_NET 4 (bdce5a2): 8 port registers hung, u_port_r.data_q left 35 to 39 ps late; own checks: bus plan failed 31 rows (rows of run 75), four-state latency runs failed (res_hold after soft resets; reset bench case below the interface's rst_n rule); superseded by run 91"
 91,2026-12-23,release 1.6 mends,eco,107395,65.19,8.65,6.1,0.0,623.4,6.0,2,0,15961.4,"make compact at 670466d (mend 7, ECO_PORT_EARLY_PS 40): 55 early and 8 late port registers hung; overflow is global route's (2 edges), detailed routing 0 DRC; views comparison 226 of 226; rebuilt at ce9d816 with the same figures and views byte for byte"
 92,2026-12-23,release 1.7 mends,eco,109644,70.49,8.97,14.5,0.0,591.4,6.4,1,0,16669.9,"make wide at 670466d: u_port_ar.valid_q (51.3 ps early) and 1 late port register hung; overflow is global route's (1 edge), detailed routing 0 DRC; views comparison 226 of 226; rebuilt at ce9d816 with the same figures and views byte for byte"
+93,2026-12-23,release 1.6 mends,eco,107656,65.37,,30.2,,304.9,5.7,,,,"trial (flow of 6a9cccf, reverted in bb923c7): the SRAM clock plan judges its slew bounds against the leaf's own slew and the net's loads before the hang; u_cb1 hung at -4.1 ps input hold (run 91: -52.0 ps on its leaf); hold buffers 7,244 against run 91's 7,082; not kept"
+94,2026-12-23,release 1.6 mends,eco,107401,65.19,8.65,6.2,0.0,623.4,5.4,2,0,15958.1,"make compact with ECO_PORT_EARLY_GROUP=1 (a456754): the early port registers of each of 14 leaf nets hung together on one BUFx8, worst 44.3 ps from the mean on the ECO's arrivals; overflow is global route's (2 edges), detailed routing 0 DRC; signoff --only clocks 16 of 16, port skew 42.7 ps; built in build/recon_compact_grp and again in build/recon_compact, DEF equal byte for byte"
