@@ -7,9 +7,11 @@ loop-filtered pixel tiles to the frame writer. Software controls it over AHB-Lit
 This document gives everything that you can see at the ports and registers, bit by
 bit, so that you can verify the unit from it alone.
 
-This document gives release 1.3. Releases 1.1 and 1.2 (one RTL) differ in two
-cases: a change of ``AXI_ATTR`` while bursts are outstanding, and two error events
-close together. Section Differences from release 1.2 gives their behaviour.
+This document gives release 1.7. Release 1.6 differs only in the largest frame
+(section Differences from release 1.6). Releases 1.3 to 1.5 lack the four mends
+of section Releases 1.0 to 1.5. Releases 1.1 and 1.2 (one RTL) differ in two
+more cases: a change of ``AXI_ATTR`` while bursts are outstanding, and two error
+events close together. Section Differences from release 1.2 gives their behaviour.
 Release 1.0 differs in four more cases: the first rise of ``ent_ready`` after a
 core reset, ``IRQ_STATUS`` through a fabric reset, a 4x4 mode code above 9, and a
 pause of the entropy link right after a frame message. Section Differences from

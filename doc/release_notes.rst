@@ -19,15 +19,24 @@ targets of each release's checks run their bad cases.
 Release 1.6
 -----------
 
-Release 1.6 is run 75, the compact derivative: release 1.5's design, with
+Release 1.6 now carries the seven mends of ``eco/compact/rtl`` (README,
+section State; "Eidsvoll-RECON integration", section Mends of releases 1.6
+and 1.7). It lays out its own netlist of the mended RTL by the flow of
+a456754 as run 94 (``make compact``), whose views are in ``views/compact/``;
+``runs/mends_layout.rst`` gives run 94, its whole sign-off and what it left
+open, among them the hold buffers (7,129 against the
+specification's 4,977). The text below is release 1.6 as run 75, before the
+mends, as it stood.
+
+Release 1.6 was run 75, the compact derivative: release 1.5's design, with
 ``clk`` at 0.900 ns at SS, laid out on a die 356.40 x 179.28 um, 63,895 um2, at
 65% utilisation, 20.5% less area than release 1.5's 80,392 um2 ("Eidsvoll-RECON
 specification", section Release 1.6 compact derivative). Its layout is built by
 the flow of commit 5ca06a7. Its sign-off: ``--record``: SIGNOFF PASS, 31 checks
 (``runs/signoff_run75.rst``); ``--release`` by ``make signoff`` from a fresh
 clone of aba29c3 (run 76): SIGNOFF PASS, 32 checks, record compared
-(``runs/release_1_6.rst``). ``make signoff-1.6`` rebuilds it. Its views are in
-``views/compact/``. The text below is the README of release 1.6 (commit
+(``runs/release_1_6.rst``). ``make signoff-1.6`` at commit f69afea rebuilds it,
+and its views are in ``views/compact/`` at that commit. The text below is the README of release 1.6 (commit
 58a696a), as it stood.
 
 Targets and results

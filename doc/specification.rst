@@ -2181,8 +2181,10 @@ patch.
 Release 1.6 layout
 ~~~~~~~~~~~~~~~~~~
 
-Run 75 is release 1.6's layout (``make compact``, flow of commit 5ca06a7). It
-lays out release 1.5's synthesised netlist (86,718 cells) on the plan above:
+Run 75 was release 1.6's layout before the mends (``make compact``, flow of
+commit 5ca06a7); the layout of record on the mended RTL is run 94, which lays
+out its own netlist of the mended RTL (run record "Mends of releases 1.6 and
+1.7"). Run 75 laid out release 1.5's synthesised netlist (86,718 cells) on the plan above:
 the macro places of ``flow/macros_compact.tcl``, the pins of
 ``flow/pins_compact.tcl``, M7 at 5.4 um, release 1.2's regions and fence,
 release 1.5's tree with the relays of the SRAM clock plan
@@ -2577,9 +2579,12 @@ Release 1.7 layout
 
 This section corrects the plan of section Release 1.7 wide derivative from
 the trials and gives the layout as built. Runs 77 to 81 are the trials, run
-82 the first layout by ``make wide`` and run 83 the layout of record
+82 the first layout by ``make wide`` and run 83 the layout before the mends
 (``runs/wide_layout.rst``). Figures are the flow's own at SS with the 45% SRAM
-derate unless they name sign-off.
+derate unless they name sign-off, and are run 83's. The layout of record on
+the mended RTL is run 92, with rows under the line stores (item 60 of Known
+weaknesses); its figures are in the README and in the run record "Mends of
+releases 1.6 and 1.7".
 
 Corrections to the plan
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -3052,3 +3057,50 @@ others are open in every release unless they say otherwise.
     start view with the design's masters, so release 1.7's start view is
     release 1.5's without its ten ``fakeram_256x128`` components
     (``views/wide/recon_pins_1_5.def``).
+61. Sign-off's ``placement`` check gives no verdict on release 1.7's ``legal``
+    item: the ``check_placement`` that it runs (openroad 26Q2) stops on
+    "vector::_M_range_check: __n (which is 512) >= this->size() (which is
+    479)" on runs 89 and 92. Their rows leave the 171 row positions from
+    y 2.97 to 49.14 um empty, between the three rows under the line stores and
+    the rows above them; the same database with a 10.8 um row added at each
+    empty position gives no violation. The item stays open on a 'tool:' row of
+    ``signoff/pending``; laypnr's ``check_placement`` on the ECO stage's
+    database stands in (``make check-wide-placement-legal``, which rejects a
+    cell moved a tenth of a site off its site).
+62. The fabric reset's timing into ``u_ahb.state_q``, ``ready_q`` and
+    ``read_req_q`` (``hresetn`` rising synchronously to ``hclk``) has no case in
+    the bench: a simulation without delays cannot place the rise within a
+    flop's setup window. The project's check stands in (``make
+    check-wide-fabric-reset``, ``check-compact-fabric-reset``): a setup and a
+    hold check from ``hresetn`` to each of the three flops at SS and FF with no
+    exception, and the arcs in each Liberty model. It fails on the constraints
+    without ``flow/recon.hresetn.sdc`` and on release 1.5's Liberty model.
+63. A malformed beat that the parser takes between a soft reset's write and
+    its pipeline reset sets ``IRQ_STATUS.error``, which the soft reset keeps
+    ("Eidsvoll-RECON interface", section Resets, soft reset, item 4). Software
+    that abandons a stream by a soft reset can see an error of that stream
+    after it.
+64. The ECO stage hangs the port registers that clock tree synthesis leaves
+    early or late one buffer deeper (``flow/eco_port_skew.tcl``,
+    ``ECO_PORT_PER_NET`` 4, ``ECO_PORT_EARLY_PS`` 40; release 1.6 also
+    ``ECO_PORT_EARLY_GROUP`` 1, the early registers of a leaf net on one
+    shared buffer). The tree itself does not balance the port registers. On
+    run 94 the groups leave the port skew at 42.7 ps at SS against the limit
+    of 45 ps (sign-off ``clocks``); on run 92 it is 31.9 ps. The ECO judges
+    by late arrivals against the mean late arrival of every flop of ``clk``
+    (298.0 ps on run 94), sign-off by arrivals midway between early and late
+    (278.7 ps on run 91), so the ECO's bound is not sign-off's.
+65. Before mend 7, ``res_hold`` in ``recon_itx`` fired after the soft resets
+    of bench patch 3 in poppy's four-state runs (``make compact-latency``, 18
+    times on run 90) and not in Verilator's runs of the same bench. A check
+    that passes in Verilator alone is not taken as holding across resets.
+66. Release 1.6's run 94 has 7,129 hold buffers (``make
+    compact-hold-census``: 4,677 at SRAM inputs, 1,793 at flop D pins, 535 at
+    scan inputs, 124 other), against the specification's 4,977 and run 75's
+    3,687: its own netlist of the mended
+    RTL gave the tree another shape, and the SRAM clock plan left 11 of the
+    18 macros short of input hold, ``u_cb1`` by 52.0 ps on its leaf, whose
+    every candidate net gave its clock pin 60.1 ps of slew against the plan's
+    60 ps bound. A trial that judged the plan's slew bounds against the state
+    before each hang (run 93) gave 7,244. The target is not met for release
+    1.6.
