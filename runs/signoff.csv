@@ -27,19 +27,19 @@ recon_compact,bench_mb_cycles,148
 recon_compact,bench_mb_cycles_inter,157
 recon_compact,bench_workload_end_ns,105292
 recon_compact,bench_workload_start_ns,30
-recon_compact,cell_area_um2,15535.7
+recon_compact,cell_area_um2,15958.1
 recon_compact,core_area_um2,45059.2
 recon_compact,die_area_um2,63895.4
-recon_compact,excepted_endpoints,382
-recon_compact,exceptions,20
-recon_compact,hold_slack_ns,0.005674
+recon_compact,excepted_endpoints,362
+recon_compact,exceptions,19
+recon_compact,hold_slack_ns,0.004694
 recon_compact,max_delays_ns,0.9
 recon_compact,period_ns,0.9
-recon_compact,power_mw,113.695
-recon_compact,setup_slack_ns,0.030805
-recon_compact,synth_cells,86718
-recon_compact,timed_endpoints,87304
-recon_compact,wire_length_um,1.01748e+06
+recon_compact,power_mw,114.366
+recon_compact,setup_slack_ns,0.01302
+recon_compact,synth_cells,90192
+recon_compact,timed_endpoints,87308
+recon_compact,wire_length_um,1.03591e+06
 recon_eco1,bench_cycles,116959
 recon_eco1,bench_idle_from_ns,2055
 recon_eco1,bench_idle_to_ns,7054
@@ -155,7 +155,7 @@ recon_wide,bench_wideload_end_ns,203798
 recon_wide,bench_wideload_start_ns,30
 recon_wide,bench_workload_end_ns,105292
 recon_wide,bench_workload_start_ns,30
-recon_wide,cell_area_um2,16669.6
+recon_wide,cell_area_um2,16669.9
 recon_wide,core_area_um2,77699
 recon_wide,die_area_um2,80392
 recon_wide,excepted_endpoints,366
@@ -163,8 +163,8 @@ recon_wide,exceptions,19
 recon_wide,hold_slack_ns,0.006275
 recon_wide,max_delays_ns,0.9
 recon_wide,period_ns,0.9
-recon_wide,power_mw,157.683
+recon_wide,power_mw,157.69
 recon_wide,setup_slack_ns,0.020328
 recon_wide,synth_cells,93067
 recon_wide,timed_endpoints,95156
-recon_wide,wire_length_um,1.41169e+06
+recon_wide,wire_length_um,1.41182e+06
