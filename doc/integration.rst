@@ -1329,15 +1329,13 @@ workload run. What changes for the chip:
    each Liberty model a ``setup_rising`` and a ``hold_rising`` arc on
    ``hclk``. Time the fabric's reset flop into ``hresetn`` as an AHB-Lite
    input.
-2. ``rst_n`` must stay low for three ``hclk`` periods at least (section
-   Resets).
-3. A soft reset empties the entropy port's buffer: no beat that the link
+2. A soft reset empties the entropy port's buffer: no beat that the link
    takes before the pipeline reset is parsed after it ("Eidsvoll-RECON
    interface", section Resets, soft reset, item 4).
-4. After a malformed beat where no MB is held, the MBs of the frame before
+3. After a malformed beat where no MB is held, the MBs of the frame before
    still finish and send their tiles, and ``STATUS.busy`` reads 1 until the
    soft reset (same document, section Errors, items 4 and 5).
-5. A core-register read that a core reset meets returns the value before the
+4. A core-register read that a core reset meets returns the value before the
    reset or the value read in reset, never a mix (same document, section
    Resets, ``rst_n``, item 3).
 

@@ -963,10 +963,7 @@ Differences from release 1.2
 Releases 1.1 and 1.2 have one RTL, release 1.1's. They behave as this document
 gives except in the two cases below, which are their known faults. Release 1.3
 mends them, by a change of metal and via layers on release 1.2's layout, and
-changes nothing else at the ports and registers. One statement of this document
-was corrected for every release: beats taken in the first two ``clk`` cycles
-after a write of ``CTRL.soft_reset`` are parsed, not discarded (section Resets,
-soft reset, item 4).
+changes nothing else at the ports and registers.
 
 .. list-table::
    :header-rows: 1

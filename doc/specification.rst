@@ -2889,11 +2889,11 @@ others are open in every release unless they say otherwise.
     rising edge of ``clk`` after a write of ``CTRL.soft_reset`` completes is
     parsed before the request reaches the core: a malformed one sets
     ``ERROR.malformed`` and ``IRQ_STATUS.error`` before the soft reset clears
-    ``ERROR``. Until release 1.3 the interface said that every beat taken after
-    the write is discarded. A bench probe with the malformed beat moved 1 to 6
-    ``clk`` cycles later found it at ``hclk`` 2.0 ns and 9.7 ns; the interface now
-    states it ("Eidsvoll-RECON interface", section Resets, soft reset, item 4).
-    The bench case error_soft_reset keeps its beat before the write completes.
+    ``ERROR`` ("Eidsvoll-RECON interface", section Resets, soft reset, item 4;
+    item 63 gives the beats taken later, up to the pipeline reset). A bench
+    probe with the malformed beat moved 1 to 6 ``clk`` cycles after the write
+    found it at ``hclk`` 2.0 ns and 9.7 ns. The bench case error_soft_reset
+    keeps its beat before the write completes.
 31. Release 1.4 needs 5,227 hold buffers (run 55), against the target of 3,030
     and run 36's 6,061. The SRAM inputs take 1,796 (3,783 on run 36); flop D
     pins take 2,799 (1,550). Three layouts with different fixes (runs 47, 48 and
@@ -3041,7 +3041,7 @@ others are open in every release unless they say otherwise.
     netlist rebuilt byte for byte before that change (commit 37cf248). Run
     66 (release 1.5) was not rebuilt after it, nor after
     ``flow/recon.hresetn.sdc``, which releases 1.0 to 1.5 do not read.
-    Release 1.6's layout of record is now run 91, built on the changed files.
+    Release 1.6's layout of record is run 94, built on the changed files.
 59. The line-store wrappers' pending registers and half-select flops (1,290)
     run on the free clock, not on the macros' gated clocks: they load only
     on an even column's write, through an enable, and their clock pins
