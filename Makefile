@@ -60,10 +60,24 @@ ECO_PORT_LATE_PS ?=
 ECO_PORT_PER_NET ?=
 ECO_PORT_EARLY_PS ?=
 ECO_PORT_EARLY_GROUP ?=
+# HOLD_MISSED_ONLY=1 has every hold repair (tree, global route, ECO) buffer
+# only the ends that miss its margin (repair_timing -hold_missed_only); by
+# default the repair also pads ends that meet it (release 1.6)
+HOLD_MISSED_ONLY ?=
+# PORT_UNIT_AT_DRIVER=1 stands each receiving port unit's hung clock buffer at
+# the driver of the net it hangs from (release 1.6; flow/clock_hang.tcl)
+PORT_UNIT_AT_DRIVER ?=
+# PLAN_PIN_SLEW_KEEP=1 lets the SRAM clock plan keep a macro's clock pin at
+# its leaf's own slew where that is over the plan's bound (release 1.6;
+# flow/clock_plan.tcl)
+PLAN_PIN_SLEW_KEEP ?=
+CTS_ENV = $(strip $(if $(HOLD_MISSED_ONLY),HOLD_MISSED_ONLY=$(HOLD_MISSED_ONLY)) \
+  $(if $(PORT_UNIT_AT_DRIVER),PORT_UNIT_AT_DRIVER=$(PORT_UNIT_AT_DRIVER)) \
+  $(if $(PLAN_PIN_SLEW_KEEP),PLAN_PIN_SLEW_KEEP=$(PLAN_PIN_SLEW_KEEP)))
 ECO_ENV = $(strip $(if $(SDC_AFTER_WIRES),SDC_AFTER_WIRES=$(SDC_AFTER_WIRES)) $(if $(ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)) \
   $(if $(ECO_EDITS),ECO_EDITS=$(ECO_EDITS)) $(if $(ECO_PORT_LATE_PS),ECO_PORT_LATE_PS=$(ECO_PORT_LATE_PS)) \
   $(if $(ECO_PORT_PER_NET),ECO_PORT_PER_NET=$(ECO_PORT_PER_NET)) $(if $(ECO_PORT_EARLY_PS),ECO_PORT_EARLY_PS=$(ECO_PORT_EARLY_PS)) \
-  $(if $(ECO_PORT_EARLY_GROUP),ECO_PORT_EARLY_GROUP=$(ECO_PORT_EARLY_GROUP)))
+  $(if $(ECO_PORT_EARLY_GROUP),ECO_PORT_EARLY_GROUP=$(ECO_PORT_EARLY_GROUP)) $(if $(HOLD_MISSED_ONLY),HOLD_MISSED_ONLY=$(HOLD_MISSED_ONLY)))
 SPARES           ?=
 export FLOW_HOME BUILD THREADS RTL_FILES SDC_FIRST FLOORPLAN_PLAN SPARES
 SDC_FUNC  := $(SDC_FIRST) flow/recon.func.sdc flow/recon.crossings.sdc
@@ -96,10 +110,10 @@ place: pdn
 	@$(STAGE) place $(BUILD)/4_place.def "$(STAMPS)/pdn flow/place.tcl flow/scan_stitch.tcl $(PLACE_INPUTS) $(SETUP)" $(PNR_RUN) flow/place.tcl
 
 cts: place
-	@$(STAGE) cts $(BUILD)/5_cts.odb "$(STAMPS)/place $(CTS_SCRIPT) flow/scan_restitch.tcl $(CTS_INPUTS) $(SETUP)" $(PNR_RUN) $(CTS_SCRIPT)
+	@$(STAGE) cts $(BUILD)/5_cts.odb "$(STAMPS)/place $(CTS_SCRIPT) flow/scan_restitch.tcl $(CTS_INPUTS) $(SETUP)" $(if $(CTS_ENV),env $(CTS_ENV)) $(PNR_RUN) $(CTS_SCRIPT)
 
 route: cts
-	@$(STAGE) route $(BUILD)/6_route.odb "$(STAMPS)/cts flow/route.tcl $(SETUP)" env ROUTE_SRAM_HOLD_MARGIN=$(ROUTE_SRAM_HOLD_MARGIN) $(if $(SDC_AFTER_WIRES),SDC_AFTER_WIRES=$(SDC_AFTER_WIRES)) $(PNR_RUN) flow/route.tcl
+	@$(STAGE) route $(BUILD)/6_route.odb "$(STAMPS)/cts flow/route.tcl $(SETUP)" env ROUTE_SRAM_HOLD_MARGIN=$(ROUTE_SRAM_HOLD_MARGIN) $(if $(SDC_AFTER_WIRES),SDC_AFTER_WIRES=$(SDC_AFTER_WIRES)) $(if $(HOLD_MISSED_ONLY),HOLD_MISSED_ONLY=$(HOLD_MISSED_ONLY)) $(PNR_RUN) flow/route.tcl
 
 finish: route
 	@$(STAGE) finish $(BUILD)/7_final.odb "$(STAMPS)/route flow/finish.tcl $(SETUP)" $(PNR_RUN) flow/finish.tcl

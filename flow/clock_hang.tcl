@@ -65,6 +65,23 @@ proc join_region {inst x y} {
   }
 }
 
+# With ::hang_at_driver set (release 1.6's port units, flow/cts_lowpower.tcl),
+# the hung buffer stands at the driver of the net that it hangs from, so that
+# its long wire is its own net's and not that net's: run 94 hung u_port_ent's
+# gate from clknet_0_clk with its buffer 129 um from the root, took the root's
+# loads to 115.0 ps at SS, over the clock plan's 110 ps bound, and kept every
+# macro off the root
+if {![info exists ::hang_at_driver]} { set ::hang_at_driver 0 }
+proc place_at_driver {buffer net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      return
+    }
+  }
+}
+
 # Give a clock pin a BUFx8 of its own at (x, y), fed from the net up its
 # branch that brings the arrival at the pin measured (measured_pin) nearest
 # the target, with that pin's slew within hang_slew and the slew at the new
@@ -95,6 +112,7 @@ proc hang_on_buffer {iterm measured_pin target name x y} {
   foreach net $candidates {
     if {[$input getNet] ne "NULL"} { $input disconnect }
     $input connect $net
+    if {$::hang_at_driver} { place_at_driver $buffer $net }
     estimate_parasitics -placement
     set arrival [late_arrival $measured_pin]
     set slew [late_slew $measured_pin]
@@ -120,6 +138,11 @@ proc hang_on_buffer {iterm measured_pin target name x y} {
   }
   $input disconnect
   $input connect $best
+  if {$::hang_at_driver} {
+    place_at_driver $buffer $best
+    set box [$buffer getBBox]
+    join_region $buffer [$box xMin] [$box yMin]
+  }
   set net $old
   while {[llength [$net getITerms]] == 1 && [set driver [clock_driver $net]] ne ""} {
     set up [[$driver findITerm A] getNet]

@@ -28,6 +28,12 @@ source flow/clock_hang.tcl
 # 1.36 times TT's (run 19's insertion delay). The gates drive the 25 fF pins
 # from a few microns away: u_cb0's had 50.5 ps at SS on run 41.
 set hang_slew 60.0
+# Release 1.6 (PLAN_PIN_SLEW_KEEP=1) bounds a macro's clock pin by the larger
+# of that and the pin's slew on its leaf, since no candidate changes what the
+# gate drives: on run 94 u_cb1's gate gave its pin 60.1 ps from every net,
+# the leaf included, and the bound kept it on its leaf 52.0 ps short of input
+# hold
+set pin_slew_keep [expr {[info exists ::env(PLAN_PIN_SLEW_KEEP)] && $::env(PLAN_PIN_SLEW_KEEP)}]
 
 # Release 1.6 (::clock_plan_relay, set by flow/cts_compact.tcl) may also feed
 # a macro's own buffer through relays: BUFx12f cells from the driver of the
@@ -220,6 +226,7 @@ foreach sram $plan_srams {
   lassign [mean_flop_arrival [get_fanin -to $inputs -flat -startpoints_only -only_cells]] writers writer_count
   lassign [mean_flop_arrival [get_fanout -from [get_pins $sram/rd_out*] -flat -endpoints_only -only_cells]] readers reader_count
   set start [late_arrival $sram/clk]
+  set pin_bound [expr {$pin_slew_keep ? max($hang_slew, [late_slew $sram/clk]) : $hang_slew}]
   lassign [plan_slacks $sram] hold0 write0 read0 rhold0 score0
   set gate [$block findInst $wrapper.u_icg.u_cell]
   if {$gate eq "NULL"} { error "clock_plan: $wrapper has no clock gate u_icg.u_cell" }
@@ -274,7 +281,7 @@ foreach sram $plan_srams {
           relay_trunks_prune
         }
         # The net up the branch must still drive its loads within the bound
-        if {$slew <= $hang_slew && $up_slew <= $hang_up_slew && $relay_slew <= $hang_up_slew && $score > $best_score} {
+        if {$slew <= $pin_bound && $up_slew <= $hang_up_slew && $relay_slew <= $hang_up_slew && $score > $best_score} {
           set best $net
           set best_relay $relayed
           set best_score $score

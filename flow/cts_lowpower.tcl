@@ -150,7 +150,9 @@ if {[info exists ::port_units]} {
     }
     set target [expr {$mean - $::port_input_early_ps + [dict get $group $measured] - $group_mean}]
     set box [$lead getBBox]
+    set ::hang_at_driver [expr {[info exists ::env(PORT_UNIT_AT_DRIVER)] && $::env(PORT_UNIT_AT_DRIVER)}]
     set reached [hang_on_buffer [$lead findITerm CLK] $measured $target port[incr moved] [$box xMin] [$box yMin]]
+    set ::hang_at_driver 0
     lappend gates_done {*}$unit
     if {$reached eq ""} {
       puts [format "cts_lowpower: unit %s: no net brings its %d port registers nearer %.1f ps; left as it is" [lindex $unit 0] [dict size $group] [expr {$mean - $::port_input_early_ps}]]
@@ -225,15 +227,20 @@ read_constraints $sdc_func
 estimate_parasitics -placement
 
 # Repair setup, then hold at FF
+# HOLD_MISSED_ONLY=1 (release 1.6) buffers only the ends that miss the
+# margin: by default the repair also pads ends that meet it (run 94's tree:
+# u_cb0.u_macro/wd_in[10] met hold by 15.5 ps at FF and took five buffers,
+# 106 ps more)
+set hold_missed_only [expr {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY) ? {-hold_missed_only} : {}}]
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}$hold_missed_only
 
 # Repair hold on the shift paths too
 # With scan_en at 1 every flop takes SI. Hold is checked on one edge, so the
 # functional clocks serve for the tester's 10 ns.
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}$hold_missed_only
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

@@ -61,10 +61,13 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
 # left u_port_ent.entry0_q[110] into u_ingress.mb[566] at +3.1 ps at FF, and
 # sign-off's at -0.5 ps.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3}]
-repair_timing -hold -hold_margin $hold_margin
+# HOLD_MISSED_ONLY=1 (release 1.6): buffer only the ends that miss the margin
+# (flow/cts_lowpower.tcl)
+set hold_missed_only [expr {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY) ? {-hold_missed_only} : {}}]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_missed_only
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_missed_only
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0

@@ -51,7 +51,10 @@ set sram_hold_margin [expr {[info exists ::env(ROUTE_SRAM_HOLD_MARGIN)] ? $::env
 set sram_clk_pins [get_pins -of_objects [get_cells -hier *u_macro] -filter "name==clk"]
 if {[llength $sram_clk_pins] != 18} { error "route: found [llength $sram_clk_pins] of 18 SRAM clock pins" }
 set_clock_uncertainty -hold [expr {10 + $sram_hold_margin}] $sram_clk_pins
-repair_timing -hold -hold_margin -0.001
+# HOLD_MISSED_ONLY=1 (release 1.6): the margin under 0 still lets the repair
+# pad ends that meet hold; -hold_missed_only stops it (flow/cts_lowpower.tcl)
+set hold_missed_only [expr {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY) ? {-hold_missed_only} : {}}]
+repair_timing -hold -hold_margin -0.001 {*}$hold_missed_only
 set_clock_uncertainty -hold 10 $sram_clk_pins
 
 # Repair the slew that hold buffers on long wires left
