@@ -1319,7 +1319,7 @@ Mends of releases 1.6 and 1.7
 -----------------------------
 
 Releases 1.6 and 1.7 carry seven RTL mends (``eco/compact/rtl``), laid out
-anew in run 94 (release 1.6) and run 92 (release 1.7). No port, register
+anew in run 100 (release 1.6) and run 92 (release 1.7). No port, register
 offset, field or reset value changes, and the cycles per MB stay 148 on the
 workload run. What changes for the chip:
 
@@ -1339,7 +1339,7 @@ workload run. What changes for the chip:
    reset or the value read in reset, never a mix (same document, section
    Resets, ``rst_n``, item 3).
 
-The views in ``views/compact`` and ``views/wide`` are those of runs 94 and 92.
+The views in ``views/compact`` and ``views/wide`` are those of runs 100 and 92.
 Their LEF ``SIZE`` and ``PIN`` blocks and their pins views' ``DIEAREA`` and
 ``PINS`` sections equal those of run 75 (release 1.6's first views) and run 82
 (release 1.7's first views), compared line by line.

@@ -19,14 +19,16 @@ targets of each release's checks run their bad cases.
 Release 1.6
 -----------
 
-Release 1.6 now carries the seven mends of ``eco/compact/rtl`` (README,
+Release 1.6 carries the seven mends of ``eco/compact/rtl`` (README,
 section State; "Eidsvoll-RECON integration", section Mends of releases 1.6
 and 1.7). It lays out its own netlist of the mended RTL by the flow of
-a456754 as run 94 (``make compact``), whose views are in ``views/compact/``;
-``runs/mends_layout.rst`` gives run 94, its whole sign-off and what it left
-open, among them the hold buffers (7,129 against the
-specification's 4,977). The text below is release 1.6 as run 75, before the
-mends, as it stood.
+6c84368 as run 100 (``make compact``), whose views are in
+``views/compact/``; ``runs/mends_layout.rst`` gives run 100, its whole
+sign-off (SIGNOFF PASS, 31 passed) and the hold settings that took its hold
+buffers to 3,043 against the specification's 4,977. Run 94, the layout
+before those settings (7,129 hold buffers), was released from a fresh clone
+as run 95 (SIGNOFF PASS with ``--release``, ``runs/release_1_6.rst``). The
+text below is release 1.6 as run 75, before the mends, as it stood.
 
 Release 1.6 was run 75, the compact derivative: release 1.5's design, with
 ``clk`` at 0.900 ns at SS, laid out on a die 356.40 x 179.28 um, 63,895 um2, at

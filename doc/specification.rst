@@ -2182,9 +2182,9 @@ Release 1.6 layout
 ~~~~~~~~~~~~~~~~~~
 
 Run 75 was release 1.6's layout before the mends (``make compact``, flow of
-commit 5ca06a7); the layout of record on the mended RTL is run 94, which lays
-out its own netlist of the mended RTL (run record "Mends of releases 1.6 and
-1.7"). Run 75 laid out release 1.5's synthesised netlist (86,718 cells) on the plan above:
+commit 5ca06a7); the layout of record on the mended RTL is run 100, which
+lays out its own netlist of the mended RTL with the hold settings of Known
+weaknesses, item 66 (run record "Mends of releases 1.6 and 1.7"). Run 75 laid out release 1.5's synthesised netlist (86,718 cells) on the plan above:
 the macro places of ``flow/macros_compact.tcl``, the pins of
 ``flow/pins_compact.tcl``, M7 at 5.4 um, release 1.2's regions and fence,
 release 1.5's tree with the relays of the SRAM clock plan
@@ -3041,7 +3041,7 @@ others are open in every release unless they say otherwise.
     netlist rebuilt byte for byte before that change (commit 37cf248). Run
     66 (release 1.5) was not rebuilt after it, nor after
     ``flow/recon.hresetn.sdc``, which releases 1.0 to 1.5 do not read.
-    Release 1.6's layout of record is run 94, built on the changed files.
+    Release 1.6's layout of record is run 100, built on the changed files.
 59. The line-store wrappers' pending registers and half-select flops (1,290)
     run on the free clock, not on the macros' gated clocks: they load only
     on an even column's write, through an enable, and their clock pins
@@ -3085,11 +3085,13 @@ others are open in every release unless they say otherwise.
     ``ECO_PORT_PER_NET`` 4, ``ECO_PORT_EARLY_PS`` 40; release 1.6 also
     ``ECO_PORT_EARLY_GROUP`` 1, the early registers of a leaf net on one
     shared buffer). The tree itself does not balance the port registers. On
-    run 94 the groups leave the port skew at 42.7 ps at SS against the limit
-    of 45 ps (sign-off ``clocks``); on run 92 it is 31.9 ps. The ECO judges
+    run 100 the ECO hangs four late port registers and no group, and the port
+    skew is 24.3 ps at SS against the limit of 45 ps (sign-off ``clocks``);
+    on run 94, whose tree put ``u_port_ent``'s unit 59 ps before the mean,
+    the groups left it at 42.7 ps; on run 92 it is 31.9 ps. The ECO judges
     by late arrivals against the mean late arrival of every flop of ``clk``
-    (298.0 ps on run 94), sign-off by arrivals midway between early and late
-    (278.7 ps on run 91), so the ECO's bound is not sign-off's.
+    (297.4 ps on run 100), sign-off by arrivals midway between early and late
+    (277.8 ps on run 100), so the ECO's bound is not sign-off's.
 65. Before mend 7, ``res_hold`` in ``recon_itx`` fired after the soft resets
     of bench patch 3 in poppy's four-state runs (``make compact-latency``, 18
     times on run 90) and not in Verilator's runs of the same bench. A check
@@ -3097,10 +3099,18 @@ others are open in every release unless they say otherwise.
 66. Release 1.6's run 94 has 7,129 hold buffers (``make
     compact-hold-census``: 4,677 at SRAM inputs, 1,793 at flop D pins, 535 at
     scan inputs, 124 other), against the specification's 4,977 and run 75's
-    3,687: its own netlist of the mended
-    RTL gave the tree another shape, and the SRAM clock plan left 11 of the
-    18 macros short of input hold, ``u_cb1`` by 52.0 ps on its leaf, whose
-    every candidate net gave its clock pin 60.1 ps of slew against the plan's
-    60 ps bound. A trial that judged the plan's slew bounds against the state
-    before each hang (run 93) gave 7,244. The target is not met for release
-    1.6.
+    3,687. Its databases show three causes. Every hold repair padded ends
+    that met hold: at the tree ``u_cb0.u_macro/wd_in[10]`` met it by 15.5 ps
+    at FF and took five buffers, 106 ps more. ``u_port_ent``'s hung clock
+    buffer stood on the root's net 129 um from the root, took the root's
+    loads to 115.0 ps at SS, over the SRAM clock plan's 110 ps bound, and so
+    kept every macro off the root. ``u_cb1``'s gate drives its pin at 60.1 ps
+    from every net, over the plan's 60 ps bound, which kept it on its leaf
+    52.0 ps short of input hold. Release 1.6's flow sets
+    ``HOLD_MISSED_ONLY``, ``PORT_UNIT_AT_DRIVER`` and ``PLAN_PIN_SLEW_KEEP``
+    against them, and ``ECO_HOLD_MARGIN`` 10 (``eco/compact.mk``): without
+    the padding the ECO's last ends stand at its margin, and sign-off reads
+    up to 6 ps less hold than the ECO's extraction (trial run 98: +0.02 ps at
+    sign-off with a 6 ps margin). Closed from run 100: 3,043 hold buffers
+    (1,327 at SRAM inputs, 1,239 at flop D pins, 460 at scan inputs, 17
+    other).

@@ -1,10 +1,13 @@
-Release 1.6: release run from a fresh clone (run 76)
-====================================================
+Release 1.6: release runs from a fresh clone (runs 76 and 95)
+=============================================================
 
-Release 1.6 is run 75, release 1.5's design on a die 356.40 x 179.28 um at
-65% utilisation ("Eidsvoll-RECON specification", sections Release 1.6 compact
-derivative and Release 1.6 layout; ``runs/compact_layout.rst``). This record
-gives its release run, the attempts before it, and the CI dry runs.
+Release 1.6 is release 1.5's design on a die 356.40 x 179.28 um at 65%
+utilisation ("Eidsvoll-RECON specification", sections Release 1.6 compact
+derivative and Release 1.6 layout; ``runs/compact_layout.rst``). Its first
+layout was run 75; the mended RTL was laid out as run 94 and then as run 100
+(``runs/mends_layout.rst``). This record gives the release runs of run 75
+(run 76) and of run 94 (run 95), the attempts before run 76, and the CI dry
+runs.
 
 Release 1.6 from a fresh clone (run 76)
 ---------------------------------------
@@ -49,6 +52,48 @@ Results:
    with the record compared (22 of 22 items equal to ``runs/signoff.csv``:
    setup +30.8 ps at 0.9 ns, hold +5.7 ps, power 113.69 mW and 86,718
    synthesised cells among them), faults 8 of 8, gate-level runs 24 of 24 and ``rebuilt`` 11 of 11.
+
+Release 1.6 on the mends from a fresh clone (run 95)
+----------------------------------------------------
+
+A fresh clone of commit 5dba6b9, with ``build/`` linked to an empty folder and
+the specification's lock beside it, ran one command::
+
+    make signoff-1.6 SIGNOFF_ARGS_1_6=--release
+
+Commit 5dba6b9 holds release 1.6's layout of run 94 (flow of a456754) and
+``runs/signoff.csv`` with run 94's rows. The command started at 21:15:45 UTC
+and ended at 22:47:30 UTC (``time``: 91:45.87 elapsed). Sign-off's checks
+ran for 2,237 s, then ``faults`` for 791 s. Trial layouts and partial
+sign-offs shared the machine from 21:40.
+
+Results:
+
+1. The rebuilt DEF equals run 94's byte for byte (MD5
+   ``b1efcb363839d98ba7bc195794b17084``), and so does the final netlist
+   (SHA-256 ``c41fe915b98f41fb...``). The GDS equals run 94's apart from the
+   time stamps of its BGNLIB and BGNSTR records.
+2. Every own check of the target passed: utilisation 65.2%, SLVT 8.65%, 16
+   chains of 1,264 to 1,265 flops that flush, no unknown control output after
+   reset on the RTL and both netlists, idle power 4.92% (standard cells) and
+   9.52% (block), bus plan 21 held buses as planned, clock groups at SS and
+   FF (49 groups), latencies within 4 and 3 cycles on the RTL and both
+   netlists, pins kept, the hold census (7,129 buffers), the SRAM slack
+   table, the spare list, the eight copied faults, and the fabric reset's
+   timing at SS and FF with its two bad cases rejected. The clone's checkout
+   held no changed file afterwards.
+3. Sign-off ended::
+
+       SIGNOFF PASS recon_compact: 32 passed; not applicable: antenna, levels
+
+   with the record compared (22 of 22 items equal to ``runs/signoff.csv``:
+   setup +13.0 ps at SS at 0.9 ns, hold +4.7 ps at FF, power 114.37 mW,
+   90,192 synthesised cells), faults 8 of 8, gate-level runs 24 of 24 and
+   ``rebuilt`` 11 of 11.
+
+Run 95 is a release of run 94's layout. Release 1.6's layout of record
+moved to run 100 afterwards (``runs/mends_layout.rst``), which has no release
+run.
 
 Attempts before run 76
 ----------------------

@@ -115,3 +115,9 @@ run,date,rtl,stage,cells,utilisation_pct,slvt_pct,wns_clk_ps,tns_clk_ps,wns_hclk
 92,2026-12-23,release 1.7 mends,eco,109644,70.49,8.97,14.5,0.0,591.4,6.4,1,0,16669.9,"make wide at 670466d: u_port_ar.valid_q (51.3 ps early) and 1 late port register hung; overflow is global route's (1 edge), detailed routing 0 DRC; views comparison 226 of 226; rebuilt at ce9d816 with the same figures and views byte for byte"
 93,2026-12-23,release 1.6 mends,eco,107656,65.37,,30.2,,304.9,5.7,,,,"trial (flow of 6a9cccf, reverted in bb923c7): the SRAM clock plan judges its slew bounds against the leaf's own slew and the net's loads before the hang; u_cb1 hung at -4.1 ps input hold (run 91: -52.0 ps on its leaf); hold buffers 7,244 against run 91's 7,082; not kept"
 94,2026-12-23,release 1.6 mends,eco,107401,65.19,8.65,6.2,0.0,623.4,5.4,2,0,15958.1,"make compact with ECO_PORT_EARLY_GROUP=1 (a456754): the early port registers of each of 14 leaf nets hung together on one BUFx8, worst 44.3 ps from the mean on the ECO's arrivals; overflow is global route's (2 edges), detailed routing 0 DRC; signoff --only clocks 16 of 16, port skew 42.7 ps; built in build/recon_compact_grp and again in build/recon_compact, DEF equal byte for byte"
+95,2026-12-23,release 1.6 mends,release,107401,65.19,8.65,13.0,0.0,,4.7,2,0,15958.1,"release run of run 94 from a fresh clone of 5dba6b9 (make signoff-1.6 SIGNOFF_ARGS_1_6=--release, 91:45.87 elapsed): SIGNOFF PASS, 32 passed, record 22 of 22; DEF, final netlist and GDS (stamps cleared) equal run 94's; own checks all pass; wns and hold are sign-off's"
+96,2026-12-23,release 1.6 mends,eco,105902,65.07,10.02,11.3,0.0,553.5,4.9,,,15886.4,"trial: every hold repair buffers only the ends that miss its margin (HOLD_MISSED_ONLY); hold buffers by the stage logs: tree 4,819 (run 94: 5,349), global route 1,592 (1,127), ECO 178 (653); overflow and DRC not kept (the folder was reused)"
+97,2026-12-23,release 1.6 mends,eco,103787,64.82,9.41,27.1,0.0,617.1,6.2,1,0,15733.0,"trial: also u_port_ent's hung clock buffer at the driver of its net (PORT_UNIT_AT_DRIVER): 9 macros on the root; hold buffers by the logs: tree 3,015, global route 797, ECO 41; signoff --only clocks,slack,electrical: setup +24.8 ps, hold +3.0 ps, port skew 23.3 ps"
+98,2026-12-23,release 1.6 mends,eco,102921,64.57,8.19,10.6,0.0,619.8,5.9,3,0,15578.0,"trial: also the macro pin's own slew kept in the SRAM clock plan (PLAN_PIN_SLEW_KEEP): u_cb1 on clknet_2_2_0_clk at +3.4 ps input hold; census 2,743 hold buffers; signoff --only clocks,slack,electrical: setup +18.6 ps, hold +0.02 ps (u_ls_ci writes at the ECO's 6 ps margin), port skew 23.7 ps"
+99,2026-12-23,release 1.6 mends,eco,103221,64.60,8.17,10.6,0.0,619.8,10.0,3,0,15600.2,"trial: also ECO_HOLD_MARGIN=10, the ECO stage alone redone on run 98's route: ECO 357 hold buffers, 3,043 in all; signoff --only slack: hold +3.8 ps at FF"
+100,2026-12-23,release 1.6 mends,eco,103221,64.60,8.17,10.6,0.0,619.8,10.0,3,0,15600.2,"make compact at 6c84368 (HOLD_MISSED_ONLY, PORT_UNIT_AT_DRIVER, PLAN_PIN_SLEW_KEEP, ECO_HOLD_MARGIN 10): DEF equal to run 99's; census 3,043 hold buffers; views comparison 226 of 226; whole sign-off SIGNOFF PASS, 31 passed: setup +18.6 ps SS, hold +3.8 ps FF, port skew 24.3 ps, 113.85 mW, IR 1.20%; bus plan rows written again from its table: 22 held buses as planned"

@@ -27,19 +27,19 @@ recon_compact,bench_mb_cycles,148
 recon_compact,bench_mb_cycles_inter,157
 recon_compact,bench_workload_end_ns,105292
 recon_compact,bench_workload_start_ns,30
-recon_compact,cell_area_um2,15958.1
+recon_compact,cell_area_um2,15600.2
 recon_compact,core_area_um2,45059.2
 recon_compact,die_area_um2,63895.4
 recon_compact,excepted_endpoints,362
 recon_compact,exceptions,19
-recon_compact,hold_slack_ns,0.004694
+recon_compact,hold_slack_ns,0.003844
 recon_compact,max_delays_ns,0.9
 recon_compact,period_ns,0.9
-recon_compact,power_mw,114.366
-recon_compact,setup_slack_ns,0.01302
+recon_compact,power_mw,113.85
+recon_compact,setup_slack_ns,0.018585
 recon_compact,synth_cells,90192
 recon_compact,timed_endpoints,87308
-recon_compact,wire_length_um,1.03591e+06
+recon_compact,wire_length_um,999218
 recon_eco1,bench_cycles,116959
 recon_eco1,bench_idle_from_ns,2055
 recon_eco1,bench_idle_to_ns,7054
