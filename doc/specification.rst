@@ -2987,8 +2987,14 @@ others are open in every release unless they say otherwise.
     and the shared trunk, whose stages set the arrival (eighth design review,
     W4). Their inputs hold 1,587 of the census's counts by macro on run 75
     (a buffer counts once for each macro and kind of pin it feeds), where
-    1,754 buffers sit at SRAM inputs in all. Fewer and stronger stages, or an early branch of their own, were
-    not tried.
+    1,754 buffers sit at SRAM inputs in all. On run 100 the plan hangs
+    ``u_ls_cf0`` to ``u_ls_cf3`` from the root through relays and
+    ``u_mbb_f`` from clknet_2_2_0_clk through one, and leaves ``u_mbb_f``
+    -13.4, ``u_ls_cf3`` -12.8, ``u_ls_ci`` -8.8, ``u_ls_cf2`` -7.4 and
+    ``u_ls_yf3`` -1.3 ps at the tree; their inputs hold 985 of the census's
+    counts by macro on run 100, where 1,327 buffers sit at SRAM inputs in all
+    (``runs/hold_census_run100.rst``). Fewer
+    and stronger stages, or an early branch of their own, were not tried.
 47. The relays and trunk relays run on the free-running clock, ahead of each
     macro's gate, and toggle when the block is idle (W5). Run 75's idle
     ratios with them are 4.38% and 9.17% (release run 76).
