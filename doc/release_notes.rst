@@ -25,7 +25,8 @@ and 1.7). It lays out its own netlist of the mended RTL by the flow of
 6c84368 as run 100 (``make compact``), whose views are in
 ``views/compact/``; ``runs/mends_layout.rst`` gives run 100, its whole
 sign-off (SIGNOFF PASS, 31 passed) and the hold settings that took its hold
-buffers to 3,043 against the specification's 4,977. Run 94, the layout
+buffers to 3,043 against the specification's 4,977; run 101 released it
+from a fresh clone (SIGNOFF PASS with ``--release``). Run 94, the layout
 before those settings (7,129 hold buffers), was released from a fresh clone
 as run 95 (SIGNOFF PASS with ``--release``, ``runs/release_1_6.rst``). The
 text below is release 1.6 as run 75, before the mends, as it stood.

@@ -1,4 +1,4 @@
-Mends of releases 1.6 and 1.7: runs 84 to 100
+Mends of releases 1.6 and 1.7: runs 84 to 101
 ==============================================
 
 Releases 1.6 and 1.7 carry the mends of ``eco/compact/rtl`` (seven patches)
@@ -75,6 +75,9 @@ run    release  change                                               found
 100    1.6      ``make compact`` with the four settings (6c84368)    DEF equal to run 99's; 0 DRC; census 3,043
                                                                      hold buffers; whole sign-off: SIGNOFF PASS
                                                                      (below); the bus plan rows written again
+101    1.6      release run of run 100: ``make signoff-1.6``         DEF, final netlist and GDS (stamps cleared)
+                ``SIGNOFF_ARGS_1_6=--release`` in a fresh clone of   equal to run 100's; SIGNOFF PASS, 32 passed,
+                5b891f5 (``runs/release_1_6.rst``)                   record 22 of 22
 =====  =======  ===================================================  ===================================================
 
 Runs 96 to 99 were built in ``build/recon_compact_try`` (96 and 97) and
@@ -284,8 +287,9 @@ What failed or went unchecked
    default case dropped the first constraint file, now
    ``flow/recon.hresetn.sdc``, and kept the fast clock; 301f19e takes out
    ``flow/recon.fast.sdc`` by name, and the target passes.
-7. Run 95 is the release run of run 94 (SIGNOFF PASS, ``runs/release_1_6.rst``).
-   No release run was made on runs 92 and 100.
+7. Runs 95 and 101 are the release runs of runs 94 and 100 (SIGNOFF PASS,
+   32 passed each, ``runs/release_1_6.rst``). No release run was made on
+   run 92.
 8. The own checks of ``make signoff-1.6``'s list passed on run 100: the bus
    plan after its rows were written again (22 held buses), the rest at the
    first attempt, ``make compact-latency`` among them (latencies 2 and 3

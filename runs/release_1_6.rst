@@ -1,13 +1,13 @@
-Release 1.6: release runs from a fresh clone (runs 76 and 95)
-=============================================================
+Release 1.6: release runs from a fresh clone (runs 76, 95 and 101)
+==================================================================
 
 Release 1.6 is release 1.5's design on a die 356.40 x 179.28 um at 65%
 utilisation ("Eidsvoll-RECON specification", sections Release 1.6 compact
 derivative and Release 1.6 layout; ``runs/compact_layout.rst``). Its first
 layout was run 75; the mended RTL was laid out as run 94 and then as run 100
 (``runs/mends_layout.rst``). This record gives the release runs of run 75
-(run 76) and of run 94 (run 95), the attempts before run 76, and the CI dry
-runs.
+(run 76), of run 94 (run 95) and of run 100 (run 101), the attempts before
+run 76, and the CI dry runs.
 
 Release 1.6 from a fresh clone (run 76)
 ---------------------------------------
@@ -92,8 +92,40 @@ Results:
    ``rebuilt`` 11 of 11.
 
 Run 95 is a release of run 94's layout. Release 1.6's layout of record
-moved to run 100 afterwards (``runs/mends_layout.rst``), which has no release
-run.
+moved to run 100 afterwards (``runs/mends_layout.rst``).
+
+Release 1.6 of run 100 from a fresh clone (run 101)
+---------------------------------------------------
+
+A fresh clone of commit 5b891f5, with ``build/`` linked to an empty folder and
+the specification's lock beside it, ran one command::
+
+    make signoff-1.6 SIGNOFF_ARGS_1_6=--release
+
+Commit 5b891f5 holds the flow of 6c84368, run 100's views and
+``runs/signoff.csv`` with run 100's rows; its one later commit changes the
+specification's text only. The command started at 00:06:52 UTC and ended at
+01:28:43 UTC (``time``: 81:51.07 elapsed), alone on the machine. Sign-off's
+checks ran for 1,630 s, then ``faults`` for 699 s.
+
+Results:
+
+1. The rebuilt DEF equals run 100's byte for byte (MD5
+   ``b297da2d5438b7e0990a11116dca1a63``), and so does the final netlist
+   (SHA-256 ``d37cfe0aaecd3abc...``). The GDS equals run 100's apart from
+   the time stamps of its BGNLIB and BGNSTR records.
+2. Every own check of the target passed: idle power 5.04%, bus plan 22 held
+   buses as planned, latencies within 4 and 3 cycles on the RTL and both
+   netlists, the hold census (3,043 buffers), and the rest of the list as
+   for run 95, with the fabric reset's two bad cases rejected. The clone's
+   checkout held no changed file afterwards.
+3. Sign-off ended::
+
+       SIGNOFF PASS recon_compact: 32 passed; not applicable: antenna, levels
+
+   with the record compared (22 of 22 items equal to ``runs/signoff.csv``:
+   setup +18.6 ps at SS at 0.9 ns, hold +3.8 ps at FF, power 113.85 mW),
+   faults 8 of 8, gate-level runs 24 of 24 and ``rebuilt`` 11 of 11.
 
 Attempts before run 76
 ----------------------

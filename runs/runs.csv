@@ -121,3 +121,4 @@ run,date,rtl,stage,cells,utilisation_pct,slvt_pct,wns_clk_ps,tns_clk_ps,wns_hclk
 98,2026-12-23,release 1.6 mends,eco,102921,64.57,8.19,10.6,0.0,619.8,5.9,3,0,15578.0,"trial: also the macro pin's own slew kept in the SRAM clock plan (PLAN_PIN_SLEW_KEEP): u_cb1 on clknet_2_2_0_clk at +3.4 ps input hold; census 2,743 hold buffers; signoff --only clocks,slack,electrical: setup +18.6 ps, hold +0.02 ps (u_ls_ci writes at the ECO's 6 ps margin), port skew 23.7 ps"
 99,2026-12-23,release 1.6 mends,eco,103221,64.60,8.17,10.6,0.0,619.8,10.0,3,0,15600.2,"trial: also ECO_HOLD_MARGIN=10, the ECO stage alone redone on run 98's route: ECO 357 hold buffers, 3,043 in all; signoff --only slack: hold +3.8 ps at FF"
 100,2026-12-23,release 1.6 mends,eco,103221,64.60,8.17,10.6,0.0,619.8,10.0,3,0,15600.2,"make compact at 6c84368 (HOLD_MISSED_ONLY, PORT_UNIT_AT_DRIVER, PLAN_PIN_SLEW_KEEP, ECO_HOLD_MARGIN 10): DEF equal to run 99's; census 3,043 hold buffers; views comparison 226 of 226; whole sign-off SIGNOFF PASS, 31 passed: setup +18.6 ps SS, hold +3.8 ps FF, port skew 24.3 ps, 113.85 mW, IR 1.20%; bus plan rows written again from its table: 22 held buses as planned"
+101,2026-12-24,release 1.6 mends,release,103221,64.60,8.17,18.6,0.0,,3.8,3,0,15600.2,"release run of run 100 from a fresh clone of 5b891f5 (make signoff-1.6 SIGNOFF_ARGS_1_6=--release, 81:51.07 elapsed): SIGNOFF PASS, 32 passed, record 22 of 22; DEF, final netlist and GDS (stamps cleared) equal run 100's; own checks all pass; wns and hold are sign-off's"
